@@ -1,0 +1,390 @@
+Cofferdam-TCU specification
+===========================
+
+Cofferdam-TCU is the texture-coordinate transform and derivative unit of the
+pixel front end. It takes one 256-bit stream from the interpolator, carrying a
+gradient beat per primitive followed by that primitive's 2x2 quads, transforms
+the texture coordinates and their screen-space gradients by the active 4x4
+texture matrix, projects them, and sends each pixel's projected coordinates and
+six derivatives to the texture address unit. The GPU carries 48 of these units,
+one per texture pipe.
+
+The unit is built as two levels. ``tcu_top`` holds the input interface, the
+gradient transform, two coefficient banks, the dispatch and collection logic,
+the matrix ring node and sixteen instances of the hardened tile ``tcu_tile``.
+Each tile is one pixel lane and takes a pixel every eight cycles.
+
+Targets
+-------
+
+========================  ==========================================================
+Item                      Target
+========================  ==========================================================
+Core clock ``clk``        943 ps (1.06 GHz) at SS, 0.63 V, 100 C
+Ring clock ``ring_clk``   4 ns, asynchronous to ``clk``
+Uncertainty               ``clk`` 28 ps setup, 8 ps hold; ``ring_clk`` 100 ps
+Modes                     ``func``; ``shift`` with both clocks at 10 ns
+Hold                      met at SS and FF
+Latency                   40 cycles for every quad, bound 44
+Throughput                one quad per two input beats, primitives of 8 quads or more
+Scan                      8 chains a tile, 8 at the top, at most 800 flops each
+Vt                        SLVT at most 28% of each partition's cells, LVT base
+Static IR drop            0.75% in a tile, 2.25% at the top (3% in all)
+Fanout                    tile register outputs drive at most 16 loads after placement
+========================  ==========================================================
+
+Number formats
+--------------
+
+FP32
+~~~~
+
+FP32 values use the IEEE 754 single layout. The unit departs from IEEE 754 in
+the following ways, and every operation below follows them.
+
+* An input whose exponent field is 0 is read as a zero of the same sign
+  (subnormals are flushed).
+* Every result is rounded to nearest, ties to even, as if the exponent range
+  were unbounded. If the rounded magnitude is below 2^-126 the result is a zero
+  with the sign of the exact result. If it is 2^128 or more the result is an
+  infinity with that sign.
+* A sum (``fadd``, ``fma2``, ``f20_fms``) whose exact value is zero gives +0.
+  A product whose exact value is zero gives a zero whose sign is the XOR of the
+  operand signs.
+* Any NaN operand, infinity times zero, and the sum of infinities of opposite
+  sign give the canonical NaN, ``32'h7FC00000``. Otherwise an infinite operand
+  or product gives an infinity of its sign.
+
+F20 (1-8-11)
+~~~~~~~~~~~~
+
+The derivative format has a sign (bit 19), an 8-bit exponent with bias 127
+(bits 18:11) and an 11-bit fraction (bits 10:0), so its significand is 12 bits
+wide and its exponent range is that of FP32. The rules above apply with a 12-bit
+significand. The canonical F20 NaN is ``20'h7FC00``.
+
+``cvt20(x)`` rounds an FP32 value to F20: zeros and infinities keep their sign,
+a NaN gives the canonical F20 NaN, and a finite value is rounded to nearest even
+at fraction bit 12, with a carry into the exponent and an infinity if the
+exponent reaches 255.
+
+Operations
+~~~~~~~~~~
+
+=====================  ===============================================================
+Operation              Result
+=====================  ===============================================================
+``fma2(a, b, c, d)``   a*b + c*d, computed exactly and rounded once to FP32
+``fadd(a, b)``         a + b, rounded once to FP32
+``fmul(a, b)``         a * b, rounded once to FP32
+``recip(q)``           the seed and Newton-Raphson rule below
+``f20_fms(a, b, c)``   a - b*c on F20 operands, computed exactly and rounded once to F20
+``f20_mul(a, b)``      a * b on F20 operands, rounded once to F20
+=====================  ===============================================================
+
+A matrix row ``r`` applied to a vector ``x`` (four FP32 values) is
+
+``row(M, r, x) = fadd(fma2(M[r][0], x[0], M[r][1], x[1]), fma2(M[r][2], x[2], M[r][3], x[3]))``
+
+so each row is two fused two-term products, each rounded once, then one FP32
+add.
+
+Reciprocal
+~~~~~~~~~~
+
+For a normal FP32 ``q`` with sign ``s``, biased exponent ``e`` and fraction
+``f``, let ``M = 2^23 + f`` and ``i = f[22:15]``. The seed table has 256
+entries of 12 bits:
+
+``S[i] = floor((2^22 + 513 + 2i) / (2 * (513 + 2i)))``
+
+which is 2^21 / (513 + 2i) rounded half up, a value from 4088 down to 2050 that
+reads as ``S / 2^12``. One Newton-Raphson step is done in exact integer
+arithmetic:
+
+* ``E = 2^36 - M * S`` (the error term, 35 fraction bits)
+* ``Y = S * E`` (the refined reciprocal of the significand, 47 fraction bits)
+
+``Y`` is below 2^47, and bit 46 or bit 45 is its leading one. ``Y`` is rounded
+to nearest even at 24 significant bits from that leading one. The biased result
+exponent is ``253 - e`` when bit 46 leads and ``252 - e`` when bit 45 leads,
+plus one if rounding carries out of the significand. A result exponent below 1
+gives a zero of sign ``s``. ``recip(+-0)`` is an infinity of that sign,
+``recip(+-inf)`` a zero of that sign, and ``recip(NaN)`` the canonical NaN.
+
+Pixel arithmetic
+~~~~~~~~~~~~~~~~
+
+For a pixel ``p = (s, t, r, q)`` under matrix ``M`` and the eight F20
+coefficients ``c[0..7]`` of its primitive (below):
+
+* ``s' = row(M, 0, p)``, ``t' = row(M, 1, p)``, ``r' = row(M, 2, p)``,
+  ``q' = row(M, 3, p)``
+* ``rq = recip(q')``
+* ``u = fmul(s', rq)``, ``v = fmul(t', rq)``, ``w = fmul(r', rq)``
+* ``rq20 = cvt20(rq)`` and ``u20, v20, w20 = cvt20(u), cvt20(v), cvt20(w)``
+* for axis ``a`` (0 for x, 1 for y) and component ``k`` (0 for u, 1 for v,
+  2 for w) the derivative is
+  ``d[3a + k] = f20_mul(f20_fms(c[4a + k], x20_k, c[4a + 3]), rq20)``
+  where ``x20_k`` is ``u20``, ``v20`` or ``w20``.
+
+Gradient arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+The gradient beat holds ``gx = (ds/dx, dt/dx, dr/dx, dq/dx)`` and
+``gy = (ds/dy, dt/dy, dr/dy, dq/dy)``. The coefficient word of the primitive is
+``W[4a + r] = row(M, r, g_a)`` for axis ``a`` and row ``r``, eight FP32 values,
+and the coefficients sent to the tiles are ``c[k] = cvt20(W[k])``.
+
+Beat layouts
+------------
+
+Input beat (``in_data``, 256 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============  ===================================  ==================================
+Bits          Gradient beat (``in_first`` high)    Quad beat (``in_first`` low)
+============  ===================================  ==================================
+31:0          ds/dx                                 pixel A s
+63:32         dt/dx                                 pixel A t
+95:64         dr/dx                                 pixel A r
+127:96        dq/dx                                 pixel A q
+159:128       ds/dy                                 pixel B s
+191:160       dt/dy                                 pixel B t
+223:192       dr/dy                                 pixel B r
+255:224       dq/dy                                 pixel B q
+============  ===================================  ==================================
+
+A quad takes two beats. Beat 0 carries pixels 0 (A) and 1 (B) of the quad,
+beat 1 carries pixels 2 (A) and 3 (B).
+
+Output beat (``tex_data``, 480 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+215:0      pixel A record
+431:216    pixel B record
+438:432    slot of the quad's primitive
+439        beat of the quad (0 or 1)
+440        last quad of its primitive
+479:441    quad sequence number, counted from 0 after ``rst_n``
+=========  ==========================================================
+
+A pixel record is 216 bits:
+
+=========  ======================================
+Bits       Field
+=========  ======================================
+31:0       u (FP32)
+63:32      v (FP32)
+95:64      w (FP32)
+115:96     du/dx (F20)
+135:116    dv/dx (F20)
+155:136    dw/dx (F20)
+175:156    du/dy (F20)
+195:176    dv/dy (F20)
+215:196    dw/dy (F20)
+=========  ======================================
+
+``tex_data`` is zero in every cycle in which ``tex_valid`` is low.
+
+Ring beat (``ring_in_data``, ``ring_out_data``, 44 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+31:0       value of the matrix element (FP32)
+35:32      element index, ``4 * row + column``
+36         commit
+37         reject
+43:38      hop count
+=========  ==========================================================
+
+Row 0 of the matrix gives s', row 1 t', row 2 r' and row 3 q'.
+``ring_out_data`` is zero in every cycle in which ``ring_out_valid`` is low.
+
+Coefficient bus (``coef_data``, 160 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits ``20k+19:20k`` hold ``c[k]``, so c[0] to c[3] are dS'/dx, dT'/dx, dR'/dx
+and dQ'/dx and c[4] to c[7] the same for y.
+
+Tile timing contract
+--------------------
+
+A tile sees cycles at its ports. If ``pix_valid`` is high in cycle ``n``, the
+tile samples ``pix_data`` and ``pix_epoch`` in that cycle, samples
+``coef_data`` in cycle ``n + 25``, and drives the pixel's record on
+``res_data`` with ``res_valid`` high in cycle ``n + 36``. ``pix_valid`` is high
+at most once in any eight consecutive cycles. ``mat_we`` writes ``mat_data``
+into element ``mat_index`` of bank ``mat_bank`` at the end of its cycle. A
+pixel with epoch ``b`` reads bank ``b`` during cycles ``n + 1`` to ``n + 8``.
+
+Top timing
+----------
+
+With a quad's first beat accepted in cycle 0 (``in_valid`` and ``in_ready``
+both high), its second beat is accepted in cycle 1, the two pixel pairs reach
+their tiles in cycles 2 and 3, and the output beats leave with ``tex_valid``
+high in cycles 39 and 40. The latency, counted from the first input beat to
+the last output beat, is 40 cycles for every quad.
+
+Input framing
+-------------
+
+A primitive is one gradient beat (``in_first`` high) followed by 2N quad beats
+(``in_first`` low), N from 0 up. ``in_last`` marks the primitive's final beat,
+which is the gradient beat itself when N is 0. The top keeps the expected type
+of the next beat: a gradient after reset and after a beat with ``in_last``, and
+a quad beat otherwise. A quad's second beat is never refused.
+
+============================================  ===============================================
+Beat accepted                                 Outcome
+============================================  ===============================================
+gradient beat where a gradient is expected    opens a primitive; with ``in_last`` it has no quads
+quad beat where a gradient is expected        discarded
+gradient beat where a quad's first beat is    discarded; the open primitive stays open
+expected
+quad first beat                               its ``in_last`` is ignored
+quad second beat                              taken as the quad's second beat whatever its
+                                              ``in_first``; its ``in_last`` closes the primitive
+============================================  ===============================================
+
+``in_ready`` is a register output. It is low during ``rst_n`` and until the
+core holds a matrix. Where a gradient is expected it is high when the gradient
+unit can take a primitive (at least 16 cycles since the last gradient beat that
+opened a primitive with quads) and the next slot is free. Where a quad's first
+beat is expected it is high when the credit rule and the pair rule hold. After
+a quad's first beat it is high.
+
+Credits
+-------
+
+The credit count is 64 after ``rst_n``. Two credits are taken in the cycle a
+quad's first beat is accepted, and one is returned in each cycle in which
+``tex_credit`` is high. The count never exceeds 64, and a credit returned at 64
+is ignored. A quad's first beat is accepted only if, counting the first beat
+accepted in the cycle in which ``in_ready`` was decided, at least two credits
+remain. A credit returned in that cycle is counted from the next. The texture
+address unit must be reset with ``rst_n``.
+
+Pair rotation
+-------------
+
+The sixteen tiles form eight pairs. Tile ``2p`` takes pixel A and tile
+``2p + 1`` pixel B of every beat sent to pair ``p``. Quad beats go to the pairs
+in turn, 0 to 7 and again 0, and a gradient beat does not advance the turn. A
+pair is busy for eight cycles after it takes a beat. A quad's first beat is
+accepted only when the next two pairs in turn are free in this cycle and the
+next, so the quad's two beats go to two free pairs in consecutive cycles.
+
+Slots and banks
+---------------
+
+Each primitive with quads gets the next of slots 0 to 127, in order. The bank is
+slot bit 0 and the address is slot bits 6:1. The coefficient word is written in
+cycle ``g + 24`` for a gradient beat accepted in cycle ``g``, and a quad beat
+accepted in cycle ``c`` reads its word in cycle ``c + 24``. A slot is held from
+its gradient beat until its last quad's second output beat has left. A gradient
+beat is not accepted while the next slot is still held.
+
+* Write before read: a quad beat is accepted at ``g + 1`` at the earliest, so
+  its read comes at ``g + 25`` or later, after the write at ``g + 24``.
+* No bank conflict: a bank is written only for a new primitive (cycle
+  ``g + 24``) and the other bank's previous user is primitive P-1. The last
+  read in the written bank belongs to primitive P-2, whose last quad beat was
+  accepted before P-1's gradient beat, at least 16 cycles before P's gradient
+  beat, so that read comes at least 17 cycles before P's write.
+* No held slot is reused: a slot is reallocated after 127 other primitives with
+  quads, at least 2,032 cycles, while a quad leaves within 44. The top also
+  refuses a gradient beat whose slot is still held, so the rule does not rest
+  on the interval alone.
+
+Matrix ring and swap
+--------------------
+
+The ring node on ``ring_clk`` holds a 512-bit shadow matrix. A valid ring beat
+is handled as follows.
+
+=====================================================  ====================================================
+Ring beat                                              Outcome
+=====================================================  ====================================================
+reject set                                             forwarded unchanged
+hop count above 0, reject clear                        forwarded with the hop count lowered by one
+hop 0, reject clear, shadow locked                     forwarded with reject set; the element is marked
+                                                       as rejected
+hop 0, reject clear, commit set, another element       forwarded with reject set and not written
+marked as rejected
+hop 0, reject clear, otherwise                         consumed: the value is written into the shadow and
+                                                       the element's mark is cleared; with commit set the
+                                                       shadow is locked and the request raised
+=====================================================  ====================================================
+
+Forwarded beats leave on ``ring_out`` one ring cycle after they arrive.
+
+The request and acknowledgement are levels, each synchronized into the other
+clock. The core reads the shadow only while it sees the request high. It loads
+the tiles' spare banks over ``mat_*`` in 16 cycles, one element a cycle, keeping
+its own copy, and waits until no pixel of the previous epoch can still read a
+bank. At the next gradient beat that it accepts after that, it copies its copy
+into the active matrix and flips the epoch, so that primitive's gradient and
+pixels use the new matrix. The swap is allowed only when the gradient unit has
+made all sixteen issues of the previous primitive. The core then raises the
+acknowledgement. The ring node lowers the request when it sees the
+acknowledgement, but keeps the shadow locked until it sees the acknowledgement
+low again, and the core lowers the acknowledgement when it sees the request low.
+If the request falls before the swap, the core abandons the load and keeps its
+active matrix.
+
+After ``rst_n`` the core holds no matrix. It takes a commit whose request is
+still raised, and otherwise keeps ``in_ready`` low until the next commit has
+been swapped in. Without a matrix, the first swap takes place as soon as the
+load is done.
+
+Reference model
+---------------
+
+The reference model in ``model/`` is plain Python 3.11 on raw bit patterns.
+``tcu_arith.py`` holds the operations of "Number formats", computed exactly on
+integers and rounded once, and ``tcu_model.py`` applies them to whole beats: it
+returns a primitive's coefficient word and coefficient bus and the two pixel
+records of a quad beat, and packs and unpacks output beats. Note that the
+reciprocal rule is not exact at powers of two, so ``recip(1.0)`` is
+``32'h3F7FFFC0`` (1 - 2^-18).
+
+``python3 model/tcu_arith.py --self-test`` checks the operations against known
+values. ``python3 model/gen_arith.py`` and ``python3 model/gen_cases.py`` write
+the case files into ``tests/cases/`` from fixed seeds, and with ``--check`` they
+compare the committed files with what they would write and exit with 1 on a
+difference.
+
+========================  ==========  ==================================================
+File                      Lines       Line contents
+========================  ==========  ==================================================
+``arith_fma2.hex``        2,000       a b c d result
+``arith_fadd.hex``        2,000       a b result
+``arith_fmul.hex``        2,000       a b result
+``arith_recip.hex``       2,000       q result
+``arith_cvt20.hex``       2,000       x result (F20)
+``arith_f20_fms.hex``     2,000       a b c result, all F20
+``arith_f20_mul.hex``     2,000       a b result, all F20
+``pool_matrices.hex``     64          element ``4 * row + column`` of matrix m at line 16m + element
+``pool_gradients.hex``    64          gradient beat of primitive j at line j
+``pool_beats.hex``        1,024       quad beat b of primitive j at line 16j + b
+``pool_coef.hex``         256         coefficient bus of matrix m and primitive j at line 64m + j
+``pool_records.hex``      4,096       {pixel B record, pixel A record} of matrix m, primitive j
+                                      and beat b at line 1024m + 16j + b
+========================  ==========  ==================================================
+
+In the ``arith_`` files the fields are hex separated by one space, 8 digits for
+FP32 and 5 for F20, and the first line is a comment starting with ``#`` that a
+testbench must skip. The ``pool_`` files hold one hex value a line (8, 64, 64,
+40 and 108 digits) under a first line starting with ``//``, which
+``$readmemh`` accepts. Line numbers above count values and leave that first
+line out. Matrix 0 is a projective texture matrix and matrix 1 the identity.
+Primitives 7, 19, 28, 37, 46 and 55 carry special values, in order: q' exactly
+zero, q' negative, overflow and flush, NaN and infinity inputs, subnormal
+inputs, and rows that cancel exactly.
