@@ -1,0 +1,68 @@
+// Joins the tile records of each beat with its tag into the output register.
+module tcu_collect #(
+  parameter int TILES = 16
+) (
+  input  logic             clk,
+  input  logic             reset,
+
+  // TILE RESULTS
+  input  logic [TILES-1:0] res_valid,
+  input  logic [215:0]     res_data [TILES],
+
+  // TAG
+  input  logic [6:0]       slot,
+  input  logic             second,
+  input  logic             last,
+
+  // TEXTURE ADDRESS UNIT
+  output logic             tex_valid,
+  output logic [479:0]     tex_data,
+  output logic             release_slot
+);
+
+  logic [215:0] record_a;
+  logic [215:0] record_b;
+  logic         beat_valid;
+  logic [38:0]  sequence_q;
+  logic [38:0]  sequence_next_q;
+
+  // RECORD OR
+  // Idle tiles drive zeros and one pair at most is valid in a cycle.
+  always_comb begin
+    record_a = '0;
+    record_b = '0;
+    for (int tile = 0; tile < TILES; tile += 2) begin
+      record_a = record_a | res_data[tile];
+      record_b = record_b | res_data[tile+1];
+    end
+  end
+
+  assign beat_valid = res_valid != '0 && !reset;
+
+  // OUTPUT REGISTER
+  // Only the tag is gated here. The records are already zero when no tile is
+  // valid, which keeps the valid off the 432 record bits.
+  always_ff @(posedge clk) begin
+    tex_valid <= beat_valid;
+    tex_data[431:0] <= {record_b, record_a};
+    tex_data[479:432] <= beat_valid ? {sequence_q, last, second, slot} : 48'd0;
+  end
+
+  // QUAD SEQUENCE
+  // The count moves on after each quad's second beat. The increment is
+  // prepared a cycle ahead, since two second beats are never adjacent.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sequence_q <= 39'd0;
+      sequence_next_q <= 39'd1;
+    end else begin
+      if (beat_valid && second) begin
+        sequence_q <= sequence_next_q;
+      end
+      sequence_next_q <= sequence_q + 39'd1;
+    end
+  end
+
+  assign release_slot = tex_valid && tex_data[439] && tex_data[440];
+
+endmodule
