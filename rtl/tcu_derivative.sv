@@ -2,55 +2,53 @@
 module tcu_derivative (
   input  logic             clk,
   input  logic             scan_en,
-  input  logic [2:0]       issue_next,    // coordinate j is issued in the next cycle
-  input  logic [2:0]       result_load,   // the results for coordinate j leave the lanes
+  input  logic [2:0]       load,          // the operands of coordinate j are loaded
+  input  logic [1:0]       result_load,   // the results for coordinate j leave the lanes
   input  logic [7:0][19:0] coef,
   input  logic [2:0][19:0] coord20,
   input  logic [19:0]      reciprocal20,
   output logic [5:0][19:0] derivative
 );
 
-  // ISSUE SELECT
+  // OPERAND REGISTERS
   // Lane a forms d[3a + j] = (c[4a + j] - coordinate j * c[4a + 3]) * 1/q' for
-  // j = 0, 1, 2 in consecutive cycles. The select is kept in four copies, one
-  // for each half of the coordinate and of each lane's addend.
-  logic [3:0][2:0] select;
+  // j = 0, 1, 2, issued in consecutive cycles from registers loaded the cycle
+  // before.
+  logic operand_clk;
 
-  for (genvar copy = 0; copy < 4; copy++) begin : g_select
-    (* keep *) always_ff @(posedge clk) begin
-      select[copy] <= issue_next;
-    end
-  end
+  tcu_clock_gate u_operand_gate (
+    .clk        (clk),
+    .enable     (|load),
+    .test_enable(scan_en),
+    .gated_clk  (operand_clk)
+  );
 
-  logic [19:0] coordinate;
-
-  always_comb begin
-    coordinate = '0;
-    for (int index = 0; index < 3; index++) begin
-      coordinate[9:0] |= {10{select[0][index]}} & coord20[index][9:0];
-      coordinate[19:10] |= {10{select[1][index]}} & coord20[index][19:10];
-    end
-  end
-
-  // LANES
   for (genvar axis = 0; axis < 2; axis++) begin : g_lane
-    logic [19:0] addend;
+    logic [19:0] addend_next, coordinate_next;
+    logic [19:0] addend, coordinate, slope;
     logic [19:0] difference;
     logic [19:0] scaled;
 
     always_comb begin
-      addend = '0;
+      addend_next = '0;
+      coordinate_next = '0;
       for (int index = 0; index < 3; index++) begin
-        addend[9:0] |= {10{select[2][index]}} & coef[4 * axis + index][9:0];
-        addend[19:10] |= {10{select[3][index]}} & coef[4 * axis + index][19:10];
+        addend_next |= {20{load[index]}} & coef[4 * axis + index];
+        coordinate_next |= {20{load[index]}} & coord20[index];
       end
+    end
+
+    always_ff @(posedge operand_clk) begin
+      addend <= addend_next;
+      coordinate <= coordinate_next;
+      slope <= coef[4 * axis + 3];
     end
 
     tcu_f20_fms u_fms (
       .clk   (clk),
       .a     (addend),
       .b     (coordinate),
-      .c     (coef[4 * axis + 3]),
+      .c     (slope),
       .result(difference)
     );
 
@@ -62,7 +60,8 @@ module tcu_derivative (
     );
 
     // RESULT HOLDS
-    for (genvar index = 0; index < 3; index++) begin : g_hold
+    // The last coordinate's results go straight to the output register.
+    for (genvar index = 0; index < 2; index++) begin : g_hold
       logic        hold_clk;
       logic [19:0] hold_value;
 
@@ -79,6 +78,8 @@ module tcu_derivative (
 
       assign derivative[3 * axis + index] = hold_value;
     end
+
+    assign derivative[3 * axis + 2] = scaled;
   end
 
 endmodule

@@ -64,19 +64,22 @@ module tcu_fma2 (
   // STICKY BIT
   // Bit j of the smaller product falls below the window when j < distance - 3.
   // A product has as many trailing zeros as its operands together, so the sticky
-  // bit is known here, beside the multipliers.
+  // bit is known here, beside the multipliers. Both outcomes of the swap are
+  // compared at once.
   logic [4:0] a_trailing, b_trailing, c_trailing, d_trailing;
-  logic [5:0] smaller_trailing;
-  logic       sticky;
+  logic [5:0] ab_trailing, cd_trailing;
+  logic       ab_sticky, cd_sticky, sticky;
 
-  tcu_lzc #(.WIDTH(24)) u_a_trailing (.value({<<{a_sig}}), .count(a_trailing));
-  tcu_lzc #(.WIDTH(24)) u_b_trailing (.value({<<{b_sig}}), .count(b_trailing));
-  tcu_lzc #(.WIDTH(24)) u_c_trailing (.value({<<{c_sig}}), .count(c_trailing));
-  tcu_lzc #(.WIDTH(24)) u_d_trailing (.value({<<{d_sig}}), .count(d_trailing));
+  tcu_lzc #(.WIDTH(24)) u_a_trailing (.value({<<{1'b1, a[22:0]}}), .count(a_trailing));
+  tcu_lzc #(.WIDTH(24)) u_b_trailing (.value({<<{1'b1, b[22:0]}}), .count(b_trailing));
+  tcu_lzc #(.WIDTH(24)) u_c_trailing (.value({<<{1'b1, c[22:0]}}), .count(c_trailing));
+  tcu_lzc #(.WIDTH(24)) u_d_trailing (.value({<<{1'b1, d[22:0]}}), .count(d_trailing));
 
-  assign smaller_trailing = swap ? {1'b0, a_trailing} + {1'b0, b_trailing}
-                                 : {1'b0, c_trailing} + {1'b0, d_trailing};
-  assign sticky = ~ab_zero & ~cd_zero & ({4'b0, smaller_trailing} + 10'd3 < distance);
+  assign ab_trailing = {1'b0, a_trailing} + {1'b0, b_trailing};
+  assign cd_trailing = {1'b0, c_trailing} + {1'b0, d_trailing};
+  assign ab_sticky = $signed({4'b0, ab_trailing}) + 10'sd3 < $signed(cd_minus_ab);
+  assign cd_sticky = $signed({4'b0, cd_trailing}) + 10'sd3 < $signed(ab_minus_cd);
+  assign sticky = ~ab_zero & ~cd_zero & (swap ? ab_sticky : cd_sticky);
 
   // STAGE 1: PRODUCTS IN CARRY-SAVE FORM
   logic [1:0][47:0] ab_rows, cd_rows;

@@ -63,7 +63,8 @@ module tcu_tile (
   end
 
   // TRANSFORM
-  // Cycles 1 to 8 read the matrix and cycles 2 to 9 issue the multiply-adds.
+  // Cycles 1 to 8 read the matrix and the pixel, and cycles 2 to 9 issue the
+  // multiply-adds.
   // The row sums leave the adder in cycles 10 (q'), 12 (s'), 14 (t') and 16 (r').
   logic [31:0] row_sum;
 
@@ -120,15 +121,15 @@ module tcu_tile (
   );
 
   // DERIVATIVES
-  // Both lanes issue coordinates u, v, w in cycles 26 to 28 and return them in
-  // 32 to 34.
+  // Both lanes load the operands of u, v and w in cycles 26 to 28, issue them
+  // in 27 to 29 and return them in 33 to 35.
   logic [5:0][19:0] derivative;
 
   tcu_derivative u_derivative (
     .clk         (clk),
     .scan_en     (scan_en),
-    .issue_next  (frame[27:25]),
-    .result_load (frame[34:32]),
+    .load        (frame[28:26]),
+    .result_load (frame[34:33]),
     .coef        (coef),
     .coord20     (coord20),
     .reciprocal20(reciprocal20),

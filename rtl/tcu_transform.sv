@@ -62,13 +62,12 @@ module tcu_transform (
 
   // OPERAND REGISTERS
   // The matrix elements enter the multipliers' Booth recoders and the pixel
-  // values their partial-product selects, so the pixel side is a multiplexer
-  // output and its select is held in four copies of 16 loads each.
+  // values their partial-product selects. Issue i takes s and t for even i and
+  // r and q for odd i.
   logic        operand_clk;
-  logic        copy_clk;
+  logic        odd_issue;
   logic [31:0] left_matrix, right_matrix;
-  logic [31:0] r_copy, q_copy;
-  logic [3:0]  odd_issue;
+  logic [31:0] left_pixel, right_pixel;
 
   tcu_clock_gate u_operand_gate (
     .clk        (clk),
@@ -77,37 +76,14 @@ module tcu_transform (
     .gated_clk  (operand_clk)
   );
 
-  tcu_clock_gate u_copy_gate (
-    .clk        (clk),
-    .enable     (read[0]),
-    .test_enable(scan_en),
-    .gated_clk  (copy_clk)
-  );
+  assign odd_issue = read[1] | read[3] | read[5] | read[7];
 
   always_ff @(posedge operand_clk) begin
     left_matrix <= left_element;
     right_matrix <= right_element;
+    left_pixel <= odd_issue ? pixel[95:64] : pixel[31:0];
+    right_pixel <= odd_issue ? pixel[127:96] : pixel[63:32];
   end
-
-  // The input register is overwritten after cycle 8, so r and q are copied for
-  // the second halves, the last of which is issued in cycle 9.
-  always_ff @(posedge copy_clk) begin
-    r_copy <= pixel[95:64];
-    q_copy <= pixel[127:96];
-  end
-
-  for (genvar copy = 0; copy < 4; copy++) begin : g_odd
-    (* keep *) always_ff @(posedge clk) begin
-      odd_issue[copy] <= read[1] | read[3] | read[5] | read[7];
-    end
-  end
-
-  logic [31:0] left_pixel, right_pixel;
-
-  assign left_pixel[15:0] = odd_issue[0] ? r_copy[15:0] : pixel[15:0];
-  assign left_pixel[31:16] = odd_issue[1] ? r_copy[31:16] : pixel[31:16];
-  assign right_pixel[15:0] = odd_issue[2] ? q_copy[15:0] : pixel[47:32];
-  assign right_pixel[31:16] = odd_issue[3] ? q_copy[31:16] : pixel[63:48];
 
   // MULTIPLY-ADD
   logic [31:0] half_sum;

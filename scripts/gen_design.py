@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-# Writes design.json and designs/tcu_tile.json from the RTL module tree.
 import json, glob, re
 rtl = sorted(glob.glob('rtl/*.sv'))
 mods = {}
