@@ -36,15 +36,19 @@ module tcu_f20_fms (
   // ADDEND ALIGNMENT
   // The window keeps the product at bits 26:3 and a at bits 40:29 shifted right
   // by 15 - delta, where delta = ea - (eb + ec - 127). Bits of a that fall below
-  // bit 1 fold into a sticky bit at bit 0. Beyond delta 15 the product lies wholly
-  // below the rounding position and only counts as that sticky bit.
+  // bit 1 fold into a sticky bit at bit 0; bit j of a falls there when
+  // j < shift - 28, which the trailing zeros of a tell beside the shift. Beyond
+  // delta 15 the product lies wholly below the rounding position and only
+  // counts as that sticky bit.
   logic signed [10:0] product_exp;
   logic signed [10:0] delta;
   logic signed [10:0] distance;
   logic signed [10:0] reference_exp;
   logic               product_sticky;
   logic [5:0]         addend_shift;
-  logic [88:0]        addend_shifted;
+  logic [39:0]        addend_shifted;
+  logic [3:0]         addend_trailing;
+  logic               addend_sticky;
   logic [41:0]        addend_window;
 
   assign product_exp = $signed({3'b0, b[18:11]}) + $signed({3'b0, c[18:11]}) - 11'sd127;
@@ -68,8 +72,16 @@ module tcu_f20_fms (
     end
   end
 
-  assign addend_shifted = {a_zero ? 12'b0 : a_sig, 77'b0} >> addend_shift;
-  assign addend_window = {1'b0, addend_shifted[88:49], |addend_shifted[48:0]};
+  tcu_lzc #(
+    .WIDTH(12)
+  ) u_addend_trailing (
+    .value({<<{a_sig}}),
+    .count(addend_trailing)
+  );
+
+  assign addend_shifted = {a_zero ? 12'b0 : a_sig, 28'b0} >> addend_shift;
+  assign addend_sticky = ~a_zero & ({3'b0, addend_trailing} + 7'd28 < {1'b0, addend_shift});
+  assign addend_window = {1'b0, addend_shifted, addend_sticky};
 
   // PRODUCT
   logic [1:0][23:0] product_rows;
