@@ -15,21 +15,25 @@ module tcu_booth_mul #(
   localparam int WIDE   = WIDTH + 6;
 
   logic [2*DIGITS:0]               extended;
+  logic [DIGITS-1:0]               one, two;
   logic [DIGITS-2:0]               negative;
   logic [DIGITS-1:0][WIDTH-1:0]    partial;
+
+  // The digit selects are vectors, not wires of their own. A one-bit wire equal
+  // to a multiplier bit would otherwise lend its name to the flop driving it.
 
   assign extended = {{(2 * DIGITS - B_WIDTH) {1'b0}}, multiplier, 1'b0};
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
     logic [2:0]       bits;
-    logic             one, two;
     logic [TOP-1:0]   magnitude;
     logic [TOP-1:0]   selected;
 
     assign bits = extended[2*digit+2:2*digit];
-    assign one = bits[1] ^ bits[0];
-    assign two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-    assign magnitude = ({TOP{one}} & {1'b0, multiplicand}) | ({TOP{two}} & {multiplicand, 1'b0});
+    assign one[digit] = bits[1] ^ bits[0];
+    assign two[digit] = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    assign magnitude = ({TOP{one[digit]}} & {1'b0, multiplicand})
+                     | ({TOP{two[digit]}} & {multiplicand, 1'b0});
     assign selected = magnitude ^ {TOP{bits[2]}};
 
     // Sign extension is folded into a constant prefix, and the previous digit's

@@ -21,8 +21,8 @@ module tcu_f20_fms (
   assign b_nan = b[18:11] == 8'hFF && b[10:0] != '0;
   assign c_nan = c[18:11] == 8'hFF && c[10:0] != '0;
   assign a_sig = {1'b1, a[10:0]};
-  assign b_sig = b_zero ? '0 : {1'b1, b[10:0]};
-  assign c_sig = c_zero ? '0 : {1'b1, c[10:0]};
+  assign b_sig = {1'b1, b[10:0]};
+  assign c_sig = {1'b1, c[10:0]};
 
   // CLASSES
   // The addend is a and the term is -(b*c).
@@ -84,6 +84,8 @@ module tcu_f20_fms (
   assign addend_window = {1'b0, addend_shifted, addend_sticky};
 
   // PRODUCT
+  // The significands go to the multiplier unmasked, and a zero or sticky-only
+  // product is cleared at the stage 1 register, off the multiplier's path.
   logic [1:0][23:0] product_rows;
 
   tcu_booth_mul #(
@@ -95,19 +97,21 @@ module tcu_f20_fms (
     .rows        (product_rows)
   );
 
-  logic [23:0]        stage1_product;
-  logic [41:0]        stage1_addend;
-  logic               stage1_product_sticky;
-  logic signed [10:0] stage1_exp;
-  logic               stage1_addend_sign;
-  logic               stage1_term_sign;
-  logic               stage1_subtract;
-  logic               stage1_nan;
-  logic               stage1_inf;
-  logic               stage1_inf_sign;
+  // Stage registers carry an attribute that makes synthesis name each flop
+  // after its stage register, not after another alias of the same net.
+  (* stage_register *) logic [23:0]        stage1_product;
+  (* stage_register *) logic [41:0]        stage1_addend;
+  (* stage_register *) logic               stage1_product_sticky;
+  (* stage_register *) logic signed [10:0] stage1_exp;
+  (* stage_register *) logic               stage1_addend_sign;
+  (* stage_register *) logic               stage1_term_sign;
+  (* stage_register *) logic               stage1_subtract;
+  (* stage_register *) logic               stage1_nan;
+  (* stage_register *) logic               stage1_inf;
+  (* stage_register *) logic               stage1_inf_sign;
 
   always_ff @(posedge clk) begin
-    stage1_product <= product_rows[0] + product_rows[1];
+    stage1_product <= (product_zero | product_sticky) ? '0 : product_rows[0] + product_rows[1];
     stage1_addend <= addend_window;
     stage1_product_sticky <= product_sticky;
     stage1_exp <= reference_exp;
@@ -122,92 +126,115 @@ module tcu_f20_fms (
 
   // ADD
   // A negative difference has no sticky bit set, so the reversed one is exact.
+  // Both are registered, and the select waits for stage 3.
   logic [42:0] product_window;
   logic [42:0] forward;
   logic [41:0] reverse;
-  logic        negative;
 
-  assign product_window = stage1_product_sticky ? 43'd1 : {16'b0, stage1_product, 3'b0};
+  assign product_window = {16'b0, stage1_product, 2'b0, stage1_product_sticky};
   assign forward = stage1_subtract ? {1'b0, stage1_addend} - product_window
                                    : {1'b0, stage1_addend} + product_window;
   assign reverse = 42'(product_window - {1'b0, stage1_addend});
-  assign negative = stage1_subtract & forward[42];
 
-  logic [41:0]        stage2_magnitude;
-  logic signed [10:0] stage2_exp;
-  logic               stage2_sign;
-  logic               stage2_nan;
-  logic               stage2_inf;
-  logic               stage2_inf_sign;
+  (* stage_register *) logic [41:0]        stage2_forward;
+  (* stage_register *) logic [41:0]        stage2_reverse;
+  (* stage_register *) logic               stage2_negative;
+  (* stage_register *) logic signed [10:0] stage2_exp;
+  (* stage_register *) logic               stage2_addend_sign;
+  (* stage_register *) logic               stage2_term_sign;
+  (* stage_register *) logic               stage2_nan;
+  (* stage_register *) logic               stage2_inf;
+  (* stage_register *) logic               stage2_inf_sign;
 
   always_ff @(posedge clk) begin
-    stage2_magnitude <= negative ? reverse : forward[41:0];
+    stage2_forward <= forward[41:0];
+    stage2_reverse <= reverse;
+    stage2_negative <= stage1_subtract & forward[42];
     stage2_exp <= stage1_exp;
-    stage2_sign <= negative ? stage1_term_sign : stage1_addend_sign;
+    stage2_addend_sign <= stage1_addend_sign;
+    stage2_term_sign <= stage1_term_sign;
     stage2_nan <= stage1_nan;
     stage2_inf <= stage1_inf;
     stage2_inf_sign <= stage1_inf_sign;
   end
 
-  // NORMALIZE
-  // The leading one drops out of the shift. Its biased exponent is
-  // exp + 16 - leading, and a count of 42 marks an exact zero, which is +0.
+  // COUNT AND COARSE SHIFT
+  // The magnitude is shifted by the upper four bits of its leading-zero count
+  // here and by the lower two in stage 4. A value and its negation have the
+  // same trailing zeros, so the trailing count needs no select.
+  logic [41:0] magnitude;
   logic [5:0]  leading;
-  logic [40:0] normalized;
-  logic        exact_zero;
+  logic [5:0]  trailing;
+  logic [41:0] coarse;
+
+  assign magnitude = stage2_negative ? stage2_reverse : stage2_forward;
 
   tcu_lzc #(
     .WIDTH(42)
   ) u_lzc (
-    .value(stage2_magnitude),
+    .value(magnitude),
     .count(leading)
   );
 
-  assign normalized = 41'(stage2_magnitude << leading);
-  assign exact_zero = leading == 6'd42;
+  tcu_lzc #(
+    .WIDTH(42)
+  ) u_tzc (
+    .value({<<{stage2_forward}}),
+    .count(trailing)
+  );
 
-  logic [10:0]        stage3_fraction;
-  logic               stage3_round_bit;
-  logic               stage3_sticky;
-  logic signed [10:0] stage3_exp;
-  logic               stage3_zero;
-  logic               stage3_sign;
-  logic               stage3_nan;
-  logic               stage3_inf;
-  logic               stage3_inf_sign;
+  assign coarse = magnitude << {leading[5:2], 2'b0};
+
+  (* stage_register *) logic [41:0]        stage3_coarse;
+  (* stage_register *) logic [5:0]         stage3_leading;
+  (* stage_register *) logic [5:0]         stage3_trailing;
+  (* stage_register *) logic signed [10:0] stage3_exp;
+  (* stage_register *) logic               stage3_sign;
+  (* stage_register *) logic               stage3_nan;
+  (* stage_register *) logic               stage3_inf;
+  (* stage_register *) logic               stage3_inf_sign;
 
   always_ff @(posedge clk) begin
-    stage3_fraction <= normalized[40:30];
-    stage3_round_bit <= normalized[29];
-    stage3_sticky <= |normalized[28:0];
-    stage3_exp <= stage2_exp + 11'sd16 - $signed({5'b0, leading});
-    stage3_zero <= exact_zero;
-    stage3_sign <= stage2_sign & ~exact_zero;
+    stage3_coarse <= coarse;
+    stage3_leading <= leading;
+    stage3_trailing <= trailing;
+    stage3_exp <= stage2_exp;
+    stage3_sign <= stage2_negative ? stage2_term_sign : stage2_addend_sign;
     stage3_nan <= stage2_nan;
     stage3_inf <= stage2_inf;
     stage3_inf_sign <= stage2_inf_sign;
   end
 
-  // ROUND AND PACK
-  logic [19:0] packed_result;
+  // NORMALIZE, ROUND AND PACK
+  // The leading one drops out of the shift. Its biased exponent is
+  // exp + 16 - leading, and a count of 42 marks an exact zero, which is +0.
+  // Bits below the rounding position exist when trailing + leading <= 28.
+  logic [11:0]        normalized;
+  logic signed [10:0] exponent;
+  logic               exact_zero;
+  logic [19:0]        packed_result;
+
+  assign normalized = 12'((stage3_coarse << stage3_leading[1:0]) >> 29);
+  assign exponent = stage3_exp + 11'sd16 - $signed({5'b0, stage3_leading});
+  assign exact_zero = stage3_leading == 6'd42;
 
   tcu_round_pack #(
     .FRACTION (11),
     .EXP_WIDTH(11)
   ) u_round (
-    .sign     (stage3_sign),
-    .exponent (stage3_exp),
-    .fraction (stage3_fraction),
-    .round_bit(stage3_round_bit),
-    .sticky   (stage3_sticky),
+    .sign     (stage3_sign & ~exact_zero),
+    .exponent (exponent),
+    .fraction (normalized[11:1]),
+    .round_bit(normalized[0]),
+    .sticky   ({1'b0, stage3_trailing} + {1'b0, stage3_leading} <= 7'd28),
     .nan      (stage3_nan),
     .inf      (stage3_inf),
     .inf_sign (stage3_inf_sign),
-    .zero     (stage3_zero),
+    .zero     (exact_zero),
     .result   (packed_result)
   );
 
-  logic [19:0] stage4_result;
+  (* stage_register *) logic [19:0] stage4_result;
 
   always_ff @(posedge clk) begin
     stage4_result <= packed_result;

@@ -31,12 +31,14 @@ module tcu_f20_mul (
     .rows        (rows)
   );
 
-  logic [23:0] stage1_product;
-  logic [8:0]  stage1_exp;
-  logic        stage1_sign;
-  logic        stage1_nan;
-  logic        stage1_inf;
-  logic        stage1_zero;
+  // Stage registers carry an attribute that makes synthesis name each flop
+  // after its stage register, not after another alias of the same net.
+  (* stage_register *) logic [23:0] stage1_product;
+  (* stage_register *) logic [8:0]  stage1_exp;
+  (* stage_register *) logic        stage1_sign;
+  (* stage_register *) logic        stage1_nan;
+  (* stage_register *) logic        stage1_inf;
+  (* stage_register *) logic        stage1_zero;
 
   always_ff @(posedge clk) begin
     stage1_product <= rows[0] + rows[1];
@@ -49,12 +51,10 @@ module tcu_f20_mul (
 
   // ROUND AND PACK
   // The product lies in [2^22, 2^24); its top bit picks the rounding position.
-  logic              top;
   logic signed [9:0] exponent;
   logic [19:0]       packed_result;
 
-  assign top = stage1_product[23];
-  assign exponent = $signed({1'b0, stage1_exp}) - 10'sd127 + $signed({9'b0, top});
+  assign exponent = $signed({1'b0, stage1_exp}) - 10'sd127 + $signed({9'b0, stage1_product[23]});
 
   tcu_round_pack #(
     .FRACTION (11),
@@ -62,9 +62,9 @@ module tcu_f20_mul (
   ) u_round (
     .sign     (stage1_sign),
     .exponent (exponent),
-    .fraction (top ? stage1_product[22:12] : stage1_product[21:11]),
-    .round_bit(top ? stage1_product[11] : stage1_product[10]),
-    .sticky   (top ? |stage1_product[10:0] : |stage1_product[9:0]),
+    .fraction (stage1_product[23] ? stage1_product[22:12] : stage1_product[21:11]),
+    .round_bit(stage1_product[23] ? stage1_product[11] : stage1_product[10]),
+    .sticky   (stage1_product[23] ? |stage1_product[10:0] : |stage1_product[9:0]),
     .nan      (stage1_nan),
     .inf      (stage1_inf),
     .inf_sign (stage1_sign),
@@ -72,7 +72,7 @@ module tcu_f20_mul (
     .result   (packed_result)
   );
 
-  logic [19:0] stage2_result;
+  (* stage_register *) logic [19:0] stage2_result;
 
   always_ff @(posedge clk) begin
     stage2_result <= packed_result;

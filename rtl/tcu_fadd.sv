@@ -42,14 +42,16 @@ module tcu_fadd (
   assign smaller = swap ? a_sig : b_sig;
   assign shifted = {smaller, 32'b0} >> shift;
 
-  logic [26:0] stage1_larger;
-  logic [26:0] stage1_smaller;
-  logic [7:0]  stage1_exp;
-  logic        stage1_sign;
-  logic        stage1_subtract;
-  logic        stage1_nan;
-  logic        stage1_inf;
-  logic        stage1_inf_sign;
+  // Stage registers carry an attribute that makes synthesis name each flop
+  // after its stage register, not after another alias of the same net.
+  (* stage_register *) logic [26:0] stage1_larger;
+  (* stage_register *) logic [26:0] stage1_smaller;
+  (* stage_register *) logic [7:0]  stage1_exp;
+  (* stage_register *) logic        stage1_sign;
+  (* stage_register *) logic        stage1_subtract;
+  (* stage_register *) logic        stage1_nan;
+  (* stage_register *) logic        stage1_inf;
+  (* stage_register *) logic        stage1_inf_sign;
 
   always_ff @(posedge clk) begin
     stage1_larger <= {larger, 3'b0};
@@ -82,16 +84,21 @@ module tcu_fadd (
     .count(leading)
   );
 
-  logic [27:0] stage2_magnitude;
-  logic [4:0]  stage2_leading;
-  logic [7:0]  stage2_exp;
-  logic        stage2_sign;
-  logic        stage2_nan;
-  logic        stage2_inf;
-  logic        stage2_inf_sign;
+  // The top bit of the count shifts the magnitude here, the rest in stage 3.
+  logic [27:0] coarse;
+
+  assign coarse = leading[4] ? magnitude << 16 : magnitude;
+
+  (* stage_register *) logic [27:0] stage2_coarse;
+  (* stage_register *) logic [4:0]  stage2_leading;
+  (* stage_register *) logic [7:0]  stage2_exp;
+  (* stage_register *) logic        stage2_sign;
+  (* stage_register *) logic        stage2_nan;
+  (* stage_register *) logic        stage2_inf;
+  (* stage_register *) logic        stage2_inf_sign;
 
   always_ff @(posedge clk) begin
-    stage2_magnitude <= magnitude;
+    stage2_coarse <= coarse;
     stage2_leading <= leading;
     stage2_exp <= stage1_exp;
     stage2_sign <= stage1_sign ^ negative;
@@ -108,7 +115,7 @@ module tcu_fadd (
   logic              exact_zero;
   logic [31:0]       packed_result;
 
-  assign normalized = 27'(stage2_magnitude << stage2_leading);
+  assign normalized = 27'(stage2_coarse << stage2_leading[3:0]);
   assign exponent = $signed({2'b0, stage2_exp}) + 10'sd1 - $signed({5'b0, stage2_leading});
   assign exact_zero = stage2_leading == 5'd28;
 
@@ -128,7 +135,7 @@ module tcu_fadd (
     .result   (packed_result)
   );
 
-  logic [31:0] stage3_result;
+  (* stage_register *) logic [31:0] stage3_result;
 
   always_ff @(posedge clk) begin
     stage3_result <= packed_result;

@@ -27,11 +27,12 @@ module tcu_fma2 (
   assign c_nan = c[30:23] == 8'hFF && c[22:0] != '0;
   assign d_nan = d[30:23] == 8'hFF && d[22:0] != '0;
 
-  // Flushed inputs get a zero significand, so a zero product is exactly zero.
-  assign a_sig = a_zero ? '0 : {1'b1, a[22:0]};
-  assign b_sig = b_zero ? '0 : {1'b1, b[22:0]};
-  assign c_sig = c_zero ? '0 : {1'b1, c[22:0]};
-  assign d_sig = d_zero ? '0 : {1'b1, d[22:0]};
+  // A flushed input zeroes its product at the stage 1 register rather than at
+  // the multiplier input, which keeps the exponent decode off the Booth path.
+  assign a_sig = {1'b1, a[22:0]};
+  assign b_sig = {1'b1, b[22:0]};
+  assign c_sig = {1'b1, c[22:0]};
+  assign d_sig = {1'b1, d[22:0]};
 
   // PRODUCT CLASSES
   logic       ab_nan, cd_nan, ab_inf, cd_inf, ab_zero, cd_zero;
@@ -102,20 +103,22 @@ module tcu_fma2 (
     .rows        (cd_rows)
   );
 
-  logic [1:0][47:0] stage1_ab_rows, stage1_cd_rows;
-  logic             stage1_swap;
-  logic [5:0]       stage1_shift;
-  logic             stage1_sticky;
-  logic [8:0]       stage1_exp;
-  logic             stage1_sign;
-  logic             stage1_subtract;
-  logic             stage1_nan;
-  logic             stage1_inf;
-  logic             stage1_inf_sign;
+  // Stage registers carry an attribute that makes synthesis name each flop
+  // after its stage register, not after another alias of the same net.
+  (* stage_register *) logic [1:0][47:0] stage1_ab_rows, stage1_cd_rows;
+  (* stage_register *) logic             stage1_swap;
+  (* stage_register *) logic [5:0]       stage1_shift;
+  (* stage_register *) logic             stage1_sticky;
+  (* stage_register *) logic [8:0]       stage1_exp;
+  (* stage_register *) logic             stage1_sign;
+  (* stage_register *) logic             stage1_subtract;
+  (* stage_register *) logic             stage1_nan;
+  (* stage_register *) logic             stage1_inf;
+  (* stage_register *) logic             stage1_inf_sign;
 
   always_ff @(posedge clk) begin
-    stage1_ab_rows <= ab_rows;
-    stage1_cd_rows <= cd_rows;
+    stage1_ab_rows <= ab_zero ? '0 : ab_rows;
+    stage1_cd_rows <= cd_zero ? '0 : cd_rows;
     stage1_swap <= swap;
     stage1_shift <= shift;
     stage1_sticky <= sticky;
@@ -130,28 +133,27 @@ module tcu_fma2 (
   // STAGE 2: PRODUCTS, SWAP AND ALIGN
   // The window holds the larger product at bits 51:4 and the smaller one shifted
   // right, with everything below bit 1 folded into the sticky bit at bit 0.
+  // Both products are shifted, so the swap select comes after the shifters.
   logic [47:0] ab_product, cd_product;
-  logic [47:0] larger, smaller;
-  logic [50:0] shifted;
+  logic [50:0] ab_shifted, cd_shifted;
 
   assign ab_product = stage1_ab_rows[0] + stage1_ab_rows[1];
   assign cd_product = stage1_cd_rows[0] + stage1_cd_rows[1];
-  assign larger = stage1_swap ? cd_product : ab_product;
-  assign smaller = stage1_swap ? ab_product : cd_product;
-  assign shifted = {smaller, 3'b0} >> stage1_shift;
+  assign ab_shifted = {ab_product, 3'b0} >> stage1_shift;
+  assign cd_shifted = {cd_product, 3'b0} >> stage1_shift;
 
-  logic [47:0] stage2_big;
-  logic [51:0] stage2_small;
-  logic [8:0]  stage2_exp;
-  logic        stage2_sign;
-  logic        stage2_subtract;
-  logic        stage2_nan;
-  logic        stage2_inf;
-  logic        stage2_inf_sign;
+  (* stage_register *) logic [47:0] stage2_big;
+  (* stage_register *) logic [51:0] stage2_small;
+  (* stage_register *) logic [8:0]  stage2_exp;
+  (* stage_register *) logic        stage2_sign;
+  (* stage_register *) logic        stage2_subtract;
+  (* stage_register *) logic        stage2_nan;
+  (* stage_register *) logic        stage2_inf;
+  (* stage_register *) logic        stage2_inf_sign;
 
   always_ff @(posedge clk) begin
-    stage2_big <= larger;
-    stage2_small <= {shifted, stage1_sticky};
+    stage2_big <= stage1_swap ? cd_product : ab_product;
+    stage2_small <= {stage1_swap ? ab_shifted : cd_shifted, stage1_sticky};
     stage2_exp <= stage1_exp;
     stage2_sign <= stage1_sign;
     stage2_subtract <= stage1_subtract;
@@ -166,7 +168,6 @@ module tcu_fma2 (
   logic [52:0] big_window, small_extended;
   logic [52:0] forward, reverse;
   logic        negative;
-  logic [52:0] magnitude;
   logic [5:0]  leading;
 
   assign big_window = {1'b0, stage2_big, 4'b0};
@@ -174,7 +175,6 @@ module tcu_fma2 (
   assign forward = stage2_subtract ? big_window - small_extended : big_window + small_extended;
   assign reverse = small_extended - big_window;
   assign negative = stage2_subtract & forward[52];
-  assign magnitude = negative ? reverse : forward;
 
   // Both differences are counted at once, and the trailing count is the same
   // for a value and its negation.
@@ -203,17 +203,23 @@ module tcu_fma2 (
 
   assign leading = negative ? reverse_leading : forward_leading;
 
-  logic [52:0] stage3_magnitude;
-  logic [5:0]  stage3_leading;
-  logic [5:0]  stage3_trailing;
-  logic [8:0]  stage3_exp;
-  logic        stage3_sign;
-  logic        stage3_nan;
-  logic        stage3_inf;
-  logic        stage3_inf_sign;
+  // The upper two bits of the count shift the difference here, and stage 4
+  // shifts by the rest.
+  logic [52:0] coarse;
+
+  assign coarse = (negative ? reverse : forward) << {leading[5:4], 4'b0};
+
+  (* stage_register *) logic [52:0] stage3_coarse;
+  (* stage_register *) logic [5:0]  stage3_leading;
+  (* stage_register *) logic [5:0]  stage3_trailing;
+  (* stage_register *) logic [8:0]  stage3_exp;
+  (* stage_register *) logic        stage3_sign;
+  (* stage_register *) logic        stage3_nan;
+  (* stage_register *) logic        stage3_inf;
+  (* stage_register *) logic        stage3_inf_sign;
 
   always_ff @(posedge clk) begin
-    stage3_magnitude <= magnitude;
+    stage3_coarse <= coarse;
     stage3_leading <= leading;
     stage3_trailing <= trailing;
     stage3_exp <= stage2_exp;
@@ -233,7 +239,7 @@ module tcu_fma2 (
   logic               exact_zero;
   logic [31:0]        packed_result;
 
-  assign normalized = 24'((stage3_magnitude << stage3_leading) >> 28);
+  assign normalized = 24'((stage3_coarse << stage3_leading[3:0]) >> 28);
   assign exponent = $signed({2'b0, stage3_exp}) - $signed({5'b0, stage3_leading}) - 11'sd125;
   assign exact_zero = stage3_leading == 6'd53;
 
@@ -253,7 +259,7 @@ module tcu_fma2 (
     .result   (packed_result)
   );
 
-  logic [31:0] stage4_result;
+  (* stage_register *) logic [31:0] stage4_result;
 
   always_ff @(posedge clk) begin
     stage4_result <= packed_result;

@@ -32,12 +32,14 @@ module tcu_fmul (
     .rows        (rows)
   );
 
-  logic [1:0][47:0] stage1_rows;
-  logic [8:0]       stage1_exp;
-  logic             stage1_sign;
-  logic             stage1_nan;
-  logic             stage1_inf;
-  logic             stage1_zero;
+  // Stage registers carry an attribute that makes synthesis name each flop
+  // after its stage register, not after another alias of the same net.
+  (* stage_register *) logic [1:0][47:0] stage1_rows;
+  (* stage_register *) logic [8:0]       stage1_exp;
+  (* stage_register *) logic             stage1_sign;
+  (* stage_register *) logic             stage1_nan;
+  (* stage_register *) logic             stage1_inf;
+  (* stage_register *) logic             stage1_zero;
 
   always_ff @(posedge clk) begin
     stage1_rows <= rows;
@@ -49,12 +51,12 @@ module tcu_fmul (
   end
 
   // PRODUCT
-  logic [47:0] stage2_product;
-  logic [8:0]  stage2_exp;
-  logic        stage2_sign;
-  logic        stage2_nan;
-  logic        stage2_inf;
-  logic        stage2_zero;
+  (* stage_register *) logic [47:0] stage2_product;
+  (* stage_register *) logic [8:0]  stage2_exp;
+  (* stage_register *) logic        stage2_sign;
+  (* stage_register *) logic        stage2_nan;
+  (* stage_register *) logic        stage2_inf;
+  (* stage_register *) logic        stage2_zero;
 
   always_ff @(posedge clk) begin
     stage2_product <= stage1_rows[0] + stage1_rows[1];
@@ -67,12 +69,10 @@ module tcu_fmul (
 
   // ROUND AND PACK
   // The product lies in [2^46, 2^48); its top bit picks the rounding position.
-  logic              top;
   logic signed [9:0] exponent;
   logic [31:0]       packed_result;
 
-  assign top = stage2_product[47];
-  assign exponent = $signed({1'b0, stage2_exp}) - 10'sd127 + $signed({9'b0, top});
+  assign exponent = $signed({1'b0, stage2_exp}) - 10'sd127 + $signed({9'b0, stage2_product[47]});
 
   tcu_round_pack #(
     .FRACTION (23),
@@ -80,9 +80,9 @@ module tcu_fmul (
   ) u_round (
     .sign     (stage2_sign),
     .exponent (exponent),
-    .fraction (top ? stage2_product[46:24] : stage2_product[45:23]),
-    .round_bit(top ? stage2_product[23] : stage2_product[22]),
-    .sticky   (top ? |stage2_product[22:0] : |stage2_product[21:0]),
+    .fraction (stage2_product[47] ? stage2_product[46:24] : stage2_product[45:23]),
+    .round_bit(stage2_product[47] ? stage2_product[23] : stage2_product[22]),
+    .sticky   (stage2_product[47] ? |stage2_product[22:0] : |stage2_product[21:0]),
     .nan      (stage2_nan),
     .inf      (stage2_inf),
     .inf_sign (stage2_sign),
@@ -90,7 +90,7 @@ module tcu_fmul (
     .result   (packed_result)
   );
 
-  logic [31:0] stage3_result;
+  (* stage_register *) logic [31:0] stage3_result;
 
   always_ff @(posedge clk) begin
     stage3_result <= packed_result;

@@ -20,37 +20,53 @@ module tcu_recip (
   // OPERAND
   logic        q_zero, q_inf, q_nan;
   logic [23:0] significand;
-  logic [11:0] seed;
+  logic [11:0] stage0_seed;
 
   assign q_zero = q[30:23] == 8'h00;
   assign q_inf = q[30:23] == 8'hFF && q[22:0] == '0;
   assign q_nan = q[30:23] == 8'hFF && q[22:0] != '0;
   assign significand = {1'b1, q[22:0]};
-  assign seed = SEED[q[22:15]];
 
-  // M * S IN CARRY-SAVE FORM
+  // Synthesis merges the register that drives q into this table and moves it
+  // past the lookup, so in the tile the table output is a register in front of
+  // stage 1 and takes the name given here.
+  assign stage0_seed = SEED[q[22:15]];
+
+  // ERROR TERM IN CARRY-SAVE FORM
+  // E = 2^36 - M*S, taken as -(row0 + row1) = ~row0 + ~row1 + 2 modulo 2^36.
   logic [1:0][35:0] seed_rows;
+  logic [35:0]      inverted_low, inverted_high;
+  logic [34:0]      error_majority;
 
   tcu_booth_mul #(
     .A_WIDTH(24),
     .B_WIDTH(12)
   ) u_seed_product (
     .multiplicand(significand),
-    .multiplier  (seed),
+    .multiplier  (stage0_seed),
     .rows        (seed_rows)
   );
 
-  logic [1:0][35:0] stage1_rows;
-  logic [11:0]      stage1_seed;
-  logic [7:0]       stage1_exp;
-  logic             stage1_sign;
-  logic             stage1_zero;
-  logic             stage1_inf;
-  logic             stage1_nan;
+  assign inverted_low = ~seed_rows[0];
+  assign inverted_high = ~seed_rows[1];
+  assign error_majority = (inverted_low[34:0] & inverted_high[34:0])
+                        | ((inverted_low[34:0] | inverted_high[34:0]) & 35'd2);
+
+  // Stage registers carry an attribute that makes synthesis name each flop
+  // after its stage register, not after another alias of the same net.
+  (* stage_register *) logic [35:0] stage1_error_sum;
+  (* stage_register *) logic [35:0] stage1_error_carry;
+  (* stage_register *) logic [11:0] stage1_seed;
+  (* stage_register *) logic [7:0]  stage1_exp;
+  (* stage_register *) logic        stage1_sign;
+  (* stage_register *) logic        stage1_zero;
+  (* stage_register *) logic        stage1_inf;
+  (* stage_register *) logic        stage1_nan;
 
   always_ff @(posedge clk) begin
-    stage1_rows <= seed_rows;
-    stage1_seed <= seed;
+    stage1_error_sum <= inverted_low ^ inverted_high ^ 36'd2;
+    stage1_error_carry <= {error_majority, 1'b0};
+    stage1_seed <= stage0_seed;
     stage1_exp <= q[30:23];
     stage1_sign <= q[31];
     stage1_zero <= q_zero;
@@ -59,18 +75,9 @@ module tcu_recip (
   end
 
   // ERROR TERM
-  // E = 2^36 - M*S, taken as -(row0 + row1) = ~row0 + ~row1 + 2 modulo 2^36.
-  logic [35:0] inverted_low, inverted_high;
-  logic [35:0] error_sum, error_carry, error;
-  logic [34:0] error_majority;
+  logic [35:0] error;
 
-  assign inverted_low = ~stage1_rows[0];
-  assign inverted_high = ~stage1_rows[1];
-  assign error_sum = inverted_low ^ inverted_high ^ 36'd2;
-  assign error_majority = (inverted_low[34:0] & inverted_high[34:0])
-                        | ((inverted_low[34:0] | inverted_high[34:0]) & 35'd2);
-  assign error_carry = {error_majority, 1'b0};
-  assign error = error_sum + error_carry;
+  assign error = stage1_error_sum + stage1_error_carry;
 
   // S * E, PARTLY REDUCED
   logic [3:0][47:0] refine_rows;
@@ -85,12 +92,12 @@ module tcu_recip (
     .rows        (refine_rows)
   );
 
-  logic [3:0][47:0] stage2_rows;
-  logic [7:0]       stage2_exp;
-  logic             stage2_sign;
-  logic             stage2_zero;
-  logic             stage2_inf;
-  logic             stage2_nan;
+  (* stage_register *) logic [3:0][47:0] stage2_rows;
+  (* stage_register *) logic [7:0]       stage2_exp;
+  (* stage_register *) logic             stage2_sign;
+  (* stage_register *) logic             stage2_zero;
+  (* stage_register *) logic             stage2_inf;
+  (* stage_register *) logic             stage2_nan;
 
   always_ff @(posedge clk) begin
     stage2_rows <= refine_rows;
@@ -115,12 +122,12 @@ module tcu_recip (
 
   assign refined = 47'(final_rows[0] + final_rows[1]);
 
-  logic [46:0] stage3_refined;
-  logic [7:0]  stage3_exp;
-  logic        stage3_sign;
-  logic        stage3_zero;
-  logic        stage3_inf;
-  logic        stage3_nan;
+  (* stage_register *) logic [46:0] stage3_refined;
+  (* stage_register *) logic [7:0]  stage3_exp;
+  (* stage_register *) logic        stage3_sign;
+  (* stage_register *) logic        stage3_zero;
+  (* stage_register *) logic        stage3_inf;
+  (* stage_register *) logic        stage3_nan;
 
   always_ff @(posedge clk) begin
     stage3_refined <= refined;
@@ -133,12 +140,10 @@ module tcu_recip (
 
   // ROUND AND PACK
   // Y leads at bit 46 or 45; the biased exponent is 253 - e or 252 - e.
-  logic              lead;
   logic signed [9:0] exponent;
   logic [31:0]       packed_result;
 
-  assign lead = stage3_refined[46];
-  assign exponent = 10'sd252 + $signed({9'b0, lead}) - $signed({2'b0, stage3_exp});
+  assign exponent = 10'sd252 + $signed({9'b0, stage3_refined[46]}) - $signed({2'b0, stage3_exp});
 
   tcu_round_pack #(
     .FRACTION (23),
@@ -146,9 +151,9 @@ module tcu_recip (
   ) u_round (
     .sign     (stage3_sign),
     .exponent (exponent),
-    .fraction (lead ? stage3_refined[45:23] : stage3_refined[44:22]),
-    .round_bit(lead ? stage3_refined[22] : stage3_refined[21]),
-    .sticky   (lead ? |stage3_refined[21:0] : |stage3_refined[20:0]),
+    .fraction (stage3_refined[46] ? stage3_refined[45:23] : stage3_refined[44:22]),
+    .round_bit(stage3_refined[46] ? stage3_refined[22] : stage3_refined[21]),
+    .sticky   (stage3_refined[46] ? |stage3_refined[21:0] : |stage3_refined[20:0]),
     .nan      (stage3_nan),
     .inf      (stage3_zero),
     .inf_sign (stage3_sign),
@@ -156,7 +161,7 @@ module tcu_recip (
     .result   (packed_result)
   );
 
-  logic [31:0] stage4_result;
+  (* stage_register *) logic [31:0] stage4_result;
 
   always_ff @(posedge clk) begin
     stage4_result <= packed_result;

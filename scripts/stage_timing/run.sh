@@ -4,15 +4,16 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 design=$1
 shift
-out_dir=$root/build/arith/stage_timing/$design
+out_dir=${STAGE_TIMING_DIR:-$root/build/arith/stage_timing}/$design
 mkdir -p "$out_dir"
 
+rtl_dir=${RTL_DIR:-$root/rtl}
 units="booth_mul csa_tree lzc round_pack fma2 fadd fmul recip cvt20 f20_fms f20_mul transform reciprocal project derivative tile clock_gate"
 rtl_files="$*"
 for unit in $units; do
-  if [ -f "$root/rtl/tcu_$unit.sv" ]; then rtl_files="$rtl_files $root/rtl/tcu_$unit.sv"; fi
+  if [ -f "$rtl_dir/tcu_$unit.sv" ]; then rtl_files="$rtl_files $rtl_dir/tcu_$unit.sv"; fi
 done
-for file in "$root"/rtl/tcu_tile_*.sv; do
+for file in "$rtl_dir"/tcu_tile_*.sv; do
   if [ -f "$file" ]; then rtl_files="$rtl_files $file"; fi
 done
 
@@ -28,3 +29,11 @@ if ! grep -q "^registers" "$out_dir/stages.txt" || grep -q "^Error" "$out_dir/st
   exit 1
 fi
 grep -E "Chip area|cells$" "$out_dir/stat.txt" | tail -2
+
+# STAGE NAMES
+if [ "$design" = tcu_tile ]; then
+  python3 "$root/scripts/stage_timing/check_names.py" "$out_dir/netlist.v" \
+    u_transform.u_fma2:4 u_transform.u_fadd:3 u_project.u_fmul:3 u_reciprocal.u_recip:4 \
+    'u_derivative.g_lane[0].u_fms:4' 'u_derivative.g_lane[1].u_fms:4' \
+    'u_derivative.g_lane[0].u_mul:2' 'u_derivative.g_lane[1].u_mul:2'
+fi

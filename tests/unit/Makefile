@@ -1,8 +1,9 @@
 ROOT     := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-BUILD    := $(ROOT)/build/arith/unit
+RTL_DIR  ?= $(ROOT)/rtl
+BUILD    ?= $(ROOT)/build/arith/unit
 UNITS    := fma2 fadd fmul recip cvt20 f20_fms f20_mul
 THREADS  ?= 3
-RTL      := $(addprefix $(ROOT)/rtl/tcu_,booth_mul.sv csa_tree.sv lzc.sv round_pack.sv fma2.sv fadd.sv fmul.sv \
+RTL      := $(addprefix $(RTL_DIR)/tcu_,booth_mul.sv csa_tree.sv lzc.sv round_pack.sv fma2.sv fadd.sv fmul.sv \
               recip.sv cvt20.sv f20_fms.sv f20_mul.sv)
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) -Wall -Wno-fatal --top-module arith_bench
 
