@@ -62,11 +62,15 @@
   "plusargs": [
    "+test=workload",
    "+test=slots",
+   "+test=slots +seed=2",
    "+test=credits",
    "+test=matrix",
+   "+test=matrix +seed=2",
    "+test=resets",
+   "+test=resets +seed=2",
    "+test=framing",
    "+test=random +seed=1",
+   "+test=random +seed=2",
    "+test=pairs"
   ]
  },

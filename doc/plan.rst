@@ -344,6 +344,112 @@ still raised, and otherwise keeps ``in_ready`` low until the next commit has
 been swapped in. Without a matrix, the first swap takes place as soon as the
 load is done.
 
+Cycle budget
+------------
+
+The coefficient word binds the schedule. A gradient beat accepted in cycle
+``g`` is issued to the gradient unit's fused two-term unit in cycles ``g + 1``
+to ``g + 16`` (four cycles deep), each pair of halves is added by the FP32
+adder (three cycles deep), and the last sum is staged and written in cycle
+``g + 24``. The first quad of the primitive can be accepted in cycle
+``g + 1`` and reads its word 24 cycles after its acceptance, one cycle after
+the write at the earliest.
+
+==========================================  ================================
+Step                                        Cycle (quad accepted in 0)
+==========================================  ================================
+input register, dispatch register           1, 2
+tile input register (tile cycle 0)          3
+transform issues, q' ready                  tile 0 to 7, about tile 8
+reciprocal, 1/q' ready                      about tile 16
+projection, u, v, w ready                   about tile 20 to 22
+coefficients at the tile input register     tile 25
+six derivative issues                       tile 25 to 30
+tile output register                        tile 35 (top 38)
+output beats 0 and 1                        39, 40
+==========================================  ================================
+
+The latency is 40 cycles against the bound of 44. The texture unit's return
+slot relies on that bound, so extra stages cannot be bought elsewhere. The
+four spare cycles are kept for a deeper cut of the 24-bit multiplies if the
+stage-balance rule needs one.
+
+Modes and clocks
+----------------
+
+========  ==========================  ======================================
+Mode      Clocks                      Use
+========  ==========================  ======================================
+func      ``clk`` 943 ps,             normal operation
+          ``ring_clk`` 4 ns
+shift     both at 10 ns               scan shift with ``scan_en`` high
+========  ==========================  ======================================
+
+``clk`` enters at the west end of the control band. Its tree is an H-tree to
+the sixteen tile clock pins (the middle of each tile's north edge) and to the
+band's branches. Each tile pin is driven early by the tile's own insertion
+delay, read from the tile's timing view, so that registers on both sides of
+a tile boundary see the same edge. The banks' clock pins hang on the register
+tree. ``ring_clk`` reaches only the ring node.
+
+Both resets are asynchronous at the pins and synchronized inside, so every
+flip-flop has a synchronous reset or none. The clocks are unrelated. Four
+signals cross between them: the two resets into their own domains, the commit
+request into ``clk`` and the acknowledgement into ``ring_clk``, each through a
+two-flop synchronizer. The locked shadow is read by the core only while the
+synchronized request is high, so it is a qualified crossing.
+
+Clock gates (``tcu_clock_gate``, an integrated clock gate whose test enable is
+``scan_en``) enable the pipeline stage groups and the matrix banks.
+
+Scan
+----
+
+Scan is full and uses location-ordered chains. Each tile has eight chains,
+and the top has seven core chains and one ring chain, none over 800 flops.
+``scan_in[7:0]`` and ``scan_out[7:0]`` are the top's chains (bit 7 on
+``ring_clk``), and bit ``8 + 8k + j`` is chain ``j`` of tile ``k``. ASAP7 scan
+flops have only an inverted output, so every chain inverts an odd or even
+number of times, and the shift simulation reads the polarity from the netlist.
+
+Tile schedule
+-------------
+
+The tile works in an eight-cycle frame, and its units are shared within the
+frame. The fused two-term unit and the adder are busy at least four cycles in
+eight and run on the free clock. Every other register group is clock-gated by
+its load enable, and each of the 32 matrix elements has its own gate decoded
+from ``mat_we``, ``mat_bank`` and ``mat_index``. The derivatives run on two
+F20 lanes, one for each screen axis, because a single lane would have to fit
+a fused subtract and a multiply into four stages between the coefficients'
+arrival and the output register.
+
+Cycle 0 below is the cycle in which ``pix_valid`` is high at the port, and
+"end of" marks the edge at which a register is loaded.
+
+==========================================  ===============
+Step                                        Tile cycle
+==========================================  ===============
+pixel and epoch input register              end of 0
+matrix and pixel operands                   1 to 8
+``tcu_fma2`` issues (q, s, t, r rows)       2 to 9
+``tcu_fadd`` issues                         7, 9, 11, 13
+q', s', t', r'                              10, 12, 14, 16
+``tcu_recip`` issue and result              14, 18
+``tcu_fmul`` issues for u, v, w             19, 20, 21
+u, v, w and their F20 copies                end of 22 to 24
+``coef_data`` and the F20 copy of 1/q'      end of 25
+derivative issues (both lanes)              27, 28, 29
+derivatives out                             33, 34, 35
+output register, ``res_valid``              end of 35, 36
+==========================================  ===============
+
+Arithmetic latencies are four cycles for ``tcu_fma2``, ``tcu_recip`` and
+``tcu_f20_fms``, three for ``tcu_fadd`` and ``tcu_fmul``, and two for
+``tcu_f20_mul``. Every pipeline register of an arithmetic unit is named
+``stage<N>_<what>``, and the stage-balance script groups the routed tile's
+timing endpoints by unit instance and stage number.
+
 Reference model
 ---------------
 

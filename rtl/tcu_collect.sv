@@ -40,11 +40,15 @@ module tcu_collect #(
   assign beat_valid = res_valid != '0 && !reset;
 
   // OUTPUT REGISTER
-  // Only the tag is gated here. The records are already zero when no tile is
-  // valid, which keeps the valid off the 432 record bits.
+  // The records are zero when no tile is valid, but the tiles leave reset a
+  // few cycles after the core, so the record bits are cleared by the reset.
   always_ff @(posedge clk) begin
     tex_valid <= beat_valid;
-    tex_data[431:0] <= {record_b, record_a};
+    if (reset) begin
+      tex_data[431:0] <= 432'd0;
+    end else begin
+      tex_data[431:0] <= {record_b, record_a};
+    end
     tex_data[479:432] <= beat_valid ? {sequence_q, last, second, slot} : 48'd0;
   end
 

@@ -103,7 +103,9 @@ module tcu_gradient (
 
   always_comb begin
     if (!busy_q) begin
-      matrix_pair = swap_ready ? copy_head[63:0] : active[63:0];
+      // The active copy changes at the end of the cycle after the swap, so a
+      // gradient accepted in that cycle still reads the core copy.
+      matrix_pair = (swap_ready || swap_now) ? copy_head[63:0] : active[63:0];
       gradient_pair = in_pair;
     end else begin
       if (step_q == 4'd1 && swap_now) begin

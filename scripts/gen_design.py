@@ -15,8 +15,9 @@ tile = set(); deps('tcu_tile', tile)
 tile_files = [mods[m][0] for m in sorted(tile, key=lambda m: mods[m][0])]
 rest = [f for f in rtl if f not in tile_files]
 tb = ['tb/tcu_texture_model.sv', 'tb/tcu_ring_master.sv', 'tb/tcu_tb.sv']
-runs = ["+test=workload", "+test=slots", "+test=credits", "+test=matrix", "+test=resets",
-        "+test=framing", "+test=random +seed=1", "+test=pairs"]
+runs = ["+test=workload", "+test=slots", "+test=slots +seed=2", "+test=credits",
+        "+test=matrix", "+test=matrix +seed=2", "+test=resets", "+test=resets +seed=2",
+        "+test=framing", "+test=random +seed=1", "+test=random +seed=2", "+test=pairs"]
 top = {
   "top": "tcu_top", "files": rtl, "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943},

@@ -19,3 +19,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
+
+# The band's register and the top's wiring take 600 ps of each cycle on both
+# sides of the tile, which leaves 315 ps inside for the port-to-register paths.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

@@ -1,0 +1,162 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+THREADS ?= 6
+RTL := $(sort $(wildcard rtl/*.sv))
+COMMON := $(wildcard flow/common/*.tcl)
+
+TILE_BUILD := build/tcu_tile
+TILE_FUNC_SDC := constraints/tcu_tile.func.sdc
+TILE_CONFIG := flow/tile/config.tcl
+TOP_SYNTH_BUILD := build/tcu_top
+
+OPENROAD = env THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) openroad -no_init -no_splash -threads $(THREADS) -exit
+YOSYS = env OMP_NUM_THREADS=$(THREADS) yosys -c
+
+.PHONY: all synth-tile floorplan-tile pdn-tile scan-tile gpl-tile place-tile cts-tile route-tile synth-top \
+	check-place-gate test-place-gate check-floorplan-tile test-floorplan-tile clean-tile FORCE
+
+all: place-tile
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the hash of its inputs. The stamp is
+# rewritten only when that hash changes, so a new date on an unchanged file
+# redoes nothing.
+define stamp
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Runs a stage script with its log, and shows the log's end on failure.
+# $(1) script, $(2) log name, $(3) extra environment
+define run_stage
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	$(OPENROAD) $(1) > $(TILE_BUILD)/logs/$(2).log 2>&1 || { tail -40 $(TILE_BUILD)/logs/$(2).log; exit 1; }
+endef
+
+# TILE SYNTHESIS
+synth-tile: $(TILE_BUILD)/1_synth.v
+
+$(TILE_BUILD)/stamps/1_synth: $(RTL) flow/synth.tcl flow/synth.abc flow/common/platform.tcl flow/common/open.tcl flow/common/synth_report.tcl $(TILE_FUNC_SDC) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/1_synth.v: $(TILE_BUILD)/stamps/1_synth
+	@mkdir -p $(TILE_BUILD)/logs $(TILE_BUILD)/reports
+	env DESIGN=tcu_tile BUILD_DIR=$(TILE_BUILD) BLACKBOXES= RTL_FILES="$(RTL)" \
+		$(YOSYS) flow/synth.tcl > $(TILE_BUILD)/logs/1_synth.log 2>&1 || { tail -40 $(TILE_BUILD)/logs/1_synth.log; exit 1; }
+	env DESIGN=tcu_tile BUILD_DIR=$(TILE_BUILD) NETLIST=$@ SDC_FILE=$(TILE_FUNC_SDC) \
+		$(OPENROAD) flow/common/synth_report.tcl > $(TILE_BUILD)/logs/1_synth_report.log 2>&1 || { tail -40 $(TILE_BUILD)/logs/1_synth_report.log; exit 1; }
+	@grep "^synth " $(TILE_BUILD)/logs/1_synth_report.log
+
+# TILE FLOORPLAN, GRID AND SCAN
+floorplan-tile: $(TILE_BUILD)/2_floorplan.odb
+pdn-tile: $(TILE_BUILD)/2_pdn.odb
+scan-tile: $(TILE_BUILD)/3_scan.odb
+
+$(TILE_BUILD)/stamps/2_floorplan: $(TILE_BUILD)/1_synth.v flow/tile/floorplan.tcl $(TILE_CONFIG) $(COMMON) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_BUILD)/stamps/2_floorplan
+	$(call run_stage,flow/tile/floorplan.tcl,2_floorplan)
+	@cat $(TILE_BUILD)/reports/floorplan.txt
+
+$(TILE_BUILD)/stamps/2_pdn: $(TILE_BUILD)/2_floorplan.odb flow/tile/pdn.tcl $(TILE_CONFIG) $(COMMON) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/2_pdn.odb: $(TILE_BUILD)/stamps/2_pdn
+	$(call run_stage,flow/tile/pdn.tcl,2_pdn)
+
+$(TILE_BUILD)/stamps/3_scan: $(TILE_BUILD)/2_pdn.odb flow/tile/scan.tcl flow/scan/scan.tcl $(TILE_CONFIG) $(COMMON) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/3_scan.odb: $(TILE_BUILD)/stamps/3_scan
+	$(call run_stage,flow/tile/scan.tcl,3_scan)
+
+# TILE PLACEMENT
+gpl-tile: $(TILE_BUILD)/4_1_gpl.odb
+place-tile: $(TILE_BUILD)/4_place.odb
+
+$(TILE_BUILD)/stamps/4_1_gpl: $(TILE_BUILD)/3_scan.odb flow/tile/gpl.tcl flow/scan/scan.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/4_1_gpl.odb: $(TILE_BUILD)/stamps/4_1_gpl
+	$(call run_stage,flow/tile/gpl.tcl,4_1_gpl)
+	@cat $(TILE_BUILD)/reports/scan_chains.txt
+
+$(TILE_BUILD)/stamps/4_place: $(TILE_BUILD)/4_1_gpl.odb flow/tile/place.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/stamps/4_place
+	$(call run_stage,flow/tile/place.tcl,4_place)
+	@cat $(TILE_BUILD)/reports/4_place.txt
+
+# TILE CLOCK TREE AND ROUTING
+cts-tile: $(TILE_BUILD)/5_cts.odb
+route-tile: $(TILE_BUILD)/6_route.odb
+
+$(TILE_BUILD)/stamps/5_cts: $(TILE_BUILD)/4_place.odb flow/tile/cts.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/stamps/5_cts
+	$(call run_stage,flow/tile/cts.tcl,5_cts)
+	@cat $(TILE_BUILD)/reports/5_cts.txt
+
+$(TILE_BUILD)/stamps/6_route: $(TILE_BUILD)/5_cts.odb flow/tile/route.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/stamps/6_route
+	$(call run_stage,flow/tile/route.tcl,6_route)
+
+$(TILE_BUILD)/%.odb: export SDC_FILE = $(TILE_FUNC_SDC)
+$(TILE_BUILD)/%.odb: export BUILD_DIR = $(TILE_BUILD)
+
+# TILE CHECKS
+# Run by CI after global placement.
+check-place-gate: $(TILE_BUILD)/4_1_gpl.odb
+	env DESIGN=tcu_tile ODB=$< SDC_FILE=$(TILE_FUNC_SDC) CONFIG=$(TILE_CONFIG) \
+		$(OPENROAD) scripts/check_place_gate.tcl
+
+# Each bad input in tests/cases must make the gate fail.
+GATE_CASES := SDC_FILE=tests/cases/tcu_tile.unmatched.sdc \
+	SDC_FILE=tests/cases/tcu_tile.unconstrained.sdc \
+	GATE_EDIT=tests/cases/gate_open_supply.tcl
+
+test-place-gate: $(TILE_BUILD)/4_1_gpl.odb
+	@for case in $(GATE_CASES); do \
+	  if env SDC_FILE=$(TILE_FUNC_SDC) $$case DESIGN=tcu_tile ODB=$< CONFIG=$(TILE_CONFIG) \
+	    $(OPENROAD) scripts/check_place_gate.tcl > $(TILE_BUILD)/logs/gate_case.log 2>&1; then \
+	    echo "place gate passed on $$case"; exit 1; \
+	  fi; \
+	  echo "place gate fails on $$case: $$(grep -m1 '^FAIL' $(TILE_BUILD)/logs/gate_case.log)"; \
+	done
+
+check-floorplan-tile: $(TILE_BUILD)/4_1_gpl.odb
+	env THREADS=$(THREADS) openroad -no_init -no_splash -threads $(THREADS) -exit -python \
+		scripts/check_floorplan.py --level tile --odb $< --config $(TILE_CONFIG) \
+		--start-odb $(TILE_BUILD)/3_scan.odb
+
+test-floorplan-tile: $(TILE_BUILD)/4_1_gpl.odb
+	@if openroad -no_init -no_splash -exit -python scripts/check_floorplan.py --level tile --odb $< \
+	    --start-odb $(TILE_BUILD)/3_scan.odb --config tests/cases/tile_bad_config.tcl > $(TILE_BUILD)/logs/floorplan_case.log 2>&1; then \
+	  echo "floorplan check passed on tests/cases/tile_bad_config.tcl"; exit 1; \
+	fi
+	@grep '^FAIL' $(TILE_BUILD)/logs/floorplan_case.log
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
+
+# TOP SYNTHESIS
+# The tile and the SRAMs stay black boxes. The top's own stages come from flow/top.mk.
+synth-top: $(TOP_SYNTH_BUILD)/1_synth.v
+
+$(TOP_SYNTH_BUILD)/stamps/1_synth: $(RTL) flow/synth.tcl flow/synth.abc flow/common/platform.tcl FORCE
+	$(stamp)
+
+$(TOP_SYNTH_BUILD)/1_synth.v: $(TOP_SYNTH_BUILD)/stamps/1_synth
+	@mkdir -p $(TOP_SYNTH_BUILD)/logs $(TOP_SYNTH_BUILD)/reports
+	env DESIGN=tcu_top BUILD_DIR=$(TOP_SYNTH_BUILD) BLACKBOXES=tcu_tile RTL_FILES="$(RTL)" \
+		$(YOSYS) flow/synth.tcl > $(TOP_SYNTH_BUILD)/logs/1_synth.log 2>&1 || { tail -40 $(TOP_SYNTH_BUILD)/logs/1_synth.log; exit 1; }
+	@grep -E "cells$$|Chip area" $(TOP_SYNTH_BUILD)/reports/synth_stat.txt | head -2
+
+include flow/top.mk

@@ -1,0 +1,49 @@
+set_units -time ps -capacitance fF
+
+# CLOCK CLK
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Shift mode holds the scan enable high. The clock gates pass every edge and
+# the flops take SI.
+set_case_analysis 1 [get_ports scan_en]
+
+# ENVIRONMENT
+set data_inputs [get_ports {rst_n pix_valid pix_data[*] pix_epoch coef_data[*] mat_we mat_bank mat_index[*] mat_data[*]}]
+set data_outputs [get_ports {res_valid res_data[*]}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $scan_inputs
+set_load 5 $data_outputs
+set_load 5 $scan_outputs
+
+# DESIGN RULES
+set_max_fanout 16 [current_design]
+
+# BAND INTERFACE
+# Shift gives every port 40% of the 10 ns period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 4000 $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max 4000 $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs
+
+# SCAN INTERFACE
+set_input_delay {*}$outside -max 4000 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 4000 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

@@ -1,0 +1,29 @@
+set stage_dir [file dirname [file normalize [info script]]]
+source $stage_dir/config.tcl
+set build_dir $::env(BUILD_DIR)
+source $stage_dir/../common/open.tcl
+read_stage $build_dir/2_floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# GRID
+# M1 and M2 follow the rails, M5 and M6 form the mesh. The M6 straps are the
+# tile's supply pins, which the top reaches from M7 and above.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage $build_dir/2_pdn.odb

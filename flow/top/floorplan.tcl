@@ -1,0 +1,163 @@
+source $::env(FLOW_DIR)/top/read.tcl
+read_top_lefs
+
+read_verilog $::env(TOP_NETLIST)
+link_design tcu_top
+set ::scan_enable_free 1
+read_sdc $::env(TOP_SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+
+# FLOORPLAN PARAMETERS (um)
+set tiles $::env(TILES)
+set channel 10.0
+set band_height 57.0
+set west_margin 15.0
+set east_margin 15.0
+set south_margin 10.0
+set core_margin 0.54
+set keepout 40.0
+set bank_gap 24.0
+set macro_halo 2.0
+
+# Tiles and banks go on a grid that keeps them on sites, rows and the M4/M5 tracks.
+set row_height 0.27
+set x_grid 0.432
+set y_grid 2.16
+proc snap {value grid} { expr {round($value / $grid) * $grid} }
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+
+# ARRAY
+set tile_master [[ord::get_db] findMaster tcu_tile]
+set bank_master [[ord::get_db] findMaster fakeram7_64x256]
+set tile_width [um [$tile_master getWidth]]
+set tile_height [um [$tile_master getHeight]]
+set bank_width [um [$bank_master getWidth]]
+set bank_height [um [$bank_master getHeight]]
+
+if {$tiles % 2 || $tiles < 12 || $tiles > 16} { error "TILES must be 12, 14 or 16, not $tiles" }
+set pairs [expr {$tiles / 2}]
+set west_rows [expr {($pairs + 1) / 2}]
+
+# Tile 2p takes pixel A and 2p + 1 pixel B. Pairs fill the western columns first, north to south.
+proc tile_slot {index} {
+    set pair [expr {$index / 2}]
+    if {$pair < $::west_rows} {
+        return [list [expr {$index % 2}] $pair]
+    }
+    return [list [expr {2 + $index % 2}] [expr {$pair - $::west_rows}]]
+}
+
+# Tile pitches are rounded up to the grid, so no channel comes out below its width.
+set x_pitch [snap_up [expr {$tile_width + $channel}] $x_grid]
+set y_pitch [snap_up [expr {$tile_height + $channel}] $y_grid]
+set array_x [snap_up $west_margin $x_grid]
+set array_y [snap_up $south_margin $y_grid]
+set array_top [expr {$array_y + ($west_rows - 1) * $y_pitch + $tile_height}]
+set die_width [snap_up [expr {$array_x + 3 * $x_pitch + $tile_width + $east_margin}] $x_grid]
+set die_height [snap_up [expr {$array_top + $channel + $band_height}] $row_height]
+set band_bottom [expr {$die_height - $band_height}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# TILES
+set tile_instances {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tcu_tile"} continue
+    if {![regexp {(\d+)\D*$} [$inst getName] -> index]} { error "no tile index in [$inst getName]" }
+    dict set tile_instances [scan $index %d] $inst
+}
+if {[dict size $tile_instances] != $tiles} { error "netlist has [dict size $tile_instances] tiles, TILES is $tiles" }
+
+set tile_origins {}
+dict for {index inst} $tile_instances {
+    lassign [tile_slot $index] column row
+    set x [expr {$array_x + $column * $x_pitch}]
+    set y [expr {$array_y + ($west_rows - 1 - $row) * $y_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    dict set tile_origins $index [list $x $y]
+}
+
+# The eastern column's trunk must come down beside the keep-out, not under it.
+set pin_reach 0
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set pin_reach [expr {max($pin_reach, [um [[$mterm getBBox] xMax]])}]
+}
+set trunk_east [expr {$array_x + 3 * $x_pitch + $pin_reach}]
+if {$trunk_east > $die_width - $keepout} {
+    error [format "tile pins of the eastern column reach x = %.3f um, under the keep-out from %.3f um" $trunk_east [expr {$die_width - $keepout}]]
+}
+
+# BANKS
+# Bank 0 is mirrored so that both pin edges face the registers between the banks. Both sit
+# against the north edge, which leaves the band's south strip to the east-west wiring.
+set banks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { lappend banks $inst }
+}
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+if {[llength $banks] != 2} { error "expected two fakeram7_64x256 instances, found [llength $banks]" }
+set bank_y [expr {floor(($die_height - $core_margin - $bank_height) / $y_grid) * $y_grid}]
+set bank_x [list [snap [expr {$die_width / 2 - $bank_gap / 2 - $bank_width}] $x_grid] [snap [expr {$die_width / 2 + $bank_gap / 2}] $x_grid]]
+foreach inst $banks x $bank_x orientation {MY R0} {
+    place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# KEEP-OUT
+# Placement and routing are barred through M7 in the northeast corner. M8 and M9 may cross it.
+set keepout_box [list [dbu [expr {$die_width - $keepout}]] [dbu [expr {$die_height - $keepout}]] [dbu $die_width] [dbu $die_height]]
+odb::dbBlockage_create $block {*}$keepout_box
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keepout_box
+}
+
+# cut_rows ignores blockages, so rows are shortened by hand to end a halo short of the keep-out
+set row_end [expr {[lindex $keepout_box 0] - [dbu $macro_halo]}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [lindex $keepout_box 1] || [$box xMax] <= $row_end} continue
+    lassign [$row getOrigin] x y
+    set site [$row getSite]
+    set sites [expr {($row_end - $x) / [$site getWidth]}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# PINS
+source $::env(FLOW_DIR)/top/pins.tcl
+
+# ROWS AND TAPS
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# POWER GRID
+source $::env(FLOW_DIR)/top/pdn.tcl
+
+# REPORT
+set macro_area [expr {$tiles * $tile_width * $tile_height + 2 * $bank_width * $bank_height}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { set cell_area [expr {$cell_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}] }
+}
+set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
+set free_area [expr {$core_area - $macro_area - $keepout * $keepout}]
+puts [format "floorplan: die %.3f x %.3f um, band %.1f um, %d tiles of %.2f x %.2f um" $die_width $die_height $band_height $tiles $tile_width $tile_height]
+puts [format "floorplan: channels %.3f um between columns, %.3f um between rows, %.3f um below the band" \
+    [expr {$x_pitch - $tile_width}] [expr {$y_pitch - $tile_height}] [expr {$band_bottom - $array_top}]]
+puts [format "floorplan: cells %.0f um2 in %.0f um2 free of macros and keep-out, %.1f%% utilization" $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
+foreach inst $banks { puts "floorplan: [$inst getName] at [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]] [$inst getOrient]" }
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def

@@ -1,0 +1,65 @@
+source $::env(FLOW_DIR)/top/read.tcl
+read_db $build/2_floorplan.odb
+set ::scan_enable_free 1
+read_sdc $::env(TOP_SDC)
+set_top_rc
+set_top_dont_use
+set reports $build/reports
+file mkdir $reports
+
+proc report_step {name} {
+    puts [format "%s: setup WNS at SS %.1f ps, TNS %.0f ps, hold WNS at FF %.1f ps, %d instances" $name \
+        [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff] \
+        [llength [get_cells *]]]
+}
+
+# COLUMN FENCES
+source $::env(FLOW_DIR)/top/fences.tcl
+
+# GLOBAL PLACEMENT
+# The band is lightly filled, so the density target only spreads the top's logic enough to route.
+# Routability mode stays off. The congestion it sees is over the tiles, where inflating cells
+# cannot help, and with the column fences it inflated them by 87% and diverged (GPL-0305).
+set place_density 0.55
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_connect
+estimate_parasitics -placement
+report_step "global placement"
+
+if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
+    write_db $build/3_gpl.odb
+    write_def $build/3_gpl.def
+    exit
+}
+
+# REPAIR
+buffer_ports
+repair_design -slew_margin 10 -cap_margin 10
+join_fences
+detailed_placement
+estimate_parasitics -placement
+report_step "repair design"
+
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
+join_fences
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_step "repair timing"
+
+# REPORTS
+proc report_to {file script} {
+    sta::redirect_file_begin $::reports/$file
+    uplevel 1 $script
+    sta::redirect_file_end
+}
+report_to 3_place_setup_ss.rpt { report_checks -corner ss -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 }
+report_to 3_place_hold_ff.rpt { report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 }
+report_to 3_place_electrical.rpt { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+report_to 3_place_area.rpt { report_design_area; report_cell_usage }
+report_step "placed"
+
+write_db $build/3_place.odb
+write_def $build/3_place.def
