@@ -13,7 +13,8 @@ TOP_SYNTH_BUILD := build/tcu_top
 OPENROAD = env THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS = env OMP_NUM_THREADS=$(THREADS) yosys -c
 
-.PHONY: all synth-tile floorplan-tile pdn-tile scan-tile gpl-tile place-tile cts-tile route-tile synth-top \
+.PHONY: all synth-tile floorplan-tile pdn-tile scan-tile gpl-tile place-tile cts-tile groute-tile route-tile final-tile \
+	views-tile signoff-tile stage-balance test-stage-balance synth-top \
 	check-place-gate test-place-gate check-floorplan-tile test-floorplan-tile clean-tile FORCE
 
 all: place-tile
@@ -93,20 +94,58 @@ $(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/stamps/4_place
 
 # TILE CLOCK TREE AND ROUTING
 cts-tile: $(TILE_BUILD)/5_cts.odb
-route-tile: $(TILE_BUILD)/6_route.odb
+groute-tile: $(TILE_BUILD)/6_1_grt.odb
+route-tile: $(TILE_BUILD)/6_2_route.odb
+final-tile: $(TILE_BUILD)/6_final.gds
 
-$(TILE_BUILD)/stamps/5_cts: $(TILE_BUILD)/4_place.odb flow/tile/cts.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
+$(TILE_BUILD)/stamps/5_cts: $(TILE_BUILD)/4_place.odb flow/tile/cts.tcl flow/tile/clock.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
 	$(stamp)
 
 $(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/stamps/5_cts
 	$(call run_stage,flow/tile/cts.tcl,5_cts)
-	@cat $(TILE_BUILD)/reports/5_cts.txt
+	@cat $(TILE_BUILD)/reports/5_cts.clock.txt $(TILE_BUILD)/reports/5_cts.txt
 
-$(TILE_BUILD)/stamps/6_route: $(TILE_BUILD)/5_cts.odb flow/tile/route.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
+$(TILE_BUILD)/stamps/6_1_grt: $(TILE_BUILD)/5_cts.odb flow/tile/groute.tcl flow/tile/clock.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
 	$(stamp)
 
-$(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/stamps/6_route
-	$(call run_stage,flow/tile/route.tcl,6_route)
+$(TILE_BUILD)/6_1_grt.odb: $(TILE_BUILD)/stamps/6_1_grt
+	$(call run_stage,flow/tile/groute.tcl,6_1_grt)
+	@cat $(TILE_BUILD)/reports/6_1_grt.txt
+
+$(TILE_BUILD)/stamps/6_2_route: $(TILE_BUILD)/6_1_grt.odb flow/tile/route.tcl $(TILE_CONFIG) $(COMMON) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/6_2_route.odb: $(TILE_BUILD)/stamps/6_2_route
+	$(call run_stage,flow/tile/route.tcl,6_2_route)
+	@cat $(TILE_BUILD)/reports/6_2_route.txt
+
+# The final stage takes the ECO's database when there is one.
+TILE_ROUTED := $(TILE_BUILD)/6_2_route.odb
+ifneq ($(wildcard flow/tile/eco.tcl),)
+TILE_ROUTED := $(TILE_BUILD)/6_3_eco.odb
+endif
+
+$(TILE_BUILD)/stamps/6_3_eco: $(TILE_BUILD)/6_2_route.odb flow/tile/eco.tcl flow/tile/clock.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/6_3_eco.odb: $(TILE_BUILD)/stamps/6_3_eco
+	$(call run_stage,flow/tile/eco.tcl,6_3_eco)
+	@cat $(TILE_BUILD)/reports/6_3_eco.txt
+
+$(TILE_BUILD)/stamps/6_final: $(TILE_ROUTED) flow/tile/finish.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def &: $(TILE_BUILD)/stamps/6_final
+	env ROUTED_ODB=$(TILE_ROUTED) $(call run_stage,flow/tile/finish.tcl,6_final)
+	@cat $(TILE_BUILD)/reports/6_final.txt
+
+# The DEF's LEF paths are given absolute, so the stream keeps its vias
+# wherever it is run from.
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def flow/tile/stream.py
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF=$< GDS=$@.partial DESIGN=tcu_tile \
+		klayout -zz -r flow/tile/stream.py > $(TILE_BUILD)/logs/6_final_gds.log 2>&1 || { tail -40 $(TILE_BUILD)/logs/6_final_gds.log; exit 1; }
+	mv $@.partial $@
+	@grep -E "^(stream|ERROR)" $(TILE_BUILD)/logs/6_final_gds.log
 
 $(TILE_BUILD)/%.odb: export SDC_FILE = $(TILE_FUNC_SDC)
 $(TILE_BUILD)/%.odb: export BUILD_DIR = $(TILE_BUILD)
@@ -160,3 +199,4 @@ $(TOP_SYNTH_BUILD)/1_synth.v: $(TOP_SYNTH_BUILD)/stamps/1_synth
 	@grep -E "cells$$|Chip area" $(TOP_SYNTH_BUILD)/reports/synth_stat.txt | head -2
 
 include flow/top.mk
+include flow/ci.mk

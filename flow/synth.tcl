@@ -28,6 +28,12 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# read_slang hands a black-boxed tile its generate variable as a parameter,
+# which netlist readers reject. Tiles have no parameters.
+foreach module $::env(BLACKBOXES) {
+  setparam -unset copy t:$module
+}
+
 # COARSE SYNTHESIS
 # Adders go to Kogge-Stone carry trees and multipliers to Booth arrays. The kit's
 # full-adder map is left out, so ABC maps the adder cells itself.
