@@ -1,0 +1,29 @@
+# PROJECT CHECKS
+# Targets that the sign-off command does not measure. Each has a test-
+# target that runs it on a bad input and must see it fail.
+LATENCY_BENCH ?= build/signoff/tcu_top/bench
+VT_TILE_ODB ?= $(TILE_BUILD)/4_place.odb
+VT_TOP_ODB ?= $(TOP_SYNTH_BUILD)/3_place.odb
+OPENROAD_PYTHON = openroad -no_init -no_splash -exit -python
+
+.PHONY: check-latency test-latency check-vt test-vt
+
+check-latency:
+	python3 scripts/check_latency.py $(LATENCY_BENCH)
+
+test-latency:
+	@if python3 scripts/check_latency.py tests/cases/latency_bad > /dev/null; then \
+	  echo "latency check passed on tests/cases/latency_bad"; exit 1; \
+	fi
+	@echo "latency check fails on tests/cases/latency_bad"
+
+check-vt:
+	$(OPENROAD_PYTHON) scripts/check_vt.py --odb $(VT_TILE_ODB)
+	$(OPENROAD_PYTHON) scripts/check_vt.py --odb $(VT_TOP_ODB)
+
+# The placed tile holds some SLVT, so a limit of zero must fail.
+test-vt:
+	@if $(OPENROAD_PYTHON) scripts/check_vt.py --odb $(VT_TILE_ODB) --limit 0 > /dev/null 2>&1; then \
+	  echo "vt check passed with a limit of 0"; exit 1; \
+	fi
+	@echo "vt check fails with a limit of 0"
