@@ -494,3 +494,8 @@ line out. Matrix 0 is a projective texture matrix and matrix 1 the identity.
 Primitives 7, 19, 28, 37, 46 and 55 carry special values, in order: q' exactly
 zero, q' negative, overflow and flush, NaN and infinity inputs, subnormal
 inputs, and rows that cancel exactly.
+Primitives 3, 24, 31, 42, 51 and 60 are aimed at rounding corners that
+random values seldom reach: an exact F20 tie of 1/q', a sticky bit that only
+the lowest bit of the smaller product sets, and products that cancel down to
+the last bit of the window. Their gradient beats carry the same sticky case
+for the gradient unit under matrices 2 and 3.

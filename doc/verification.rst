@@ -1,0 +1,186 @@
+Cofferdam-TCU verification
+==========================
+
+The top-level testbench ``tcu_tb`` drives ``tcu_top`` through its ports only.
+It feeds primitives from the case pool on the input stream, returns credits
+from a texture unit model (``tcu_texture_model``), and loads matrices through a
+ring master (``tcu_ring_master``) that also checks every forwarded ring beat.
+Every output beat is compared with the reference model's records, so the bench
+needs no knowledge of the tile pipeline. The bench stops with ``BENCH PASS`` or
+``BENCH FAIL`` and prints each error as a ``BENCH ERROR`` line.
+
+The arithmetic units have their own benches in ``tests/unit``, which run the
+``arith_`` case files. Those benches are not counted at sign-off, so we bring
+every arithmetic corner that matters to the ports of ``tcu_top`` as well.
+
+Runs
+----
+
+Each run is selected by ``+test=`` and an optional ``+seed=``, and a run
+listed with (1, 2) is run with seeds 1 and 2. All twelve runs take 7.4 s of
+simulation together.
+
+==================  ===================================================================
+Run                 Traffic
+==================  ===================================================================
+``workload``        200 primitives of 8 or 16 quads at full rate, with a commit every
+                    40 primitives that walks through all four matrices
+``slots`` (1, 2)    440 short primitives (0 to 7 quads), so the 128 slots wrap several
+                    times, with commits of matrices 2 and 3
+``credits``         slow, burst, starved, spurious and random credit returns
+``matrix`` (1, 2)   commits in every phase of the previous swap, rejected and foreign
+                    ring beats inside a load, a mixed matrix refused while locked,
+                    swaps among one-quad primitives, a commit retried until the lock
+                    falls
+``resets`` (1, 2)   core and ring resets alone and together, in every cycle of the
+                    request and acknowledgement crossings, in mid-load, with beats
+                    held in the texture unit, and at longer than minimum length
+``framing``         quad beats where a gradient is expected, empty primitives, stray
+                    ``in_first`` and ``in_last``, and 60 primitives with random framing
+                    faults, all under the identity matrix
+``random`` (1, 2)   random primitive lengths, leads and gaps, credit policies, commits,
+                    foreign ring beats and both resets
+``pairs``           long primitives at one beat a cycle, every length from 0 to 11
+                    quads, and gaps of 0 to 9 cycles between quads, under matrix 3
+==================  ===================================================================
+
+Checks
+------
+
+The bench keeps its own model of the input framing, the pair rotation, the
+credit count and the slots, and judges the ports against it in every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Message on failure
+   * - ``in_ready`` equals the model in every cycle outside reset
+     - ``in_ready X, expected Y``
+   * - Each output beat leaves at the latency of the first quad (at most 44
+       cycles) after its quad
+     - ``output beat ... left in cycle``, ``... missing``, ``latency N cycles,
+       over the bound``
+   * - Tag (slot, beat, last, sequence number)
+     - ``tag slot ...``
+   * - Both pixel records equal the pool record of an allowed matrix, and every
+       quad of a primitive uses the same matrix
+     - ``records of pool entry J beat B ... match no allowed matrix``, ``...
+       leave the matrix of the entry's earlier quads``
+   * - ``tex_data`` is zero while ``tex_valid`` is low
+     - ``tex_data ... while tex_valid is low``
+   * - Reset timing of ``in_ready`` and ``tex_valid``, and wake-up only with a
+       raised commit
+     - ``in_ready high in cycle k + N of rst_n``, ``tex_valid high in cycle k +
+       N``, ``in_ready rose after rst_n with no commit to take``
+   * - The texture unit never holds more than 64 beats
+     - ``texture unit holds N beats, more than 64``
+   * - Shadow lock and ring forwarding
+     - ``element N consumed ... after a commit locked the shadow``, ``beat for a
+       later node was consumed or lost``
+   * - Watchdog (40,000 cycles, 60,000 for ``matrix`` and ``resets``)
+     - ``watchdog: run ... still going``
+
+Case pool
+---------
+
+``model/gen_cases.py`` writes the pool from fixed seeds: four matrices, 64
+primitives of one gradient beat and 16 quad beats each, and the expected
+coefficient bus and records of every primitive under every matrix. Matrix 0 is
+the projector and matrix 1 the identity. Primitives 7, 19, 28, 37, 46 and 55
+carry the special values listed in the specification.
+
+Primitives 3, 24, 31, 42, 51 and 60 are targeted. Each puts a rounding or
+normalization corner of one arithmetic unit at the ports in every one of its
+beats, so any primitive of four quads or more brings the corner to all sixteen
+tiles. The generator checks each case against the exact arithmetic of
+``tcu_arith.py`` and stops if the corner does not occur.
+
+==========  =========================================================================
+Case        Corner
+==========  =========================================================================
+tie         pixel (0, 0, 0, q) with 1/q' exactly half an F20 unit above an even F20
+            value, so the F20 copy of 1/q' must round down
+sticky      s and t such that in row 0 the product m1 * t loses only its lowest bit
+            below the ``tcu_fma2`` window, and the exact sum is one unit from a
+            rounding tie, so the sticky bit decides the result
+cancel      s and t such that the row 0 products cancel to 2^-27 of their size with
+            m1 * t the larger, so the difference is negative with its leading one
+            at bit 24 of the window
+gradient    in both axes, lanes 2 and 3 meet the sticky corner of the gradient unit
+            (lane 2 has its lowest set bit at fraction bit 20), and lane 0 moves the
+            row 1 coefficient onto an F20 tie
+==========  =========================================================================
+
+The pixel cases of the six primitives pair up every two of tie, sticky and
+cancel, in both orders, so each case reaches even and odd tiles. The tie case
+holds under every matrix. The sticky and cancel cases need elements 0 and 1 of
+the projector, and the gradient case needs a row built for it, so matrices 2
+and 3 are random apart from shared elements 0, 1, 4, 6 and 7, and element 15 is
+a power of two. The gradient corner therefore shows under matrices 2 and 3
+only.
+
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants over all of the RTL and 20 in control logic and runs
+the twelve runs on each. Before the targeted primitives, six mutants survived.
+The targeted cases now catch the four arithmetic ones, each in several runs,
+and we argue below that the other two change no port.
+
+======  ========================================================  ==========================================
+Mutant  Change                                                    Caught by (first message)
+======  ========================================================  ==========================================
+0       ``u_gradient.u_fma2.u_b_trailing``: fraction bit 20 of    ``pairs``: pool entry 3, pixel A dv/dx
+        b read as 0, so the trailing count is too large           expected b22c4 seen b383d
+9       tile 1 ``tcu_fma2``: bit 1 of ``cd_trailing + 3``         ``pairs``: pool entry 3, pixel B u
+        inverted                                                  expected c099569b seen c099569a
+22      tile 6 ``tcu_cvt20`` of 1/q': ties always round up        ``framing``: pool entry 42, pixel A du/dx
+                                                                  expected 314f6 seen 314f7
+29      tile 7 ``tcu_fma2`` reverse leading-zero count off by     ``pairs``: pool entry 24, pixel B u
+        one for a leading one at bit 24                           expected b495dc41 seen b4380e4d
+100     tile 8: ``low_half`` always high                          survives, see below
+108     ``u_matrix.mat_we`` high during reset                     survives, see below
+======  ========================================================  ==========================================
+
+Run on their own, mutants 9, 22 and 29 fail ten or more of the twelve runs,
+and mutant 0 fails every run that commits matrix 2 or 3. Every run passes with
+no mutant.
+
+=============================  ============  ============
+Figure                         Before        After
+=============================  ============  ============
+Mutants caught, all RTL        26 of 30      30 of 30
+Mutants caught, control        18 of 20      18 of 20
+Line coverage                  584 of 584    584 of 584
+Branch coverage                232 of 232    232 of 232
+Simulation time, twelve runs   5.9 s         7.4 s
+=============================  ============  ============
+
+One mutant of the first draw is proved equivalent and one is set aside, and in
+the control draw two are proved equivalent and four set aside. The sign-off
+bars are 85 % and 70 %.
+
+Known weaknesses
+----------------
+
+* ``low_half`` stuck high in a tile (mutant 100) changes only power. The low
+  half register is read by the row adder in tile cycles 7, 9, 11 and 13 of a
+  pixel, and the cycle before each of them is a load cycle of the same pixel
+  in the correct design. A register loaded in every cycle therefore holds the
+  same value whenever it is read, under any input sequence.
+* ``mat_we`` high during a core reset (mutant 108) repeats the last bank write.
+  The bank, index and data registers load only while a matrix is loaded, so
+  they hold the last write of that load, and writing it again changes nothing.
+  When the reset cuts that last write, the spurious write goes into the spare
+  bank, and every bank is written in full by a complete load before a swap
+  lets any pixel read it. At power-up the write lands in a bank that is read
+  only after such a load. No port shows the difference.
+* The gradient unit's sticky corner is met only under matrices 2 and 3, and
+  the transform's sticky and cancel corners only under matrices 0, 2 and 3.
+  The ``framing`` run, which uses the identity, reaches only the tie corner.
+* The targeted cases cover the places where mutants survived. Other rounding
+  corners of the same units reach the ports only through the random traffic.
+* ``scan_en`` is held low, so the clock gates' test enables and the scan ports
+  are not exercised.
