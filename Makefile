@@ -105,14 +105,14 @@ $(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/stamps/5_cts
 	$(call run_stage,flow/tile/cts.tcl,5_cts)
 	@cat $(TILE_BUILD)/reports/5_cts.clock.txt $(TILE_BUILD)/reports/5_cts.txt
 
-$(TILE_BUILD)/stamps/6_1_grt: $(TILE_BUILD)/5_cts.odb flow/tile/groute.tcl flow/tile/clock.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
+$(TILE_BUILD)/stamps/6_1_grt: $(TILE_BUILD)/5_cts.odb flow/tile/groute.tcl flow/tile/clock.tcl flow/tile/pins.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
 	$(stamp)
 
 $(TILE_BUILD)/6_1_grt.odb: $(TILE_BUILD)/stamps/6_1_grt
 	$(call run_stage,flow/tile/groute.tcl,6_1_grt)
 	@cat $(TILE_BUILD)/reports/6_1_grt.txt
 
-$(TILE_BUILD)/stamps/6_2_route: $(TILE_BUILD)/6_1_grt.odb flow/tile/route.tcl $(TILE_CONFIG) $(COMMON) FORCE
+$(TILE_BUILD)/stamps/6_2_route: $(TILE_BUILD)/6_1_grt.odb flow/tile/route.tcl flow/tile/clock.tcl flow/tile/extract.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
 	$(stamp)
 
 $(TILE_BUILD)/6_2_route.odb: $(TILE_BUILD)/stamps/6_2_route
@@ -132,12 +132,14 @@ $(TILE_BUILD)/6_3_eco.odb: $(TILE_BUILD)/stamps/6_3_eco
 	$(call run_stage,flow/tile/eco.tcl,6_3_eco)
 	@cat $(TILE_BUILD)/reports/6_3_eco.txt
 
-$(TILE_BUILD)/stamps/6_final: $(TILE_ROUTED) flow/tile/finish.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
+$(TILE_BUILD)/stamps/6_final: $(TILE_ROUTED) flow/tile/finish.tcl flow/tile/clock.tcl flow/tile/extract.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
 	$(stamp)
 
-$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def &: $(TILE_BUILD)/stamps/6_final
-	env ROUTED_ODB=$(TILE_ROUTED) $(call run_stage,flow/tile/finish.tcl,6_final)
+$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef &: $(TILE_BUILD)/stamps/6_final
+	$(call run_stage,flow/tile/finish.tcl,6_final)
 	@cat $(TILE_BUILD)/reports/6_final.txt
+
+$(TILE_BUILD)/6_final.odb: export ROUTED_ODB = $(TILE_ROUTED)
 
 # The DEF's LEF paths are given absolute, so the stream keeps its vias
 # wherever it is run from.
@@ -149,6 +151,59 @@ $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def flow/tile/stream.py
 
 $(TILE_BUILD)/%.odb: export SDC_FILE = $(TILE_FUNC_SDC)
 $(TILE_BUILD)/%.odb: export BUILD_DIR = $(TILE_BUILD)
+
+# TILE VIEWS
+# Every timing view is written in a session with its corner alone, from the
+# functional constraints without the clock port's driving cell.
+TILE_VIEWS := $(TILE_BUILD)/tcu_tile.lef $(TILE_BUILD)/tcu_tile.v \
+	$(TILE_BUILD)/tcu_tile_SS.lib $(TILE_BUILD)/tcu_tile_TT.lib $(TILE_BUILD)/tcu_tile_FF.lib
+views-tile: $(TILE_VIEWS)
+
+$(TILE_BUILD)/stamps/views: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/tile/abstract.tcl \
+	flow/tile/timing_model.tcl $(TILE_CONFIG) flow/common/platform.tcl $(TILE_FUNC_SDC) FORCE
+	$(stamp)
+
+$(TILE_BUILD)/tcu_tile.views.sdc: $(TILE_BUILD)/stamps/views
+	grep -v '^set_driving_cell .*\[get_ports clk\]$$' $(TILE_FUNC_SDC) > $@.partial
+	@test $$(( $$(wc -l < $(TILE_FUNC_SDC)) - $$(wc -l < $@.partial) )) -eq 1 || \
+		{ echo "FAIL: $(TILE_FUNC_SDC) must set exactly one driving cell on clk"; rm $@.partial; exit 1; }
+	mv $@.partial $@
+
+$(TILE_BUILD)/tcu_tile.lef $(TILE_BUILD)/tcu_tile.v &: $(TILE_BUILD)/stamps/views
+	$(call run_stage,flow/tile/abstract.tcl,views_abstract)
+
+$(TILE_BUILD)/tcu_tile_%.lib: $(TILE_BUILD)/tcu_tile.views.sdc
+	env CORNER=$* VIEWS_SDC=$< BUILD_DIR=$(TILE_BUILD) $(OPENROAD) flow/tile/timing_model.tcl \
+		> $(TILE_BUILD)/logs/views_$*.log 2>&1 || { tail -40 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
+
+$(TILE_BUILD)/tcu_tile.lef $(TILE_BUILD)/tcu_tile.v: export BUILD_DIR = $(TILE_BUILD)
+
+# TILE SIGN-OFF
+signoff-tile: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
+	signoff run signoff/tcu_tile.toml --out build/signoff/tcu_tile
+
+# STAGE BALANCE
+# Reads sign-off's slow-corner parasitics when they are there, and extracts
+# the wires itself otherwise.
+STAGE_BALANCE = python3 scripts/stage_balance.py --threads $(THREADS)
+
+stage-balance: $(TILE_BUILD)/6_final.odb
+	$(STAGE_BALANCE) --odb $< --sdc $(TILE_FUNC_SDC) --out $(TILE_BUILD)/stage_balance
+
+# Each bad input must make the check fail.
+STAGE_BALANCE_CASES := "--endpoints tests/cases/stage_balance.cut.txt" \
+	"--endpoints tests/cases/stage_balance.good.txt --period 300" \
+	"--endpoints tests/cases/stage_balance.missing.txt"
+
+test-stage-balance:
+	@$(STAGE_BALANCE) --endpoints tests/cases/stage_balance.good.txt --out $(TILE_BUILD)/stage_balance_case > /dev/null || \
+		{ echo "stage balance failed on tests/cases/stage_balance.good.txt"; exit 1; }
+	@for case in $(STAGE_BALANCE_CASES); do \
+	  if $(STAGE_BALANCE) $$case --out $(TILE_BUILD)/stage_balance_case > $(TILE_BUILD)/logs/stage_balance_case.log 2>&1; then \
+	    echo "stage balance passed on $$case"; exit 1; \
+	  fi; \
+	  echo "stage balance fails on $$case: $$(grep -m1 '^FAIL' $(TILE_BUILD)/logs/stage_balance_case.log)"; \
+	done
 
 # TILE CHECKS
 # Run by CI after global placement.
@@ -200,3 +255,4 @@ $(TOP_SYNTH_BUILD)/1_synth.v: $(TOP_SYNTH_BUILD)/stamps/1_synth
 
 include flow/top.mk
 include flow/ci.mk
+include flow/checks.mk

@@ -3,22 +3,24 @@ source $stage_dir/config.tcl
 set build_dir $::env(BUILD_DIR)
 source $stage_dir/../common/open.tcl
 source $stage_dir/../common/report.tcl
-read_stage $build_dir/5_cts.odb
+source $stage_dir/clock.tcl
+source $stage_dir/extract.tcl
+read_stage $build_dir/6_1_grt.odb
 set ::clock_tree_built 1
 source $stage_dir/../common/constraints.tcl
-
-# GLOBAL ROUTE
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
-global_route -guide_file $build_dir/6_route.guide -congestion_report_file $build_dir/reports/congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 6
-detailed_placement
+set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
-global_route -guide_file $build_dir/6_route.guide
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-global_connect
+detailed_route -output_drc $build_dir/reports/6_2_route.drc.rpt -verbose 1
+check_antennas -report_file $build_dir/reports/6_2_route.antenna.txt
+set markers [count_route_markers $build_dir/reports/6_2_route.markers.txt]
 
-write_stage $build_dir/6_route.odb
+# Extraction drops the router's patches, so the database is written first.
+write_stage $build_dir/6_2_route.odb
+
+# REPORT
+extract_routed $build_dir/6_2_route.spef
+report_clock_tree $build_dir/reports/6_2_route.clock.txt
+report_stage 6_2_route
+puts [read [open $build_dir/reports/6_2_route.markers.txt]]
+if {$markers > 0} { puts "WARNING: $markers router markers left" }
