@@ -6,10 +6,10 @@ module tcu_collect #(
   input  logic             reset,
 
   // TILE RESULTS
-  input  logic [TILES-1:0] res_valid,
   input  logic [215:0]     res_data [TILES],
 
   // TAG
+  input  logic             valid,
   input  logic [6:0]       slot,
   input  logic             second,
   input  logic             last,
@@ -37,7 +37,10 @@ module tcu_collect #(
     end
   end
 
-  assign beat_valid = res_valid != '0 && !reset;
+  // The valid comes from the tag line, not from the tiles' res_valid: an OR
+  // of sixteen valids from the far row could not also enable the sequence
+  // count in the same cycle. Both fall in the same cycle by the tile contract.
+  assign beat_valid = valid && !reset;
 
   // OUTPUT REGISTER
   // The records are zero when no tile is valid, but the tiles leave reset a

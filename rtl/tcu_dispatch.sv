@@ -30,6 +30,7 @@ module tcu_dispatch #(
   output logic [6:0]         read_slot,
   output logic               select_valid,
   output logic               select_bank,
+  output logic               out_valid,
   output logic [6:0]         out_slot,
   output logic               out_second,
   output logic               out_last
@@ -61,7 +62,7 @@ module tcu_dispatch #(
   logic             pix_east_clk;
   logic             coef_west_clk;
   logic             coef_east_clk;
-  logic             tag_valid_q [2:COEF_STAGE];
+  logic             tag_valid_q [2:OUT_STAGE];
   logic             tag_east_q [2:COEF_STAGE];
   logic [6:0]       tag_slot_q [2:OUT_STAGE];
   logic             tag_second_q [2:OUT_STAGE];
@@ -158,12 +159,12 @@ module tcu_dispatch #(
   // input register, one cycle behind it.
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int stage = 2; stage <= COEF_STAGE; stage++) begin
+      for (int stage = 2; stage <= OUT_STAGE; stage++) begin
         tag_valid_q[stage] <= 1'b0;
       end
     end else begin
       tag_valid_q[2] <= beat_valid;
-      for (int stage = 3; stage <= COEF_STAGE; stage++) begin
+      for (int stage = 3; stage <= OUT_STAGE; stage++) begin
         tag_valid_q[stage] <= tag_valid_q[stage-1];
       end
     end
@@ -191,6 +192,7 @@ module tcu_dispatch #(
   assign read_slot = tag_slot_q[READ_STAGE];
   assign select_valid = tag_valid_q[SELECT_STAGE];
   assign select_bank = tag_slot_q[SELECT_STAGE][0];
+  assign out_valid = tag_valid_q[OUT_STAGE];
   assign out_slot = tag_slot_q[OUT_STAGE];
   assign out_second = tag_second_q[OUT_STAGE];
   assign out_last = tag_last_q[OUT_STAGE];

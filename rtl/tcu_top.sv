@@ -101,6 +101,7 @@ module tcu_top #(
 
   // OUTPUT
   logic [6:0]       out_slot;
+  logic             out_valid;
   logic             out_second;
   logic             out_last;
   logic             release_slot;
@@ -251,6 +252,7 @@ module tcu_top #(
     .read_slot   (read_slot),
     .select_valid(select_valid),
     .select_bank (select_bank),
+    .out_valid   (out_valid),
     .out_slot    (out_slot),
     .out_second  (out_second),
     .out_last    (out_last)
@@ -331,7 +333,7 @@ module tcu_top #(
   ) u_collect (
     .clk         (clk),
     .reset       (reset),
-    .res_valid   (res_valid),
+    .valid       (out_valid),
     .res_data    (res_data),
     .slot        (out_slot),
     .second      (out_second),
