@@ -27,3 +27,16 @@ test-vt:
 	  echo "vt check passed with a limit of 0"; exit 1; \
 	fi
 	@echo "vt check fails with a limit of 0"
+
+# Tile register outputs, after placement and after the tree.
+FANOUT_ODB ?= $(TILE_BUILD)/4_place.odb
+.PHONY: check-fanout test-fanout
+
+check-fanout:
+	$(OPENROAD_PYTHON) scripts/check_fanout.py --odb $(FANOUT_ODB)
+
+test-fanout:
+	@if $(OPENROAD_PYTHON) scripts/check_fanout.py --odb $(FANOUT_ODB) --limit 2 > /dev/null 2>&1; then \
+	  echo "fanout check passed with a limit of 2"; exit 1; \
+	fi
+	@echo "fanout check fails with a limit of 2"
