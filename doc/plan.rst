@@ -450,6 +450,71 @@ Arithmetic latencies are four cycles for ``tcu_fma2``, ``tcu_recip`` and
 ``stage<N>_<what>``, and the stage-balance script groups the routed tile's
 timing endpoints by unit instance and stage number.
 
+Floorplan
+---------
+
+The die is a control band along the north edge above a four by four array of
+tiles. The band holds the top's own logic and both banks: the input interface
+and the ring node at its west end, the gradient unit and the banks in the
+middle, and the collector near the east end. The 40 x 40 um keep-out for the
+shader engine's thermal sensor takes the band's east end, through M7, so the
+tile array stays regular.
+
+Tile size
+~~~~~~~~~
+
+The first synthesis gave 32,426 cells for the tile, against 28,000 planned,
+mostly from the second derivative lane. With scan flops the cell area is
+4,379 um2, and at the starting utilization of 58% the core needs about
+7,550 um2. The tile is made wider than tall so that the die comes out square:
+four tile widths and three channels must match four tile heights, three
+channels and the band. That gives a core of 96.98 x 80.46 um and a tile of
+99.144 x 82.620 um. The tile's signal pins lie on its north edge within the
+western 55 um, alternating between M4 and M6 (563 pins, about 0.18 um apart on
+each layer), and its clock pin is in the middle of that edge.
+
+Array and band
+~~~~~~~~~~~~~~
+
+* Column 0 holds the even tiles of pairs 0 to 3 from north to south, column 1
+  their odd tiles, and columns 2 and 3 the same for pairs 4 to 7.
+* Channels between tiles, and between the band and the array, are about
+  10 um, within the 12 um limit.
+* The band is 57 um tall, and 17 um of it lie below the keep-out for the
+  east-west wiring to the collector and the east pins.
+* The banks are not turned. One is placed R0 and one MY, so that their M4
+  pin edges face the read and write registers between them.
+* Each column is fed by a vertical M7 trunk over its tiles, and the top routes
+  over the tiles on M7 only.
+
+Pins
+~~~~
+
+==========  =====================================================  ===========
+Edge        Ports                                                  Layers
+==========  =====================================================  ===========
+west        clocks, resets, ``in_*``, ``ring_in_*``                M4, M6
+east        ``tex_*``, ``ring_out_*``, below the keep-out and      M4, M6
+            beside the first tile row
+south       ``scan_en``, ``scan_in``, ``scan_out``                 M5
+==========  =====================================================  ===========
+
+Power
+-----
+
+Tiles route M1 to M6 and have their supply pins on M6. The top carries M1
+and M2 rails in the band and channels, M5 and M6 straps there, M7 straps over
+the whole die but the keep-out, and M8 and M9 straps of 1.6 um at 10.8 um over
+the whole die. The tiles' M6 pins take vias from M7, and the banks' M4 pins
+from M5.
+
+The static drop limit of 3% is shared, 0.75% inside a tile and 2.25% at the
+top, because the drops add and the top's thin M9 dominates. The top is fed at
+bumps: each rail has a bump every 50 um in x and y on a 16 um pad, VDD at
+(25 + 50i, 25 + 50j) um and VSS at (50 + 50i, 50 + 50j) um, and every M9
+strap of the bump's net that passes under its pad takes a source point at the
+pad's centre line. Each bank counts as 4 mW.
+
 Reference model
 ---------------
 
