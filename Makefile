@@ -139,14 +139,16 @@ $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef &
 	$(call run_stage,flow/tile/finish.tcl,6_final)
 	@cat $(TILE_BUILD)/reports/6_final.txt
 
-$(TILE_BUILD)/6_final.odb: export ROUTED_ODB = $(TILE_ROUTED)
+$(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef: export ROUTED_ODB = $(TILE_ROUTED)
+$(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef: export SDC_FILE = $(TILE_FUNC_SDC)
+$(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.spef: export BUILD_DIR = $(TILE_BUILD)
 
 # The DEF's LEF paths are given absolute, so the stream keeps its vias
 # wherever it is run from.
 $(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def flow/tile/stream.py
-	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF=$< GDS=$@.partial DESIGN=tcu_tile \
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF=$< GDS=$(@:.gds=.partial.gds) DESIGN=tcu_tile \
 		klayout -zz -r flow/tile/stream.py > $(TILE_BUILD)/logs/6_final_gds.log 2>&1 || { tail -40 $(TILE_BUILD)/logs/6_final_gds.log; exit 1; }
-	mv $@.partial $@
+	mv $(@:.gds=.partial.gds) $@
 	@grep -E "^(stream|ERROR)" $(TILE_BUILD)/logs/6_final_gds.log
 
 $(TILE_BUILD)/%.odb: export SDC_FILE = $(TILE_FUNC_SDC)
@@ -196,6 +198,7 @@ STAGE_BALANCE_CASES := "--endpoints tests/cases/stage_balance.cut.txt" \
 	"--endpoints tests/cases/stage_balance.missing.txt"
 
 test-stage-balance:
+	@mkdir -p $(TILE_BUILD)/logs
 	@$(STAGE_BALANCE) --endpoints tests/cases/stage_balance.good.txt --out $(TILE_BUILD)/stage_balance_case > /dev/null || \
 		{ echo "stage balance failed on tests/cases/stage_balance.good.txt"; exit 1; }
 	@for case in $(STAGE_BALANCE_CASES); do \

@@ -12,10 +12,13 @@ set_propagated_clock [all_clocks]
 
 # FILL
 # The kit's fill and decap cells carry M1 rails only, so they go in after
-# detailed routing without new markers.
+# detailed routing without new markers. Gaps beside SLVT cells take the
+# SLVT fill, so both flavours are offered.
 set fill_cells {}
-foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-  lappend fill_cells ${name}_ASAP7_75t_L
+foreach flavour {L SL} {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose

@@ -11,7 +11,7 @@ source $stage_dir/../common/constraints.tcl
 set_propagated_clock [all_clocks]
 
 # PINS
-widen_pins {M4 0.048 M6 0.064}
+pins_on_track {M4 0.084 M6 0.072}
 
 # GLOBAL ROUTE
 # Signals stay on M2 to M6. The adjustment keeps a quarter of each layer's
