@@ -450,6 +450,31 @@ Arithmetic latencies are four cycles for ``tcu_fma2``, ``tcu_recip`` and
 ``stage<N>_<what>``, and the stage-balance script groups the routed tile's
 timing endpoints by unit instance and stage number.
 
+Sizing
+------
+
+The trial synthesis (flat, LVT at SS, tiles as black boxes at the top) gave
+the counts below. The tile came out at 32,426 cells against the 28,000
+planned, so the planned tile size is corrected to about 32,400 cells. Most of
+the difference is the second F20 derivative lane (about 2,500 cells), which
+the tile timing contract needs. The top's own logic holds 28,547 cells
+against 19,000 planned, including the gradient unit's fused two-term unit and
+adder (about 8,700 cells).
+
+=======  ===============  ================  ===================
+TILES    Cells in all     Off 470,000       Quads per 8 cycles
+=======  ===============  ================  ===================
+12       417,659          -11.1%            3
+14       482,511          +2.7%             3.5
+16       547,363          +16.5%            4
+=======  ===============  ================  ===================
+
+Fourteen tiles would come nearest the planned 470,000 cells, but they take
+3.5 quads per eight cycles, 875 input beats per 1000 cycles, against the
+specification's throughput of one quad per two input beats (1000 per 1000).
+We keep ``TILES`` at 16, which meets the throughput at 547,363 cells, and
+neither pad nor cut the design to move the count.
+
 Floorplan
 ---------
 

@@ -10,38 +10,54 @@ hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
 ![Top level after placement, tiles as 80 x 80 um stand-in abstracts](doc/images/top_place.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at the
-real clock, the testbench passes on the RTL, and the tile is being taken
-through routing. No level has a SIGNOFF PASS yet. Figures below come from
-the commit that states them and the run named in runs/.
+**Status: not signed off.** The tile is routed and its sign-off run passes
+every check but one hold endpoint at FF (0.5 fs short) and the record, which
+needs a recorded run. The top is placed with its clock tree built, but its
+global route still overflows, so it has no final database and its sign-off
+checks on layout stand in signoff/pending. Figures below come from commit
+f56c8cc and later, from the runs named in runs/README.rst.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 943 ps at SS, 0.63 V, 100 C | tile placed WNS +8.4 ps, top see runs/ | tile-place-4 |
-| Hold | met at FF | tile placed +0.1 ps (ideal clocks) | tile-place-4 |
+| Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +0.87 ps after routing (sign-off) | tile-route-1, sign-off of tcu_tile |
+| Hold, tile | met at FF | -0.5 fs on one port path (sign-off), ECO in progress | tile-route-1 |
+| Core clock, top | 943 ps | placed +18.1 ps; -60 ps after the tree; not routed | top-place-2, top-cts-1 |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
-| Latency | equal for every quad, at most 44 | 40 for every quad in all twelve runs | bench |
-| Tile size | about 28,000 cells | 33,207 cells placed, 99.1 x 82.6 um | tile-place-4 |
-| Top own logic | about 19,000 cells | 28,547 cells synthesized | top synthesis |
-| Scan | 8 chains a tile, at most 800 flops | 8 chains of 509 to 510 | tile-place-4 |
-| SLVT share | at most 28% | 0.3% (tile, placed) | tile-place-4 |
-| Outline | within 1.2:1 | see doc/plan.rst, Floorplan | top floorplan |
+| Latency | equal for every quad, at most 44 | 40 in all twelve runs | bench, scripts/check_latency.py |
+| Tile size | about 28,000 cells (corrected to 32,400) | 32,426 synthesized, 36,084 placed | tile-synth-2, sign-off |
+| Top own logic | about 19,000 cells | 28,547 synthesized | top synthesis |
+| Whole unit | about 470,000 cells | 547,363 synthesized with 16 tiles | doc/plan.rst, Sizing |
+| Scan | 8 chains a tile, at most 800 flops | tile 8 chains of 509 to 510; top not stitched | tile-place-4 |
+| SLVT share | at most 28% | tile 2.0% after routing | tile-route-1 |
+| Static IR drop | 0.75% tile, 2.25% top | tile 0.31% (2.2 mV); top not run | sign-off of tcu_tile |
+| Fanout | at most 16 loads per tile register | 16 | scripts/check_fanout.py |
+| Stage balance | no stage negative, none above 314 ps | reciprocal stage 0 at 315.4 ps | scripts/stage_balance.py |
+| Outline | within 1.2:1 | tile 99.1 x 82.6 um; top floorplan in runs/ | top-place-2 |
+| Tile power | | 12.4 mW on the workload at TT | sign-off of tcu_tile |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, reference model, bit-exact unit vectors and case pool.
-- Full-size RTL of both levels, lint-clean, and the self-checking testbench
-  (twelve runs) passing through `signoff run --only bench`.
-- The tile through placement with its gate and floorplan check, and the top
-  through placement on its floorplan.
+- Full-size RTL of both levels and the self-checking testbench (twelve runs),
+  passing through sign-off with 100% line and branch coverage and mutants
+  at 30 of 30 over all modules and 18 of 20 in control logic.
+- The tile from synthesis to GDS: placement, clock tree, routing with no
+  router markers, DRC and LVS clean in the sign-off run.
+- The top's floorplan, pins, banks, grid, placement and clock tree.
 
-Open (listed in signoff/pending and tb/pending where a check fails):
-- Clock trees, routing, GDS and hand-off views at both levels.
-- Full sign-off runs, flat timing, IR drop and the project's own scripts
-  that need a routed database.
+Open (each in signoff/pending):
+- Top routing: global routing overflows, mostly at the tiles' pin edges and
+  in the first two tile rows (runs/top_route_1.rst), so the top has no final
+  database, GDS or sign-off run.
+- The tile's last hold endpoint (an ECO stage, flow/tile/eco.tcl) and the
+  recorded sign-off row.
+- Reciprocal stage 0 is 1.4 ps too light for the stage-balance rule.
+- Flat timing, the scan shift simulation, the four-state reset simulation and
+  the clock-slew check are not written yet.
+- RTL freeze is not declared.
 
 ## Building
 
@@ -55,6 +71,8 @@ Test command (the landing check): `make ci`
 |---|---|
 | `make synth-tile`, `make place-tile` | tile netlist and placed database |
 | `make synth-top`, `make place-top` | top netlist and placed database |
+| `make route-tile`, `make views-tile`, `make signoff-tile` | routed tile, its views and its sign-off run |
+| `make check-latency`, `make stage-balance`, `make check-vt`, `make check-fanout` | the project's own checks; each has a `test-` target that runs it on a bad input |
 | `make ci` | model checks, sign-off of lock, design, bench and mutants, tile through global placement with its checks, early sign-off of both levels |
 
 `build/` holds every generated file and is not committed.
