@@ -1,61 +1,139 @@
-# TOP LEVEL: floorplan and placement of tcu_top
+# TOP LEVEL
 
 TOP_BUILD ?= build/tcu_top
 TILE_STUB ?= build/tile_stub
 TILES ?= 16
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 TOP_VTS ?= LVT SLVT
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC ?= constraints/tcu_top.func.sdc
+TOP_FENCES ?= 0
+TOP_CHANNEL ?= 10.0
 
-# Until the tile is hardened, its stand-in abstract serves.
+# The hardened tile's views once they are written, its stand-in until then.
+ifeq ($(words $(wildcard build/tcu_tile/tcu_tile.lef build/tcu_tile/tcu_tile_SS.lib build/tcu_tile/tcu_tile_FF.lib)),3)
+TILE_LEF ?= build/tcu_tile/tcu_tile.lef
+TILE_LIB_SS ?= build/tcu_tile/tcu_tile_SS.lib
+TILE_LIB_FF ?= build/tcu_tile/tcu_tile_FF.lib
+else
 TILE_LEF ?= $(TILE_STUB)/tcu_tile.lef
 TILE_LIB_SS ?= $(TILE_STUB)/tcu_tile_ss.lib
 TILE_LIB_FF ?= $(TILE_STUB)/tcu_tile_ff.lib
+endif
+TILE_GDS ?= build/tcu_tile/6_final.gds
 
-TOP_SCRIPTS := $(wildcard flow/top/*.tcl flow/top/*.py)
-TOP_ENV = FLOW_DIR=flow TOP_BUILD=$(TOP_BUILD) TILES=$(TILES) THREADS=$(TOP_THREADS) \
+TOP_COMMON := flow/top/read.tcl flow/common/platform.tcl flow/common/rc.tcl
+TOP_ENV = FLOW_DIR=flow TOP_BUILD=$(TOP_BUILD) TILES=$(TILES) THREADS=$(TOP_THREADS) TOP_FENCES=$(TOP_FENCES) TOP_CHANNEL=$(TOP_CHANNEL) \
 	TOP_VTS="$(TOP_VTS)" TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 	TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) \
 	OMP_NUM_THREADS=$(TOP_THREADS)
 TOP_OPENROAD = env $(TOP_ENV) openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 TOP_IMAGE = env $(TOP_ENV) klayout -zz -r flow/top/image.py
 
-.PHONY: tile-stub floorplan-top gpl-top place-top groute-top bumps-top clean-top
+# Runs a stage script with its log, shows the log's end on failure and the stage's summary lines otherwise.
+# $(1) script, $(2) log name, $(3) extra environment
+define top_stage
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	env $(3) $(TOP_OPENROAD) $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 || { tail -30 $(TOP_BUILD)/logs/$(2).log; exit 1; }
+	@grep -E "^[a-z][a-z ]+: " $(TOP_BUILD)/logs/$(2).log || true
+endef
+
+.PHONY: tile-stub tile-early-abstract test-guides-top congestion-top floorplan-top gpl-top place-top cts-top groute-top route-top final-top bumps-top clean-top
 
 tile-stub: $(TILE_STUB)/tcu_tile.lef
+
+# Before the tile's views are written, its abstract can be taken from its routed database, whose
+# pins are final. Run with TILE_LEF=$(TILE_EARLY_LEF) and the stand-in's timing.
+TILE_EARLY_DB ?= build/tcu_tile/6_1_grt.odb
+TILE_EARLY_LEF ?= $(TOP_BUILD)/tile_early/tcu_tile.lef
+tile-early-abstract:
+	env TILE_DB=$(TILE_EARLY_DB) TILE_EARLY_LEF=$(TILE_EARLY_LEF) $(TOP_OPENROAD) flow/top/tile_abstract.tcl \
+		> $(TOP_BUILD)/logs/tile_abstract.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/tile_abstract.log; exit 1; }
+	@grep "^tile abstract" $(TOP_BUILD)/logs/tile_abstract.log
 
 $(TILE_STUB)/tcu_tile.lef $(TILE_STUB)/tcu_tile_ss.lib $(TILE_STUB)/tcu_tile_ff.lib &: scripts/make_tile_stub.tcl
 	tclsh scripts/make_tile_stub.tcl $(TILE_STUB)
 
+# FLOORPLAN AND PLACEMENT
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SDC) $(TOP_SCRIPTS)
-	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	$(TOP_OPENROAD) flow/top/floorplan.tcl > $(TOP_BUILD)/logs/2_floorplan.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/2_floorplan.log; exit 1; }
+# The tile's views and layout belong to the tile's own targets, which must never run from here.
+# They are read as they stand, and a stamp of their contents stands in for them as a prerequisite.
+$(TOP_BUILD)/stamps/tile_views: FORCE
+	@mkdir -p $(@D)
+	@cat $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF) | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/stamps/tile_gds: FORCE
+	@mkdir -p $(@D)
+	@sha1sum < $(TILE_GDS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_BUILD)/stamps/tile_views $(TOP_SDC) $(TOP_COMMON) \
+		flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl flow/scan/scan.tcl
+	$(call top_stage,flow/top/floorplan.tcl,2_floorplan)
 	STEP=2_floorplan $(TOP_IMAGE) > $(TOP_BUILD)/logs/2_floorplan_image.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/2_floorplan_image.log; exit 1; }
 
 gpl-top: $(TOP_BUILD)/3_gpl.odb
 
-$(TOP_BUILD)/3_gpl.odb: $(TOP_BUILD)/2_floorplan.odb
-	STOP_AFTER=gpl $(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/logs/3_gpl.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/3_gpl.log; exit 1; }
+$(TOP_BUILD)/3_gpl.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/place.tcl flow/top/fences.tcl
+	$(call top_stage,flow/top/place.tcl,3_gpl,STOP_AFTER=gpl)
 	STEP=3_gpl $(TOP_IMAGE) > $(TOP_BUILD)/logs/3_gpl_image.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/3_gpl_image.log; exit 1; }
 
 place-top: $(TOP_BUILD)/3_place.odb
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb
-	$(TOP_OPENROAD) flow/top/place.tcl > $(TOP_BUILD)/logs/3_place.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/3_place.log; exit 1; }
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/place.tcl flow/top/fences.tcl
+	$(call top_stage,flow/top/place.tcl,3_place)
 	STEP=3_place $(TOP_IMAGE) > $(TOP_BUILD)/logs/3_place_image.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/3_place_image.log; exit 1; }
 
-clean-top:
-	rm -rf $(TOP_BUILD)/2_* $(TOP_BUILD)/3_* $(TOP_BUILD)/4_* $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+# CLOCK TREE AND ROUTING
+cts-top: $(TOP_BUILD)/4_cts.odb
 
-groute-top: $(TOP_BUILD)/4_groute.odb
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/top/clock.tcl
+	$(call top_stage,flow/top/cts.tcl,4_cts)
 
-$(TOP_BUILD)/4_groute.odb: $(TOP_BUILD)/3_place.odb
-	$(TOP_OPENROAD) flow/top/groute.tcl > $(TOP_BUILD)/logs/4_groute.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/4_groute.log; exit 1; }
+groute-top: $(TOP_BUILD)/5_1_groute.odb
 
+$(TOP_BUILD)/5_1_groute.odb: $(TOP_BUILD)/4_cts.odb flow/top/groute.tcl flow/top/check_guides.tcl
+	$(call top_stage,flow/top/groute.tcl,5_1_groute)
+
+# Congested gcells of the global route over the floorplan, horizontal red and vertical blue
+congestion-top: $(TOP_BUILD)/5_1_groute.odb flow/top/congestion_image.py
+	env $(TOP_ENV) REPORT=$(TOP_BUILD)/reports/5_1_groute_congestion.rpt IMAGE=$(TOP_BUILD)/5_1_groute_congestion.png \
+		klayout -zz -r flow/top/congestion_image.py
+
+route-top: $(TOP_BUILD)/5_2_route.odb
+
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/route.tcl
+	$(call top_stage,flow/top/route.tcl,5_2_route)
+	STEP=5_2_route $(TOP_IMAGE) > $(TOP_BUILD)/logs/5_2_route_image.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/5_2_route_image.log; exit 1; }
+
+final-top: $(TOP_BUILD)/6_final.gds
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl
+	$(call top_stage,flow/top/final.tcl,6_final)
+
+# The tile's own layout is merged in under its cell name.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/top/stream.py $(TOP_BUILD)/stamps/tile_gds
+	env $(TOP_ENV) TILE_GDS=$(TILE_GDS) DEF=$< GDS=$@.partial klayout -zz -r flow/top/stream.py \
+		> $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
+	mv $@.partial $@
+	@grep -E "^(stream|ERROR)" $(TOP_BUILD)/logs/6_final_gds.log
+
+# SUPPLY
 bumps-top: $(TOP_BUILD)/power_sources.toml
 
 $(TOP_BUILD)/power_sources.toml: $(TOP_BUILD)/2_floorplan.odb flow/top/bumps.tcl
-	STEP=2_floorplan $(TOP_OPENROAD) flow/top/bumps.tcl > $(TOP_BUILD)/logs/bumps.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/bumps.log; exit 1; }
+	$(call top_stage,flow/top/bumps.tcl,bumps,STEP=2_floorplan)
+
+clean-top:
+	rm -rf $(TOP_BUILD)/2_* $(TOP_BUILD)/3_* $(TOP_BUILD)/4_* $(TOP_BUILD)/5_* $(TOP_BUILD)/6_* \
+		$(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+
+# CHECKS
+# The guide check must fail on a guide above M7.
+test-guides-top:
+	@if env GUIDES=tests/cases/top_guides_m8.guide tclsh flow/top/check_guides.tcl > $(TOP_BUILD)/logs/guides_case.log 2>&1; then \
+	  echo "guide check passed on tests/cases/top_guides_m8.guide"; exit 1; \
+	fi
+	@echo "guide check fails on tests/cases/top_guides_m8.guide: $$(head -1 $(TOP_BUILD)/logs/guides_case.log)"

@@ -20,9 +20,9 @@ tile-cts-1      clock tree  -0.8       -1.0      +5.5       n/a       n/a  35,78
 tile-cts-2      clock tree  +1.1       0.0       -0.7       n/a       n/a  35,945   4,928.5      1.0%
 tile-route-1    global rt.  +3.8       0.0       +1.6       0         n/a  36,076   4,940.2      2.0%
 tile-route-1    routing     +3.3       0.0       +0.9       0         0    36,076   4,940.2      2.0%
-top-place-2     placement   +18.1      0.0       -80.5      n/a       n/a  51,511   5,407.2      0.0%
-top-cts-1       clock tree  -60.1      -662      +1.4       n/a       n/a  66,189   6,588.0      0.9%
-top-route-1     global rt.  -1,560.3   -142,453  -261.6     258,428   n/a  66,189   6,588.0      0.9%
+top-place-2     placement   -64.1      -1,486    -202.3     n/a       n/a  52,852   5,600.3      0.9%
+top-cts-1       clock tree  +4.0       0.0       +6.0       n/a       n/a  63,889   6,513.5      1.0%
+top-route-1     global rt.  -503.0     -54,094   -206.1     155,514   n/a  63,889   6,513.5      1.0%
 ==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -40,19 +40,20 @@ the extracted wires. DRC is the router's count of markers.
   drive 17 to 21 flops, over the fanout limit of 16, because the tree builder
   takes its cluster size as a target only. The cluster size must come down
   before the tree is signed off.
-* ``top-place-2`` is the top on the hardened tile's size and pins, with scan
-  stitched, recorded in ``top_place_2.rst``. Its hold is taken with ideal
-  clocks and means little.
-* ``top-cts-1`` is the top's clock tree with its own H-tree to the tiles,
-  recorded in ``top_cts_1.rst``. The register tree spreads over 262 ps, and
-  hold repair added 13,755 buffers.
+* ``top-place-2`` is the top on the tile's own views, with scan stitched
+  (run d of ``top_place_2.rst``). Its figures carry the tile's insertion
+  twice at the tile inputs, and its hold, taken with ideal clocks, means
+  little.
+* ``top-cts-1`` is the top's clock tree with its own H-tree to the tiles
+  (run e of ``top_cts_1.rst``). The register tree spreads over 150 ps, and
+  hold repair added 10,148 buffers.
 * ``tile-cts-2`` splits leaf buffers over the fanout limit and repairs hold
   in two steps (internal paths to 10 ps, port paths to 4 ps with their port
   buffers swapped for hold cells), recorded with ``tile-cts-1`` in
   ``tile-cts-2.rst``.
 * ``tile-route-1`` redraws the north-edge pins so that the router can reach
   them, recorded in ``tile-route-1.rst``.
-* ``top-route-1`` is the top's global route after eight overflow iterations,
-  recorded in ``top_route_1.rst``. Its timing reads the detours around the
+* ``top-route-1`` is the top's global route after eight overflow iterations
+  (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the
   tile's M4 pins.

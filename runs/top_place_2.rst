@@ -3,10 +3,10 @@ top_place_2
 
 Floorplan, scan and placement of ``tcu_top`` on the hardened tile's size and
 pins (``make place-top``), after the output valid moved to the tag line. The
-netlist is the new top synthesis (27,727 cells, 3,689 um2, 5,337 flops and 35
-clock gates). Clocks are ideal, and the tiles' clock pins are taken early by
-the tile's insertion at SS. Setup is at SS and hold at FF, both with 5% OCV,
-on placement parasitics.
+netlist is the new top synthesis (27,727 cells, 3,689 um2, 5,337 flops and
+35 clock gates). Clocks are ideal, and in these runs the flow also took the
+tiles' clock pins early by the tile's insertion at SS (see below). Setup is
+at SS and hold at FF, both with 5% OCV, on placement parasitics.
 
 Tile views
 ----------
@@ -90,6 +90,46 @@ repair buffers) and 16,837 taps and endcaps, and meets the placement target
 of -47 ps by 65 ps. The output valid from the tag line took the OR chain of
 the last run out of the worst paths.
 
+Hardened views
+--------------
+
+The tile's own views (LEF and Liberty at SS, TT and FF) appeared during the
+work, and run d places on them with the same scripts. Their pins have the
+same centres as the early abstract, with shorter shapes (M6 0.072 um, M4
+0.084 um). The tile's insertion is 226.3 ps at SS and 135.6 ps at FF, its
+clock-to-output 390.6 ps at SS, its input setup -96.7 ps and hold 131.6 ps.
+
+==========================  ==============
+Figure                      Run d
+==========================  ==============
+Setup WNS at SS             -64.1 ps
+Setup TNS at SS             -1,486 ps
+Hold WNS at FF (ideal)      -202.3 ps
+Standard cells              36,015 of 5,600.3 um2 with taps, 0.9% SLVT
+Instances                   52,871
+==========================  ==============
+
+Run d misses the placement target of -47 ps by 17 ps, on the tiles' scan
+inputs. The ports of the first row's chains sit on the south edge under
+their column, and the wire runs up the whole array, some 400 um, to the
+tile's north edge, against the 40% input budget::
+
+    scan_in[23] (in)                                    433.0 ^
+    wire9044/Y (BUFx16f_ASAP7_75t_SL)                   466.9 ^
+    place29812/Y (BUFx24_ASAP7_75t_SL)                  561.0 ^
+    g_tile[1].u_tile/scan_in[7] (tcu_tile)              636.9 ^
+    g_tile[1].u_tile/clk (tcu_tile)                     688.7 ^
+    macro clock tree delay                     -174.3   514.4
+                                                        -64.1   slack (VIOLATED)
+
+With ideal clocks the timer itself takes the tile's clock pin early by the
+clock tree path of the tile's Liberty (the ``macro clock tree delay`` line),
+so the latency that the flow set on those pins counted the insertion twice
+at every tile input, here by 174.3 ps. The flow no longer sets it. With the
+propagated clock after the tree the line is gone, and the same path meets
+with 26.9 ps to spare (``top_cts_1.rst``, run e). The scan ports of the
+first row would still be better on the north edge.
+
 Pictures
 --------
 
@@ -98,6 +138,5 @@ Pictures
 Not checked
 -----------
 
-* Hold before the tree means little: the tile's stand-in Liberty holds its
-  inputs by the insertion, against a clock pin taken early by the same amount
-  at SS and not at FF.
+* Hold before the tree means little, and the figures of all four runs carry
+  the doubled insertion at the tile inputs.

@@ -2,18 +2,20 @@ set out_dir [expr {$argc > 0 ? [lindex $argv 0] : "build/tile_stub"}]
 file mkdir $out_dir
 
 # SIZE AND PIN GRID
-# 296 rows of 0.27 um and 1480 sites of 0.054 um, about 80 x 80 um
-set width 79.920
-set height 79.920
+# The hardened tile's outline, with its signal pins on the north edge in port order, alternating
+# between M6 and M4 every 0.095 um from x = 1.104 um, and the clock pin at the middle on M6.
+set width 99.144
+set height 82.620
 set pin_zone 55.0
-set m5_offset 0.012
-set m5_pitch 0.048
-set pin_length 0.400
-set pin_width 0.024
+set pin_start 1.104
+set pin_step 0.095
+set pin_top 82.592
+set pin_shapes {M6 {0.128 0.032} M4 {0.096 0.024}}
+set clock_x 49.552
+set core_edge {1.040 1.057 98.064 82.592}
 
 # name direction width, north edge west to east in this order
 set ports {
-    rst_n       input  1
     pix_valid   input  1
     pix_epoch   input  1
     pix_data    input  128
@@ -22,11 +24,12 @@ set ports {
     mat_bank    input  1
     mat_index   input  4
     mat_data    input  32
+    rst_n       input  1
     scan_en     input  1
     scan_in     input  8
-    scan_out    output 8
     res_valid   output 1
     res_data    output 216
+    scan_out    output 8
 }
 
 proc bits {name size} {
@@ -39,9 +42,6 @@ proc bits {name size} {
 proc um {value} { format %.3f $value }
 
 # LEF
-set clock_track [expr {round(($width / 2.0 - $m5_offset) / $m5_pitch)}]
-set clock_x [expr {$m5_offset + $clock_track * $m5_pitch}]
-
 set lef [open $out_dir/tcu_tile.lef w]
 puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
 puts $lef "MACRO tcu_tile\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n  FOREIGN tcu_tile 0 0 ;"
@@ -52,50 +52,46 @@ proc lef_pin {lef name direction use layer x0 y0 x1 y1} {
     puts $lef "        RECT [um $x0] [um $y0] [um $x1] [um $y1] ;\n    END\n  END $name"
 }
 
-# Signal pins take every second M5 track from the west edge and step over the clock pin.
-set track 4
+proc pin_box {layer centre} {
+    lassign [dict get $::pin_shapes $layer] length thickness
+    list [expr {$centre - $length / 2}] [expr {$::pin_top - $thickness}] [expr {$centre + $length / 2}] $::pin_top
+}
+
+# The clock pin takes two signal places.
+set index 0
+set last_x 0
 foreach {name direction size} $ports {
     foreach bit [bits $name $size] {
-        if {abs($track - $clock_track) < 2} { incr track 2 }
-        set x [expr {$m5_offset + $track * $m5_pitch}]
-        lef_pin $lef $bit [string toupper $direction] SIGNAL M5 \
-            [expr {$x - $pin_width / 2}] [expr {$height - $pin_length}] [expr {$x + $pin_width / 2}] $height
-        incr track 2
+        set x [expr {$pin_start + $index * $pin_step}]
+        if {abs($x - $clock_x) < 0.2} {
+            incr index 2
+            set x [expr {$pin_start + $index * $pin_step}]
+        }
+        set layer [expr {$index % 2 ? "M4" : "M6"}]
+        lef_pin $lef $bit [string toupper $direction] SIGNAL $layer {*}[pin_box $layer $x]
+        set last_x $x
+        incr index
     }
 }
-set last_x [expr {$m5_offset + ($track - 2) * $m5_pitch}]
 if {$last_x > $pin_zone} { error "signal pins reach x = $last_x um, past the western $pin_zone um" }
+lef_pin $lef clk INPUT CLOCK M6 {*}[pin_box M6 $clock_x]
 
-lef_pin $lef clk INPUT CLOCK M5 [expr {$clock_x - 0.036}] [expr {$height - $pin_length}] [expr {$clock_x + 0.036}] $height
-
-# Supply straps on M6 across the full width, alternating every 5.4 um
+# Supply straps on M6 across the core, alternating every 5.4 um
 set strap_width 0.288
 set strap_pitch 10.8
-set supply_y {}
-foreach {net use offset} {VDD POWER 2.7 VSS GROUND 8.1} {
+foreach {net use offset} {VDD POWER 2.577 VSS GROUND 7.977} {
     puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;"
-    for {set y $offset} {$y + $strap_width < $height} {set y [expr {$y + $strap_pitch}]} {
-        puts $lef "        RECT 0.000 [um [expr {$y - $strap_width / 2}]] [um $width] [um [expr {$y + $strap_width / 2}]] ;"
-        lappend supply_y $y
+    for {set y $offset} {$y + $strap_width < [lindex $core_edge 3]} {set y [expr {$y + $strap_pitch}]} {
+        puts $lef "        RECT [um [lindex $core_edge 0]] [um [expr {$y - $strap_width / 2}]] [um [lindex $core_edge 2]] [um [expr {$y + $strap_width / 2}]] ;"
     }
     puts $lef "    END\n  END $net"
 }
 
-# Obstructions: M1 to M4 whole, M5 up to the pin strip, M6 between the straps
+# Every routing layer of the tile is obstructed over its core, pins included, as in the tile's own abstract.
 puts $lef "  OBS"
-foreach layer {M1 M2 M3 M4} {
-    puts $lef "    LAYER $layer ;\n      RECT 0.000 0.000 [um $width] [um $height] ;"
+foreach layer {M1 M2 M3 M4 M5 M6} {
+    puts $lef "    LAYER $layer ;\n      RECT [join [lmap value $core_edge {um $value}]] ;"
 }
-puts $lef "    LAYER M5 ;\n      RECT 0.000 0.000 [um $width] [um [expr {$height - $pin_length - 0.1}]] ;"
-puts $lef "    LAYER M6 ;"
-set gap 0.1
-set bottom 0.0
-foreach y [lsort -real $supply_y] {
-    set top [expr {$y - $strap_width / 2 - $gap}]
-    if {$top > $bottom} { puts $lef "      RECT 0.000 [um $bottom] [um $width] [um $top] ;" }
-    set bottom [expr {$y + $strap_width / 2 + $gap}]
-}
-puts $lef "      RECT 0.000 [um $bottom] [um $width] [um $height] ;"
 puts $lef "  END\nEND tcu_tile\n\nEND LIBRARY"
 close $lef
 
@@ -106,8 +102,11 @@ set corners {
     tt {0.70  25 0.75}
     ff {0.77   0 0.55}
 }
-set setup_ps 90.0
-set hold_ps 10.0
+# The tile's own clock tree is 227 ps deep at SS. Its arcs count from the clock pin, so the
+# registers' setup and hold move by that much and the clock pin carries it as a clock tree path.
+set insertion_ps 227.0
+set setup_ps [expr {60.0 - $insertion_ps}]
+set hold_ps [expr {10.0 + $insertion_ps}]
 set clock_to_output_ps 300.0
 set output_slew_ps 30.0
 set input_cap_ff 1.0
@@ -135,7 +134,12 @@ foreach {corner condition} $corners {
         puts $lib "  type (bus$size) { base_type : array; data_type : bit; bit_width : $size; bit_from : $msb; bit_to : 0; downto : true; }"
     }
     puts $lib "  cell (tcu_tile) \{\n    area : [format %.1f [expr {$width * $height}]];\n    interface_timing : true;\n    dont_use : true;\n    dont_touch : true;"
-    puts $lib "    pin (clk) { direction : input; clock : true; capacitance : 2.0; }"
+    puts $lib "    pin (clk) \{\n      direction : input;\n      clock : true;\n      capacitance : 2.0;"
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        puts $lib "      timing () { timing_type : $kind; timing_sense : positive_unate;"
+        puts $lib "        [scalar cell_rise [expr {$insertion_ps * $scale}]]\n        [scalar cell_fall [expr {$insertion_ps * $scale}]] }"
+    }
+    puts $lib "    \}"
     foreach {name direction size} $ports {
         set opening [expr {$size == 1 ? "pin ($name) \{" : "bus ($name) \{ bus_type : bus$size;"}]
         puts $lib "    $opening\n      direction : $direction;"

@@ -1,7 +1,5 @@
-# Tiles return their records on M7 only, so a column's OR tree must sit in that column's own
-# channels. Left to the placer, the trees gathered in one channel under the band, and over the
-# first tile row M7 had to carry every tile's record (about 1,260 wires for 820 free tracks).
-# Each combinational cell fed by the tiles of one column only is fenced to that column.
+# Tiles return their records on M7 only, so a column's OR tree belongs in that column's own
+# channels. Each combinational cell fed by the tiles of one column only is fenced there.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -83,25 +81,11 @@ foreach column $columns {
 }
 puts "fences: $fenced cells fenced to their column, [expr {[dict size $reached] - $fenced}] fed by more than one column left free"
 
-# Repair and clock buffers join no group, and the detailed placer keeps every other cell out of
-# a fence. Before each legalisation, a loose cell that global placement left inside a fence
-# joins that fence's group.
-proc join_fences {} {
+# The fences serve global placement only. The detailed placer keeps every cell outside a group out
+# of its fence, and the fences cover the horizontal channels, so repair buffers on the column
+# trunks found no legal site within reach (594 failed, DPL-0036). They are removed after it.
+proc drop_fences {} {
     set block [ord::get_db_block]
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
-        lassign [$inst getLocation] x y
-        foreach region [$block getRegions] {
-            foreach box [$region getBoundaries] {
-                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-                    [lindex [$region getGroups] 0] addInst $inst
-                    incr joined
-                    break
-                }
-            }
-            if {[$inst getGroup] ne "NULL"} break
-        }
-    }
-    puts "fences: $joined loose cells joined the fence they lie in"
+    foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 }

@@ -13,7 +13,7 @@ proc dbu {value} { expr {round($value * $::dbu)} }
 
 # FLOORPLAN PARAMETERS (um)
 set tiles $::env(TILES)
-set channel 10.0
+set channel [expr {[info exists ::env(TOP_CHANNEL)] ? $::env(TOP_CHANNEL) : 10.0}]
 set band_height 57.0
 set west_margin 15.0
 set east_margin 15.0
@@ -23,10 +23,12 @@ set keepout 40.0
 set bank_gap 24.0
 set macro_halo 2.0
 
-# Tiles and banks go on a grid that keeps them on sites, rows and the M4/M5 tracks.
+# Tiles and banks go on a grid that keeps them on sites and on the M4 to M7 tracks. In y the tile's
+# M4 and M6 pins need a multiple of 0.192 um. Rows would need 8.64 um as well, which would widen
+# the channels past 12 um, so the tiles sit off the rows and the rows are cut around them.
 set row_height 0.27
 set x_grid 0.432
-set y_grid 2.16
+set y_grid 0.192
 proc snap {value grid} { expr {round($value / $grid) * $grid} }
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
 
@@ -75,17 +77,22 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $tile_instances] != $tiles} { error "netlist has [dict size $tile_instances] tiles, TILES is $tiles" }
 
+# Every second row is mirrored, so that the trunks to its pins run down the eastern half of the
+# columns above it and those of the other rows down the western half. All signal pins lie in the
+# western 55 um of the tile, and the four rows' buses would not fit in M7 over that half alone.
 set tile_origins {}
 dict for {index inst} $tile_instances {
     lassign [tile_slot $index] column row
     set x [expr {$array_x + $column * $x_pitch}]
     set y [expr {$array_y + ($west_rows - 1 - $row) * $y_pitch}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    set orientation [expr {$row % 2 ? "MY" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
     dict set tile_origins $index [list $x $y]
 }
 
-# The eastern column's trunk must come down beside the keep-out, not under it.
+# The eastern column's trunk must come down beside the keep-out, not under it. Only the first row
+# is unmirrored and faces the band directly.
 set pin_reach 0
 foreach mterm [$tile_master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -141,6 +148,11 @@ source $::env(FLOW_DIR)/top/pins.tcl
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# SCAN SWAP
+source $::env(FLOW_DIR)/scan/scan.tcl
+scan_swap scan_en
+global_connect
 
 # POWER GRID
 source $::env(FLOW_DIR)/top/pdn.tcl

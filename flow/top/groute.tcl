@@ -1,26 +1,41 @@
 source $::env(FLOW_DIR)/top/read.tcl
-read_db $build/3_place.odb
-set ::scan_enable_free 1
-read_sdc $::env(TOP_SDC)
+set step_in [expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "4_cts"}]
+set step_out [expr {[info exists ::env(STEP_OUT)] ? $::env(STEP_OUT) : "5_1_groute"}]
+read_db $build/$step_in.odb
+set ::clock_tree_built [expr {$step_in ne "3_place"}]
+read_top_sdc
+if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 set_top_rc
+set_top_dont_use
 set reports $build/reports
 
 # GLOBAL ROUTE
-# Signals use M2 to M7. The tiles' obstructions leave only M7 over them.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-# The clock is not built yet, so its net is left out.
-global_route -congestion_report_file $reports/4_groute_congestion.rpt -allow_congestion -verbose \
-    -congestion_iterations 10 -skip_large_fanout_nets 500
+# Signals use M2 to M7, and the tiles' obstructions leave them only M7 over a tile. The global router
+# blocks its own top layer over a macro, so with M7 as the top it found no room over the tiles at
+# all. It is given M8 and M9 with no capacity instead, which keeps every signal at M7 and below.
+# The channels run out of horizontal tracks first, so the adjustments are light. With 0.5 on M2,
+# 0.25 on M3 to M6 and 0.05 on M7, eight overflow iterations left 258,428 of overflow, and 145,550
+# with the values below.
+set_routing_layers -signal M2-M9 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3-M6 0.1
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8-M9 1.0
+global_route -congestion_report_file $reports/${step_out}_congestion.rpt -allow_congestion -verbose \
+    -congestion_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
 
 # TIMING ON ROUTE ESTIMATES
 estimate_parasitics -global_routing
-sta::redirect_file_begin $reports/4_groute_setup_ss.rpt
+sta::redirect_file_begin $reports/${step_out}_setup_ss.rpt
 report_checks -corner ss -path_delay max -group_path_count 5 -digits 1
 report_checks -corner ss -path_delay max -group_path_count 200 -format end
 sta::redirect_file_end
 puts [format "global route: setup WNS at SS %.1f ps, TNS %.0f ps, hold WNS at FF %.1f ps" \
     [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
 
-write_db $build/4_groute.odb
-write_guides $build/4_groute.guide
+write_db $build/$step_out.odb
+write_guides $build/$step_out.guide
+
+# Not a single guide may reach M8 or M9.
+set ::env(GUIDES) $build/$step_out.guide
+source $::env(FLOW_DIR)/top/check_guides.tcl

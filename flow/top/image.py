@@ -1,5 +1,4 @@
 import os
-import sys
 
 import klayout.db as db
 import klayout.lay as lay
@@ -38,7 +37,7 @@ layer = view.begin_layers()
 while not layer.at_end():
     properties = layer.current()
     name = layout.get_info(properties.layer_index()).name
-    properties.visible = name in os.environ.get("IMAGE_LAYERS", " ".join(colours)).split()
+    properties.visible = name in colours
     if name in colours:
         properties.fill_color = colours[name]
         properties.frame_color = colours[name]

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/top/read.tcl
+source $::env(FLOW_DIR)/scan/scan.tcl
 read_db $build/2_floorplan.odb
-set ::scan_enable_free 1
-read_sdc $::env(TOP_SDC)
+read_top_sdc
 set_top_rc
 set_top_dont_use
 set reports $build/reports
@@ -14,7 +14,10 @@ proc report_step {name} {
 }
 
 # COLUMN FENCES
-source $::env(FLOW_DIR)/top/fences.tcl
+# Only worth it once synthesis keeps each column's OR tree apart. On flat trees, which mix the
+# columns, the fences cost 105 ps and saved 7% of the overflow.
+set fences [expr {[info exists ::env(TOP_FENCES)] && $::env(TOP_FENCES)}]
+if {$fences} { source $::env(FLOW_DIR)/top/fences.tcl }
 
 # GLOBAL PLACEMENT
 # The band is lightly filled, so the density target only spreads the top's logic enough to route.
@@ -23,6 +26,13 @@ source $::env(FLOW_DIR)/top/fences.tcl
 set place_density 0.55
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 global_connect
+if {$fences} { drop_fences }
+
+# SCAN CHAINS
+# Seven core chains on clk and chain 7 on ring_clk. No chain may end on a synchronizer's first stage.
+scan_stitch {{clk 0 1 2 3 4 5 6} {ring_clk 7}} 800 {*meta_q*} $reports/scan_chains.txt
+puts [read [open $reports/scan_chains.txt]]
+
 estimate_parasitics -placement
 report_step "global placement"
 
@@ -35,13 +45,11 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
 # REPAIR
 buffer_ports
 repair_design -slew_margin 10 -cap_margin 10
-join_fences
 detailed_placement
 estimate_parasitics -placement
 report_step "repair design"
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
-join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

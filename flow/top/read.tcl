@@ -30,3 +30,50 @@ proc set_top_rc {} {
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
+
+# The tile's clock insertion delay, the largest max_clock_tree_path value on its clock pin
+proc tile_insertion {corner} {
+    set file [open $::env(TILE_LIB_[string toupper $corner])]
+    set text [read $file]
+    close $file
+    set insertion {}
+    foreach {match body} [regexp -all -inline {max_clock_tree_path;[^\}]*?values\s*\(([^)]*)\)} $text] {
+        foreach value [regexp -all -inline {[-0-9.eE]+} $body] { lappend insertion [expr {double($value)}] }
+    }
+    if {![llength $insertion]} { error "tile Liberty for $corner has no max_clock_tree_path on its clock pin" }
+    return [tcl::mathfunc::max {*}$insertion]
+}
+
+# Clock arrival at the band's registers, the tiles' and the banks' clock pins, per clock and corner.
+# A tile pin is on time when it leads the registers' mean by the tile's insertion.
+proc report_top_clock {file} {
+    set groups {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            set cell [[[$pin instance] cell] name]
+            set kind [expr {$cell eq "tcu_tile" ? "tile pins" : ($cell eq "fakeram7_64x256" ? "bank pins" : "registers")}]
+            dict for {corner seconds} $corners { dict lappend groups [list $clock $corner $kind] [expr {1e12 * $seconds}] }
+        }
+    }
+    set channel [open $file w]
+    dict for {key times} $groups {
+        lassign $key clock corner kind
+        set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times]}]
+        set line [format "%-8s %-3s %-10s mean %6.1f ps  min %6.1f  max %6.1f  spread %5.1f ps  (%d)" $clock $corner $kind \
+            $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+            [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] [llength $times]]
+        puts $channel $line
+    }
+    close $channel
+    set channel [open $file]
+    puts [read $channel]
+    close $channel
+}
+
+# The flow leaves scan_en free, so shift paths get hold repair. Functional capture holds it low and
+# shift runs at 10 ns, so its setup at the functional period is no real path. Its hold stays timed.
+proc read_top_sdc {} {
+    set ::scan_enable_free 1
+    uplevel #0 [list read_sdc $::env(TOP_SDC)]
+    set_false_path -setup -from [get_ports scan_en]
+}

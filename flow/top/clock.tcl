@@ -1,0 +1,270 @@
+# CLOCK STRUCTURE
+
+proc place_new {master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# A strong buffer right at the clock pin takes over every load of the port net, so that the port's
+# driver sees a short wire whatever the tree builder does above it.
+proc buffer_clock_port {port master} {
+    set block [ord::get_db_block]
+    set port_net [$block findNet $port]
+    set root_net [clock_net ${port}_root]
+    foreach iterm [$port_net getITerms] {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [place_new $master ${port}_port_buffer [expr {[$box xMax] + 2 * $dbu}] [$box yMin]]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $root_net
+    return $root_net
+}
+
+# Takes the clock pins of every instance of a master off their net and returns them.
+proc unhook_clock_pins {master pin} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set iterm [$inst findITerm $pin]
+        $iterm disconnect
+        lappend pins $iterm
+    }
+    return $pins
+}
+
+# Hangs each pin on the register leaf of the tree nearest to it.
+proc hang_on_register_leaves {pins} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clkbuf_leaf_*_clk_root [[$driver getInst] getName]]} continue
+        lassign [$driver getAvgXY] found x y
+        lappend leaves [list $x $y $net]
+    }
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        set best ""
+        set best_distance 1e18
+        foreach leaf $leaves {
+            lassign $leaf leaf_x leaf_y net
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} { set best $net; set best_distance $distance }
+        }
+        if {$best eq ""} { error "no register leaf found for [[$iterm getInst] getName]" }
+        $iterm connect $best
+        puts "clock: [[$iterm getInst] getName] on [$best getName]"
+    }
+}
+
+# Index of the grid line nearest to a value
+proc grid_index {values value} {
+    set best 0
+    for {set i 1} {$i < [llength $values]} {incr i} {
+        if {abs([lindex $values $i] - $value) < abs([lindex $values $best] - $value)} { set best $i }
+    }
+    return $best
+}
+
+# H-TREE TO THE TILES
+# The sixteen tile clock pins form a regular grid, so a tree that halves it first by columns and
+# then by rows has equal wire at every level. Each node sits in a channel: the column splits in the
+# vertical channels, the leaves in the channel above their row.
+proc build_tile_tree {pins master source_net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set points {}
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set xs [lsort -integer -unique [lmap point $points {expr {round([lindex $point 0] / double($dbu)) * $dbu}}]]
+    set ys [lsort -integer -unique [lmap point $points {expr {round([lindex $point 1] / double($dbu)) * $dbu}}]]
+    if {[llength $xs] != 4 || [llength $ys] != 4} { error "tile clock pins are not on a 4 x 4 grid: [llength $xs] x [llength $ys]" }
+    set lift [expr {2 * $dbu}]
+    set pair_x [list [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}] [expr {([lindex $xs 2] + [lindex $xs 3]) / 2}]]
+    set row_pair_y [list [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}] [expr {([lindex $ys 2] + [lindex $ys 3]) / 2}]]
+    set middle_y [expr {([lindex $row_pair_y 0] + [lindex $row_pair_y 1]) / 2}]
+
+    set root_x [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}]
+    set root [place_new $master clk_tile_root $root_x $middle_y]
+
+    # The trunk from the port buffer runs east along the band and down the middle channel, with a
+    # repeater every 100 um.
+    lassign [[$source_net getFirstOutput] getAvgXY] found start_x start_y
+    set length [expr {abs($root_x - $start_x) + abs($start_y - $middle_y)}]
+    set stages [expr {int(ceil($length / (100.0 * $dbu)))}]
+    set feed $source_net
+    for {set stage 1} {$stage < $stages} {incr stage} {
+        set along [expr {$length * $stage / $stages}]
+        set run [expr {abs($root_x - $start_x)}]
+        if {$along <= $run} {
+            set x [expr {$start_x + ($root_x > $start_x ? 1 : -1) * $along}]
+            set y $start_y
+        } else {
+            set x $root_x
+            set y [expr {$start_y + ($middle_y > $start_y ? 1 : -1) * ($along - $run)}]
+        }
+        set repeater [place_new $master clk_tile_trunk_$stage $x $y]
+        [$repeater findITerm A] connect $feed
+        set feed [clock_net clk_tile_trunk_$stage]
+        [$repeater findITerm Y] connect $feed
+    }
+    [$root findITerm A] connect $feed
+    set root_net [clock_net clk_tile_root]
+    [$root findITerm Y] connect $root_net
+    set buffers 1
+    foreach pair {0 1} {
+        set half [place_new $master clk_tile_half_$pair [lindex $pair_x $pair] $middle_y]
+        [$half findITerm A] connect $root_net
+        set half_net [clock_net clk_tile_half_$pair]
+        [$half findITerm Y] connect $half_net
+        incr buffers
+        foreach row_pair {0 1} {
+            set quarter [place_new $master clk_tile_quarter_${pair}_$row_pair [lindex $pair_x $pair] [lindex $row_pair_y $row_pair]]
+            [$quarter findITerm A] connect $half_net
+            set quarter_net [clock_net clk_tile_quarter_${pair}_$row_pair]
+            [$quarter findITerm Y] connect $quarter_net
+            incr buffers
+            foreach row [list [expr {2 * $row_pair}] [expr {2 * $row_pair + 1}]] {
+                set leaf [place_new $master clk_tile_leaf_${pair}_$row [lindex $pair_x $pair] [expr {[lindex $ys $row] + $lift}]]
+                [$leaf findITerm A] connect $quarter_net
+                set leaf_net [clock_net clk_tile_leaf_${pair}_$row]
+                [$leaf findITerm Y] connect $leaf_net
+                incr buffers
+                foreach point $points {
+                    lassign $point x y iterm
+                    if {[grid_index $ys $y] == $row && [grid_index $xs $x] / 2 == $pair} { $iterm connect $leaf_net }
+                }
+            }
+        }
+    }
+    puts "clock: tile tree of $buffers buffers and [expr {$stages - 1}] trunk repeaters"
+    return $root
+}
+
+# Mean arrival at SS, in ps, over the pins of one kind: tile pins or registers of clk.
+proc mean_arrival {kind} {
+    set times {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set is_tile [expr {[[[$pin instance] cell] name] eq "tcu_tile"}]
+        if {($kind eq "tiles") != $is_tile} continue
+        if {[[[$pin instance] cell] name] eq "fakeram7_64x256"} continue
+        if {[dict exists $corners ss]} { lappend times [expr {1e12 * [dict get $corners ss]}] }
+    }
+    return [expr {[::tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+# The tile pins must lead the registers by the tile's insertion. Buffers go one at a time in front
+# of whichever side is early, the tile tree's root or the register tree's, until the lead is within
+# 10 ps of it.
+proc align_tile_tree {root source_net master insertion limit} {
+    set added 0
+    while {1} {
+        estimate_parasitics -placement
+        set registers [mean_arrival registers]
+        set tiles [mean_arrival tiles]
+        set short [expr {$registers - $insertion - $tiles}]
+        puts [format "clock: registers %.1f ps, tile pins %.1f ps, lead %.1f ps against %.1f ps" $registers $tiles [expr {$registers - $tiles}] $insertion]
+        if {abs($short) < 10.0 || $added >= $limit} break
+        if {$short > 0} {
+            set loads [list [$root findITerm A]]
+        } else {
+            set loads {}
+            foreach iterm [$source_net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_tile_root" && ![string match clk_tile_* [[$iterm getInst] getName]]} { lappend loads $iterm }
+            }
+        }
+        set input [[lindex $loads 0] getNet]
+        lassign [[lindex $loads 0] getAvgXY] found x y
+        set delay [place_new $master clk_delay_$added [expr {$x - 2000}] $y]
+        set delay_net [clock_net clk_delay_$added]
+        foreach load $loads {
+            $load disconnect
+            $load connect $delay_net
+        }
+        [$delay findITerm A] connect $input
+        [$delay findITerm Y] connect $delay_net
+        if {$short < 0} { set source_net $delay_net }
+        incr added
+    }
+    if {abs($short) >= 10.0} { puts [format "WARNING: tile pins miss their lead by %.1f ps" $short] }
+    puts "clock: $added delay buffers"
+}
+
+# CHAINS BY CLOCK LEAF
+# Location-ordered chains hop between leaves of the tree every few flops, and each hop from an early
+# leaf to a late one needs hold buffers. Each chain keeps its flops, its first input net and its last
+# flop, and takes the others leaf by leaf, the latest leaf first, so that shift paths mostly run from
+# a later clock to an earlier one. Within a leaf the flops keep their order along the old chain.
+
+# The flop whose SI the net reaches, directly or through buffers
+proc scan_next_flop {net {depth 0}} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+    }
+    if {$depth > 4} { return "" }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set found [scan_next_flop $output [expr {$depth + 1}]]
+        if {$found ne ""} { return $found }
+    }
+    return ""
+}
+
+proc restitch_by_leaf {chains} {
+    set block [ord::get_db_block]
+    set latency {}
+    dict for {clock pins} [::clock_arrival::latencies] {
+        dict for {pin corners} $pins {
+            if {[dict exists $corners ss]} { dict set latency [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners ss] }
+        }
+    }
+    foreach chain $chains {
+        set members {}
+        set next [scan_next_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+        while {$next ne "" && [llength $members] < 2000} {
+            lappend members $next
+            set next [scan_next_flop [[$next findITerm QN] getNet]]
+        }
+        if {[llength $members] < 3} { error "chain $chain: only [llength $members] flops found" }
+        set first_net [[[lindex $members 0] findITerm SI] getNet]
+        set last [lindex $members end]
+
+        set leaves {}
+        foreach inst [lrange $members 0 end-1] {
+            dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set groups {}
+        dict for {leaf insts} $leaves {
+            set times [lmap inst $insts {expr {[dict exists $latency [$inst getName]] ? [dict get $latency [$inst getName]] : 0.0}}]
+            lappend groups [list [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}] $insts]
+        }
+        set order {}
+        foreach group [lsort -real -decreasing -index 0 $groups] { lappend order {*}[lindex $group 1] }
+        lappend order $last
+
+        set previous $first_net
+        foreach inst $order {
+            set si [$inst findITerm SI]
+            $si disconnect
+            $si connect $previous
+            set previous [[$inst findITerm QN] getNet]
+        }
+        puts "clock: chain $chain restitched, [llength $order] flops on [dict size $leaves] leaves"
+    }
+}

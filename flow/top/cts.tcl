@@ -1,0 +1,81 @@
+source $::env(FLOW_DIR)/top/read.tcl
+source $::env(FLOW_DIR)/top/clock.tcl
+read_db $build/3_place.odb
+read_top_sdc
+set_top_rc
+set_top_dont_use
+set reports $build/reports
+estimate_parasitics -placement
+
+proc report_step {name} {
+    puts [format "%s: setup WNS at SS %.1f ps, TNS %.0f ps, hold WNS at FF %.1f ps, %d instances" $name \
+        [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff] \
+        [llength [get_cells *]]]
+}
+
+# PORT BUFFER
+# The port's driver would otherwise see the wire to the root of the tree, which sits in the band.
+set root_net [buffer_clock_port clk BUFx16f_ASAP7_75t_L]
+
+# BANKS AND TILES OFF THE TREE
+# The builder would put the banks and the tiles on one macro tree with the clock gates, and
+# balance the gates against the tiles' insertion. The banks hang on the register tree afterwards
+# and the tiles get their own H-tree.
+set bank_pins [unhook_clock_pins fakeram7_64x256 clk]
+set tile_pins [unhook_clock_pins tcu_tile clk]
+
+# REGISTER TREE
+# Buffers every 60 um keep the long branches to the ends of the band from slowing the leaves.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
+    -distance_between_buffers 60 -apply_ndr none
+hang_on_register_leaves $bank_pins
+
+# TILE TREE
+# The tile pins lead the band's registers by the tile's insertion at SS.
+set ::clock_tree_built 1
+read_top_sdc
+set_propagated_clock [all_clocks]
+set insertion_ss [tile_insertion ss]
+set insertion_ff [tile_insertion ff]
+puts [format "tile insertion: %.1f ps at SS, %.1f ps at FF" $insertion_ss $insertion_ff]
+set tile_root [build_tile_tree $tile_pins BUFx12f_ASAP7_75t_L $root_net]
+align_tile_tree $tile_root $root_net BUFx4_ASAP7_75t_L $insertion_ss 40
+estimate_parasitics -placement
+restitch_by_leaf {0 1 2 3 4 5 6 7}
+detailed_placement
+write_db $build/4_1_tree.odb
+
+# TIMING ON THE BUILT TREE
+# Port budgets follow the tree, so the constraints are read again.
+read_top_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_top_clock $reports/4_1_tree.clock.txt
+report_step "clock tree"
+
+# REPAIR
+# The top reads its own hold 4 to 6 ps worse in flat timing than on the tile's views, so hold is
+# repaired with a 6 ps margin. On the same placement a 12 ps margin took 12,717 buffers and 6 ps
+# took 10,969, nearly all of them on the chains' SI pins.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 6 -allow_setup_violations -max_buffer_percent 30
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_top_clock $reports/4_cts.clock.txt
+report_step "repaired"
+
+proc report_to {file script} {
+    sta::redirect_file_begin $::reports/$file
+    uplevel 1 $script
+    sta::redirect_file_end
+}
+report_to 4_cts_setup_ss.rpt { report_checks -corner ss -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 }
+report_to 4_cts_hold_ff.rpt { report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 }
+report_to 4_cts_area.rpt { report_design_area; report_cell_usage }
+
+write_db $build/4_cts.odb
