@@ -20,6 +20,7 @@ tile-cts-1      clock tree  -0.8       -1.0      +5.5       n/a       n/a  35,78
 tile-cts-2      clock tree  +1.1       0.0       -0.7       n/a       n/a  35,945   4,928.5      1.0%
 tile-route-1    global rt.  +3.8       0.0       +1.6       0         n/a  36,076   4,940.2      2.0%
 tile-route-1    routing     +3.3       0.0       +0.9       0         0    36,076   4,940.2      2.0%
+tile-route-2    routing     -8.1       -13.3     +6.1       0         0    36,091   4,943.5      2.0%
 top-place-2     placement   -64.1      -1,486    -202.3     n/a       n/a  52,852   5,600.3      0.9%
 top-cts-1       clock tree  +4.0       0.0       +6.0       n/a       n/a  63,889   6,513.5      1.0%
 top-route-1     global rt.  -503.0     -54,094   -206.1     155,514   n/a  63,889   6,513.5      1.0%
