@@ -84,4 +84,6 @@ Test command (the landing check): `make ci`
   cycle budget, clocks, scan and floorplan.
 - doc/interface.rst: what is seen at the ports and registers.
 - doc/design_review.rst: the plan's review and where each case is tested.
+- doc/verification.rst: the testbench's runs and checks, mutants, coverage and known weaknesses.
+- doc/integration.rst: notes for the shader-engine integration.
 - runs/: the run table and run records.
