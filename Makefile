@@ -105,7 +105,7 @@ $(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/stamps/5_cts
 	$(call run_stage,flow/tile/cts.tcl,5_cts)
 	@cat $(TILE_BUILD)/reports/5_cts.clock.txt $(TILE_BUILD)/reports/5_cts.txt
 
-$(TILE_BUILD)/stamps/6_1_grt: $(TILE_BUILD)/5_cts.odb flow/tile/groute.tcl flow/tile/clock.tcl flow/tile/pins.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
+$(TILE_BUILD)/stamps/6_1_grt: $(TILE_BUILD)/5_cts.odb flow/tile/groute.tcl flow/tile/clock.tcl $(TILE_CONFIG) $(COMMON) $(TILE_FUNC_SDC) FORCE
 	$(stamp)
 
 $(TILE_BUILD)/6_1_grt.odb: $(TILE_BUILD)/stamps/6_1_grt

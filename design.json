@@ -21,6 +21,7 @@
   "rtl/tcu_project.sv",
   "rtl/tcu_recip.sv",
   "rtl/tcu_reciprocal.sv",
+  "rtl/tcu_record_or.sv",
   "rtl/tcu_reset.sv",
   "rtl/tcu_ring.sv",
   "rtl/tcu_round_pack.sv",

@@ -32,6 +32,7 @@ set_load 5 $scan_outputs
 
 # DESIGN RULES
 set_max_fanout 16 [current_design]
+set_max_transition 90 -clock_path [all_clocks]
 
 # BAND INTERFACE
 # Every input leaves a register in the top's band and crosses the top in the

@@ -14,6 +14,10 @@ if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# CLOCK TREE TRANSITION
+# About a tenth of the core period, measured on the final layout by the project's own check.
+set_max_transition 90 -clock_path [all_clocks]
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -41,6 +41,7 @@
    "rtl/tcu_gradient.sv",
    "rtl/tcu_input.sv",
    "rtl/tcu_matrix.sv",
+   "rtl/tcu_record_or.sv",
    "rtl/tcu_reset.sv",
    "rtl/tcu_ring.sv",
    "rtl/tcu_slots.sv",

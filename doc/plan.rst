@@ -495,8 +495,10 @@ mostly from the second derivative lane. With scan flops the cell area is
 four tile widths and three channels must match four tile heights, three
 channels and the band. That gives a core of 96.98 x 80.46 um and a tile of
 99.144 x 82.620 um. The tile's signal pins lie on its north edge within the
-western 55 um, alternating between M4 and M6 (563 pins, about 0.18 um apart on
-each layer), and its clock pin is in the middle of that edge.
+western 60 um on M5 (563 pins, about 0.10 um apart, every second M5 track),
+and its clock pin is in the middle of that edge. M5 runs across the edge, so
+the top's router reaches each pin along its own layer. Pins on M4 and M6,
+which run along the edge, had no access point from the top.
 
 Array and band
 ~~~~~~~~~~~~~~
@@ -510,7 +512,13 @@ Array and band
 * The banks are not turned. One is placed R0 and one MY, so that their M4
   pin edges face the read and write registers between them.
 * Each column is fed by a vertical M7 trunk over its tiles, and the top routes
-  over the tiles on M7 only.
+  over the tiles on M7 only. Every tile is placed R0, so a shared input bus
+  meets each tile of its column at the same x.
+* A column returns one record bus. The OR of each tile's record with the
+  column's records from further south is a small module placed in the channel
+  above that tile, so over any row there are 216 record wires and the column's
+  input buses, about 550 of the 1,500 M7 tracks over a tile. The collector
+  ORs columns 0 and 2 into pixel A and columns 1 and 3 into pixel B.
 
 Pins
 ~~~~

@@ -1,12 +1,10 @@
 // Joins the tile records of each beat with its tag into the output register.
-module tcu_collect #(
-  parameter int TILES = 16
-) (
+module tcu_collect (
   input  logic             clk,
   input  logic             reset,
 
-  // TILE RESULTS
-  input  logic [215:0]     res_data [TILES],
+  // COLUMN RECORDS
+  input  logic [215:0]     column_data [4],  // columns 0 and 2 hold pixel A, 1 and 3 pixel B
 
   // TAG
   input  logic             valid,
@@ -28,14 +26,8 @@ module tcu_collect #(
 
   // RECORD OR
   // Idle tiles drive zeros and one pair at most is valid in a cycle.
-  always_comb begin
-    record_a = '0;
-    record_b = '0;
-    for (int tile = 0; tile < TILES; tile += 2) begin
-      record_a = record_a | res_data[tile];
-      record_b = record_b | res_data[tile+1];
-    end
-  end
+  assign record_a = column_data[0] | column_data[2];
+  assign record_b = column_data[1] | column_data[3];
 
   // The valid comes from the tag line, not from the tiles' res_valid: an OR
   // of sixteen valids from the far row could not also enable the sequence

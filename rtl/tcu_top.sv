@@ -36,6 +36,7 @@ module tcu_top #(
   localparam int COLUMNS = 4;
   localparam int PAIRS = TILES / 2;
   localparam int WEST_PAIRS = (PAIRS + 1) / 2;
+  localparam int EAST_PAIRS = PAIRS - WEST_PAIRS;
 
   // RESETS
   logic             reset;
@@ -98,6 +99,7 @@ module tcu_top #(
   logic [31:0]        mat_data [COLUMNS];
   logic [TILES-1:0]   res_valid;
   logic [215:0]       res_data [TILES];
+  logic [215:0]       column_record [COLUMNS][WEST_PAIRS+1] /* verilator split_var */;  // OR from a row south
 
   // OUTPUT
   logic [6:0]       out_slot;
@@ -300,6 +302,7 @@ module tcu_top #(
   // pairs sit in columns 0 and 1, the eastern pairs in columns 2 and 3.
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     localparam int COLUMN = (tile / 2 >= WEST_PAIRS ? 2 : 0) + tile % 2;
+    localparam int ROW = tile / 2 >= WEST_PAIRS ? tile / 2 - WEST_PAIRS : tile / 2;
 
     tcu_tile u_tile (
       .clk      (clk),
@@ -318,6 +321,23 @@ module tcu_top #(
       .scan_in  (scan_in[8 + 8*tile +: 8]),
       .scan_out (scan_out[8 + 8*tile +: 8])
     );
+
+    // Records run north on M7 over the column and are ORed in the channel
+    // above each tile, so a row sends one bus up.
+    tcu_record_or u_record (
+      .tile_record(res_data[tile]),
+      .below      (column_record[COLUMN][ROW+1]),
+      .record     (column_record[COLUMN][ROW])
+    );
+  end
+
+  // RECORD CHAIN ENDS
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_chain_end
+    localparam int ROWS = column < 2 ? WEST_PAIRS : EAST_PAIRS;
+
+    for (genvar row = ROWS; row <= WEST_PAIRS; row++) begin : g_empty
+      assign column_record[column][row] = '0;
+    end
   end
 
   // Top chains are stitched by the scan flow. Chains of absent tiles read 0.
@@ -328,13 +348,11 @@ module tcu_top #(
   end
 
   // OUTPUT
-  tcu_collect #(
-    .TILES(TILES)
-  ) u_collect (
+  tcu_collect u_collect (
     .clk         (clk),
     .reset       (reset),
     .valid       (out_valid),
-    .res_data    (res_data),
+    .column_data ('{column_record[0][0], column_record[1][0], column_record[2][0], column_record[3][0]}),
     .slot        (out_slot),
     .second      (out_second),
     .last        (out_last),

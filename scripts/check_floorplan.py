@@ -9,7 +9,7 @@ TILE = {
     "utilization": 0.58,
     "utilization_tolerance": 0.01,
     "pin_edge": "north",
-    "pin_span_um": 55.0,
+    "pin_span_um": 60.0,
     "chains": 8,
     "chain_max": 800,
     "min_layer": "M1",
@@ -215,7 +215,7 @@ def check_tile(checker, db, block, start_block, settings):
     # PINS
     span = block.getDieArea().xMin() + int(targets["pin_span_um"] * block.getDbUnitsPerMicron())
     allowed = set(settings["pin_layers"].split())
-    checker.item("pin layer setting", allowed <= {"M4", "M6"}, f"{sorted(allowed)}")
+    checker.item("pin layer setting", allowed <= {"M5"}, f"{sorted(allowed)}")
     clock = settings["clock_port"]
     misplaced = []
     signals = 0

@@ -2,17 +2,20 @@ set out_dir [expr {$argc > 0 ? [lindex $argv 0] : "build/tile_stub"}]
 file mkdir $out_dir
 
 # SIZE AND PIN GRID
-# The hardened tile's outline, with its signal pins on the north edge in port order, alternating
-# between M6 and M4 every 0.095 um from x = 1.104 um, and the clock pin at the middle on M6.
+# The hardened tile's outline, with its signal pins on the north edge in port order on M5 tracks
+# (x = 0.012 + 0.048k um) spread over the western 60 um, and the clock pin at the middle.
 set width 99.144
 set height 82.620
-set pin_zone 55.0
-set pin_start 1.104
-set pin_step 0.095
-set pin_top 82.592
-set pin_shapes {M6 {0.128 0.032} M4 {0.096 0.024}}
-set clock_x 49.552
-set core_edge {1.040 1.057 98.064 82.592}
+set pin_zone 60.0
+set pin_first 1.08
+set pin_last 59.928
+set pin_top 82.620
+set pin_shape {0.024 0.120}
+set track_offset 0.012
+set track_pitch 0.048
+set clock_x 49.572
+set clock_keepout 1.0
+set core_edge {1.080 1.080 98.064 81.540}
 
 # name direction width, north edge west to east in this order
 set ports {
@@ -52,29 +55,33 @@ proc lef_pin {lef name direction use layer x0 y0 x1 y1} {
     puts $lef "        RECT [um $x0] [um $y0] [um $x1] [um $y1] ;\n    END\n  END $name"
 }
 
-proc pin_box {layer centre} {
-    lassign [dict get $::pin_shapes $layer] length thickness
-    list [expr {$centre - $length / 2}] [expr {$::pin_top - $thickness}] [expr {$centre + $length / 2}] $::pin_top
+proc pin_box {centre} {
+    lassign $::pin_shape across along
+    list [expr {$centre - $across / 2}] [expr {$::pin_top - $along}] [expr {$centre + $across / 2}] $::pin_top
 }
 
-# The clock pin takes two signal places.
-set index 0
-set last_x 0
-foreach {name direction size} $ports {
-    foreach bit [bits $name $size] {
-        set x [expr {$pin_start + $index * $pin_step}]
-        if {abs($x - $clock_x) < 0.2} {
-            incr index 2
-            set x [expr {$pin_start + $index * $pin_step}]
-        }
-        set layer [expr {$index % 2 ? "M4" : "M6"}]
-        lef_pin $lef $bit [string toupper $direction] SIGNAL $layer {*}[pin_box $layer $x]
-        set last_x $x
-        incr index
-    }
+proc on_track {x} {
+    expr {$::track_offset + round(($x - $::track_offset) / $::track_pitch) * $::track_pitch}
 }
-if {$last_x > $pin_zone} { error "signal pins reach x = $last_x um, past the western $pin_zone um" }
-lef_pin $lef clk INPUT CLOCK M6 {*}[pin_box M6 $clock_x]
+
+set names {}
+foreach {name direction size} $ports {
+    foreach bit [bits $name $size] { lappend names [list $bit [string toupper $direction]] }
+}
+set skip [expr {2 * $clock_keepout}]
+set pitch [expr {($pin_last - $pin_first - $skip) / ([llength $names] - 1)}]
+set index 0
+foreach entry $names {
+    lassign $entry bit direction
+    set x [expr {$pin_first + $index * $pitch}]
+    if {$x > $clock_x - $clock_keepout} { set x [expr {$x + $skip}] }
+    set x [on_track $x]
+    if {$x > $pin_zone} { error "pin $bit reaches x = $x um, past the western $pin_zone um" }
+    lef_pin $lef $bit $direction SIGNAL M5 {*}[pin_box $x]
+    set last_x $x
+    incr index
+}
+lef_pin $lef clk INPUT CLOCK M5 {*}[pin_box [on_track $clock_x]]
 
 # Supply straps on M6 across the core, alternating every 5.4 um
 set strap_width 0.288

@@ -8,7 +8,7 @@ set clock_max_fanout 16
 # REPAIR MARGINS AFTER THE TREE
 set cts_setup_margin 5
 set hold_margin 10
-set port_hold_margin 4
+set port_hold_margin 6
 
 # Splits every tree buffer that drives more than limit sinks into copies on
 # the same input net, each taking the sinks of one vertical strip. Copies

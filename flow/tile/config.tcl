@@ -9,9 +9,9 @@ set core_margin 1.08
 set width_over_height 16.75
 
 # PINS
-set pin_span 55.0
-set pin_layers {M6 M4}
-set pin_depth {M6 0.256 M4 0.192}
+set pin_span 60.0
+set pin_layers {M5}
+set pin_depth {M5 0.120}
 set clock_port clk
 set clock_keepout 1.0
 set port_order {pix_valid pix_epoch pix_data coef_data mat_we mat_bank mat_index mat_data rst_n scan_en scan_in res_valid res_data scan_out}

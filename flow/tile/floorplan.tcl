@@ -44,13 +44,12 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # PINS
 # Signal pins go on the north edge within pin_span of the west corner, in bus
-# order, alternating between M6 and M4. Each pin sits on a track of the
-# vertical layer above its own, so the top's trunk and the tile's router both
-# reach it with one via.
+# order, on a vertical layer and on its tracks. The router reaches a pin on a
+# horizontal layer across this edge from no side (DRT-0073 at the top).
 set tech [$db getTech]
 foreach layer $pin_layers {
-  set above [$tech findRoutingLayer [expr {[[$tech findLayer $layer] getRoutingLevel] + 1}]]
-  set grid_of($layer) [$block findTrackGrid $above]
+  if {[[$tech findLayer $layer] getDirection] ne "VERTICAL"} { error "pin layer $layer is not vertical" }
+  set grid_of($layer) [$block findTrackGrid [$tech findLayer $layer]]
 }
 
 proc track_x {layer x} {

@@ -4,14 +4,10 @@ set build_dir $::env(BUILD_DIR)
 source $stage_dir/../common/open.tcl
 source $stage_dir/../common/report.tcl
 source $stage_dir/clock.tcl
-source $stage_dir/pins.tcl
 read_stage $build_dir/5_cts.odb
 set ::clock_tree_built 1
 source $stage_dir/../common/constraints.tcl
 set_propagated_clock [all_clocks]
-
-# PINS
-pins_on_track {M4 0.084 M6 0.072}
 
 # GLOBAL ROUTE
 # Signals stay on M2 to M6. The adjustment keeps a quarter of each layer's

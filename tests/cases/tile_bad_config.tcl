@@ -2,7 +2,7 @@
 # layer above M6 and the wrong starting utilization. The floorplan check must
 # fail on each.
 set utilization 0.62
-set pin_layers {M6 M4}
+set pin_layers {M5}
 set clock_port clk
 set scan_chains {{clk 0 1 2 3 4 5 6 7}}
 set scan_max_length 900
