@@ -252,7 +252,7 @@ $(TOP_SYNTH_BUILD)/stamps/1_synth: $(RTL) flow/synth.tcl flow/synth.abc flow/com
 
 $(TOP_SYNTH_BUILD)/1_synth.v: $(TOP_SYNTH_BUILD)/stamps/1_synth
 	@mkdir -p $(TOP_SYNTH_BUILD)/logs $(TOP_SYNTH_BUILD)/reports
-	env DESIGN=tcu_top BUILD_DIR=$(TOP_SYNTH_BUILD) BLACKBOXES=tcu_tile RTL_FILES="$(RTL)" \
+	env DESIGN=tcu_top BUILD_DIR=$(TOP_SYNTH_BUILD) BLACKBOXES=tcu_tile KEPT_MODULES=tcu_record_or RTL_FILES="$(RTL)" \
 		$(YOSYS) flow/synth.tcl > $(TOP_SYNTH_BUILD)/logs/1_synth.log 2>&1 || { tail -40 $(TOP_SYNTH_BUILD)/logs/1_synth.log; exit 1; }
 	@grep -E "cells$$|Chip area" $(TOP_SYNTH_BUILD)/reports/synth_stat.txt | head -2
 

@@ -20,11 +20,22 @@ foreach lib [concat $libs [macro_lib fakeram7_64x256]] { read_liberty -lib -over
 # READ
 # Hardened blocks and SRAMs stay black boxes. The SRAM comes from its Liberty view
 # and a hardened block from its RTL ports.
+set kept [expr {[info exists ::env(KEPT_MODULES)] ? $::env(KEPT_MODULES) : {}}]
 set slang_args [list --top $design -D SYNTHESIS --ignore-assertions]
-foreach module [concat $::env(BLACKBOXES) fakeram7_64x256] {
+foreach module [concat $::env(BLACKBOXES) fakeram7_64x256 $kept] {
   lappend slang_args --blackboxed-module $module
 }
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
+
+# KEPT MODULES
+# read_slang flattens as it elaborates, so a module that must stay whole (the
+# top's record OR links, fenced to their columns) is black-boxed there and read
+# on its own.
+foreach module $kept {
+  delete =$module
+  read_slang --top $module -D SYNTHESIS [lsearch -inline -glob $::env(RTL_FILES) */$module.sv]
+  setattr -mod -set keep_hierarchy 1 $module
+}
 setattr -unset init
 hierarchy -check -top $design
 

@@ -7,7 +7,7 @@ TOP_THREADS ?= 6
 TOP_VTS ?= LVT SLVT
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC ?= constraints/tcu_top.func.sdc
-TOP_FENCES ?= 0
+TOP_FENCES ?= 1
 TOP_CHANNEL ?= 10.0
 
 # The hardened tile's views once they are written, its stand-in until then.

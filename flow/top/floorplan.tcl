@@ -23,8 +23,8 @@ set keepout 40.0
 set bank_gap 24.0
 set macro_halo 2.0
 
-# Tiles and banks go on a grid that keeps them on sites and on the M4 to M7 tracks. In y the tile's
-# M4 and M6 pins need a multiple of 0.192 um. Rows would need 8.64 um as well, which would widen
+# Tiles and banks go on a grid that keeps them on sites and on the M4 to M7 tracks, which the
+# tile's M5 pins and M6 supply pins need. Rows would need 8.64 um as well, which would widen
 # the channels past 12 um, so the tiles sit off the rows and the rows are cut around them.
 set row_height 0.27
 set x_grid 0.432
@@ -77,22 +77,19 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $tile_instances] != $tiles} { error "netlist has [dict size $tile_instances] tiles, TILES is $tiles" }
 
-# Every second row is mirrored, so that the trunks to its pins run down the eastern half of the
-# columns above it and those of the other rows down the western half. All signal pins lie in the
-# western 55 um of the tile, and the four rows' buses would not fit in M7 over that half alone.
+# Every tile is placed R0, so that a column's shared input buses meet each of its tiles at the
+# same x. The column's records run north as one ORed bus.
 set tile_origins {}
 dict for {index inst} $tile_instances {
     lassign [tile_slot $index] column row
     set x [expr {$array_x + $column * $x_pitch}]
     set y [expr {$array_y + ($west_rows - 1 - $row) * $y_pitch}]
-    set orientation [expr {$row % 2 ? "MY" : "R0"}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
     dict set tile_origins $index [list $x $y]
 }
 
-# The eastern column's trunk must come down beside the keep-out, not under it. Only the first row
-# is unmirrored and faces the band directly.
+# The eastern column's trunk must come down beside the keep-out, not under it.
 set pin_reach 0
 foreach mterm [$tile_master getMTerms] {
     if {[$mterm getSigType] in {POWER GROUND}} continue

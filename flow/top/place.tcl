@@ -14,8 +14,8 @@ proc report_step {name} {
 }
 
 # COLUMN FENCES
-# Only worth it once synthesis keeps each column's OR tree apart. On flat trees, which mix the
-# columns, the fences cost 105 ps and saved 7% of the overflow.
+# Each column's record OR links are kept apart by synthesis and fenced to the channels above
+# their tiles. On the earlier flat trees, which mixed the columns, fences cost 105 ps.
 set fences [expr {[info exists ::env(TOP_FENCES)] && $::env(TOP_FENCES)}]
 if {$fences} { source $::env(FLOW_DIR)/top/fences.tcl }
 
