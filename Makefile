@@ -185,12 +185,11 @@ signoff-tile: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds
 	signoff run signoff/tcu_tile.toml --out build/signoff/tcu_tile
 
 # STAGE BALANCE
-# Reads sign-off's slow-corner parasitics when they are there, and extracts
-# the wires itself otherwise.
+# Reads the final stage's own extraction, so a stale sign-off folder is never taken.
 STAGE_BALANCE = python3 scripts/stage_balance.py --threads $(THREADS)
 
-stage-balance: $(TILE_BUILD)/6_final.odb
-	$(STAGE_BALANCE) --odb $< --sdc $(TILE_FUNC_SDC) --out $(TILE_BUILD)/stage_balance
+stage-balance: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef
+	$(STAGE_BALANCE) --odb $< --spef $(TILE_BUILD)/6_final.spef --sdc $(TILE_FUNC_SDC) --out $(TILE_BUILD)/stage_balance
 
 # Each bad input must make the check fail.
 STAGE_BALANCE_CASES := "--endpoints tests/cases/stage_balance.cut.txt" \

@@ -110,7 +110,7 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/route.tcl
 
 final-top: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def &: $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl
 	$(call top_stage,flow/top/final.tcl,6_final)
 
 # The tile's own layout is merged in under its cell name.
@@ -119,6 +119,25 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/top/stream.py $(TOP_BUIL
 		> $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
 	mv $@.partial $@
 	@grep -E "^(stream|ERROR)" $(TOP_BUILD)/logs/6_final_gds.log
+
+# VIEWS
+# Every timing view is written in a session with its corner alone, from the functional
+# constraints without the clock ports' driving cell.
+.PHONY: views-top
+TOP_VIEWS := $(TOP_BUILD)/tcu_top.lef $(TOP_BUILD)/tcu_top_SS.lib $(TOP_BUILD)/tcu_top_TT.lib $(TOP_BUILD)/tcu_top_FF.lib
+views-top: $(TOP_VIEWS)
+
+$(TOP_BUILD)/tcu_top.views.sdc: $(TOP_SDC) $(TOP_BUILD)/6_final.odb
+	sed 's/^\(set_driving_cell .*\) \[all_inputs\]$$/\1 [all_inputs -no_clocks]/' $(TOP_SDC) > $@.partial
+	@test $$(diff $(TOP_SDC) $@.partial | grep -c '^>') -eq 1 || \
+		{ echo "FAIL: $(TOP_SDC) must set exactly one driving cell on [all_inputs]"; rm $@.partial; exit 1; }
+	mv $@.partial $@
+
+$(TOP_BUILD)/tcu_top.lef: $(TOP_BUILD)/6_final.odb flow/top/views.tcl
+	$(call top_stage,flow/top/views.tcl,views_abstract)
+
+$(TOP_BUILD)/tcu_top_%.lib: $(TOP_BUILD)/tcu_top.views.sdc $(TOP_BUILD)/6_final.odb flow/top/timing_model.tcl
+	$(call top_stage,flow/top/timing_model.tcl,views_$*,CORNER=$* VIEWS_SDC=$< TILE_LIB=build/tcu_tile/tcu_tile_$*.lib)
 
 # SUPPLY
 bumps-top: $(TOP_BUILD)/power_sources.toml

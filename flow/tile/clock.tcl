@@ -6,7 +6,7 @@ set clock_cluster_diameter 40
 set clock_max_fanout 16
 
 # REPAIR MARGINS AFTER THE TREE
-set cts_setup_margin 5
+set cts_setup_margin 15
 set hold_margin 10
 set port_hold_margin 6
 

@@ -60,7 +60,7 @@ report_step "clock tree"
 # repaired with a 6 ps margin. On the same placement a 12 ps margin took 12,717 buffers and 6 ps
 # took 10,969, nearly all of them on the chains' SI pins.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 6 -allow_setup_violations -max_buffer_percent 30
+repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_percent 30
 repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -25,9 +25,37 @@ check_placement -verbose
 global_connect
 
 # OUTPUTS
+# Extraction drops the router's patches, so the database and the DEF are written first.
 write_db $build/6_final.odb.partial
 file rename -force $build/6_final.odb.partial $build/6_final.odb
 write_def $build/6_final.def.partial
 file rename -force $build/6_final.def.partial $build/6_final.def
-write_verilog $build/6_final.v
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match *FILLER* [$master getName]] || [string match DECAP* [$master getName]] \
+            || [$master getType] eq "CORE_WELLTAP"} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $build/6_final.v
+
+# TIMING ON EXTRACTED WIRES
+# The kit has one rule set, so both corners read the same SPEF.
+set ::clock_tree_built 1
+read_top_sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach corner {ss ff} { read_spef -corner $corner $build/6_final.spef }
+puts [format "final: setup WNS at SS %.1f ps, TNS %.0f ps, hold WNS at FF %.1f ps" \
+    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
+sta::redirect_file_begin $reports/6_final_timing.rpt
+report_checks -corner ss -path_delay max -group_path_count 5 -digits 1
+report_checks -corner ff -path_delay min -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
 

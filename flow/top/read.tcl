@@ -24,6 +24,17 @@ proc set_top_dont_use {} {
     set_dont_use $::dont_use_cells
 }
 
+# The ring clock's 100 ps of uncertainty holds for hold as well, so every ring path needs about
+# 100 ps of delay at FF. The kit's hold cells (HB*xp67) fall under the *xp* rule and are freed for
+# hold repair alone: with buffers only the repair ran out at 15,581 cells (RSZ-0060), and left free
+# the placer took them as port buffers.
+proc repair_hold_with_delay_cells {args} {
+    set cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $cells
+    repair_timing -hold {*}$args
+    set_dont_use $cells
+}
+
 proc set_top_rc {} {
     uplevel #0 [list source $::env(FLOW_DIR)/common/rc.tcl]
     # M8 and M9 carry only the grid, and the platform leaves them without resistance.
