@@ -258,3 +258,4 @@ $(TOP_SYNTH_BUILD)/1_synth.v: $(TOP_SYNTH_BUILD)/stamps/1_synth
 include flow/top.mk
 include flow/ci.mk
 include flow/checks.mk
+include flow/four_state.mk

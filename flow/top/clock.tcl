@@ -99,7 +99,7 @@ proc build_tile_tree {pins master source_net} {
     set middle_y [expr {([lindex $row_pair_y 0] + [lindex $row_pair_y 1]) / 2}]
 
     set root_x [expr {([lindex $pair_x 0] + [lindex $pair_x 1]) / 2}]
-    set root [place_new $master clk_tile_root $root_x $middle_y]
+    set root [place_new $master clk_tile_root_buffer $root_x $middle_y]
 
     # The trunk from the port buffer runs east along the band and down the middle channel, with a
     # repeater every 100 um.
@@ -117,7 +117,7 @@ proc build_tile_tree {pins master source_net} {
             set x $root_x
             set y [expr {$start_y + ($middle_y > $start_y ? 1 : -1) * ($along - $run)}]
         }
-        set repeater [place_new $master clk_tile_trunk_$stage $x $y]
+        set repeater [place_new $master clk_tile_trunk_buffer_$stage $x $y]
         [$repeater findITerm A] connect $feed
         set feed [clock_net clk_tile_trunk_$stage]
         [$repeater findITerm Y] connect $feed
@@ -127,19 +127,19 @@ proc build_tile_tree {pins master source_net} {
     [$root findITerm Y] connect $root_net
     set buffers 1
     foreach pair {0 1} {
-        set half [place_new $master clk_tile_half_$pair [lindex $pair_x $pair] $middle_y]
+        set half [place_new $master clk_tile_half_buffer_$pair [lindex $pair_x $pair] $middle_y]
         [$half findITerm A] connect $root_net
         set half_net [clock_net clk_tile_half_$pair]
         [$half findITerm Y] connect $half_net
         incr buffers
         foreach row_pair {0 1} {
-            set quarter [place_new $master clk_tile_quarter_${pair}_$row_pair [lindex $pair_x $pair] [lindex $row_pair_y $row_pair]]
+            set quarter [place_new $master clk_tile_quarter_buffer_${pair}_$row_pair [lindex $pair_x $pair] [lindex $row_pair_y $row_pair]]
             [$quarter findITerm A] connect $half_net
             set quarter_net [clock_net clk_tile_quarter_${pair}_$row_pair]
             [$quarter findITerm Y] connect $quarter_net
             incr buffers
             foreach row [list [expr {2 * $row_pair}] [expr {2 * $row_pair + 1}]] {
-                set leaf [place_new $master clk_tile_leaf_${pair}_$row [lindex $pair_x $pair] [expr {[lindex $ys $row] + $lift}]]
+                set leaf [place_new $master clk_tile_leaf_buffer_${pair}_$row [lindex $pair_x $pair] [expr {[lindex $ys $row] + $lift}]]
                 [$leaf findITerm A] connect $quarter_net
                 set leaf_net [clock_net clk_tile_leaf_${pair}_$row]
                 [$leaf findITerm Y] connect $leaf_net
@@ -184,12 +184,12 @@ proc align_tile_tree {root source_net master insertion limit} {
         } else {
             set loads {}
             foreach iterm [$source_net getITerms] {
-                if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_tile_root" && ![string match clk_tile_* [[$iterm getInst] getName]]} { lappend loads $iterm }
+                if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_tile_root_buffer" && ![string match clk_tile_* [[$iterm getInst] getName]]} { lappend loads $iterm }
             }
         }
         set input [[lindex $loads 0] getNet]
         lassign [[lindex $loads 0] getAvgXY] found x y
-        set delay [place_new $master clk_delay_$added [expr {$x - 2000}] $y]
+        set delay [place_new $master clk_delay_buffer_$added [expr {$x - 2000}] $y]
         set delay_net [clock_net clk_delay_$added]
         foreach load $loads {
             $load disconnect
