@@ -259,3 +259,4 @@ include flow/top.mk
 include flow/ci.mk
 include flow/checks.mk
 include flow/four_state.mk
+include flow/scan_shift.mk
