@@ -219,9 +219,10 @@ A tile sees cycles at its ports. If ``pix_valid`` is high in cycle ``n``, the
 tile samples ``pix_data`` and ``pix_epoch`` in that cycle, samples
 ``coef_data`` in cycle ``n + 25``, and drives the pixel's record on
 ``res_data`` with ``res_valid`` high in cycle ``n + 36``. ``pix_valid`` is high
-at most once in any eight consecutive cycles. ``mat_we`` writes ``mat_data``
-into element ``mat_index`` of bank ``mat_bank`` at the end of its cycle. A
-pixel with epoch ``b`` reads bank ``b`` during cycles ``n + 1`` to ``n + 8``.
+at most once in any eight consecutive cycles. The tile registers ``mat_*`` on
+entry, and ``mat_we`` in cycle ``m`` writes ``mat_data`` into element
+``mat_index`` of bank ``mat_bank`` at the end of cycle ``m + 1``. A pixel with
+epoch ``b`` reads bank ``b`` during cycles ``n + 1`` to ``n + 8``.
 
 Top timing
 ----------

@@ -62,6 +62,27 @@ module tcu_tile (
     coef <= coef_data;
   end
 
+  // MATRIX PORT REGISTER
+  // The bank elements sit behind 32 clock gates whose branches spread by about
+  // 70 ps, more than one port budget can cover for both setup and hold. The
+  // load is registered here, so an element is written at the end of the cycle
+  // after its mat_we.
+  logic        load_we;
+  logic        load_bank;
+  logic [3:0]  load_index;
+  logic [31:0] load_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_we <= 1'b0;
+    end else begin
+      load_we <= mat_we;
+    end
+    load_bank <= mat_bank;
+    load_index <= mat_index;
+    load_data <= mat_data;
+  end
+
   // TRANSFORM
   // Cycles 1 to 8 read the matrix and the pixel, and cycles 2 to 9 issue the
   // multiply-adds.
@@ -75,10 +96,10 @@ module tcu_tile (
     .low_half (frame[6] | frame[8] | frame[10] | frame[12]),
     .pixel    (pixel),
     .epoch    (epoch),
-    .mat_we   (mat_we),
-    .mat_bank (mat_bank),
-    .mat_index(mat_index),
-    .mat_data (mat_data),
+    .mat_we   (load_we),
+    .mat_bank (load_bank),
+    .mat_index(load_index),
+    .mat_data (load_data),
     .row_sum  (row_sum)
   );
 

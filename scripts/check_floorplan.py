@@ -9,7 +9,7 @@ TILE = {
     "utilization": 0.58,
     "utilization_tolerance": 0.01,
     "pin_edge": "north",
-    "pin_span_um": 60.0,
+    "pin_span_um": 97.0,
     "chains": 8,
     "chain_max": 800,
     "min_layer": "M1",

@@ -3,19 +3,19 @@ file mkdir $out_dir
 
 # SIZE AND PIN GRID
 # The hardened tile's outline, with its signal pins on the north edge in port order on M5 tracks
-# (x = 0.012 + 0.048k um) spread over the western 60 um, and the clock pin at the middle.
+# (x = 0.012 + 0.048k um) spread over the western 97 um, and the clock pin at the middle.
 set width 99.144
 set height 82.620
-set pin_zone 60.0
+set pin_zone 97.0
 set pin_first 1.08
-set pin_last 59.928
+set pin_last 96.924
 set pin_top 82.620
 set pin_shape {0.024 0.120}
 set track_offset 0.012
 set track_pitch 0.048
 set clock_x 49.572
 set clock_keepout 1.0
-set core_edge {1.080 1.080 98.064 81.540}
+set core_edge {1.045 1.021 98.064 82.620}
 
 # name direction width, north edge west to east in this order
 set ports {

@@ -138,13 +138,18 @@ proc slow_input_buffers {margin setup_floor} {
 }
 
 # Hold inside the tile is repaired to the full margin first, with the port
-# paths set aside, and the port paths then to their own margin.
+# paths set aside, and the port paths then to their own margin. A port stem
+# also feeds early-clocked registers (mat_data into the matrix banks), so a
+# slower port buffer must leave 60 ps of setup: with 30 ps the hold buffers
+# added after it left those paths 3 to 6 ps short once routed. Setup is then
+# repaired once more, which upsizes the banks' fanout buffers.
 proc repair_hold {} {
-  global hold_margin port_hold_margin
+  global hold_margin port_hold_margin cts_setup_margin
   set inputs [all_inputs -no_clocks]
   set_false_path -hold -from $inputs
   repair_timing -hold -hold_margin $hold_margin
   unset_path_exceptions -hold -from $inputs
-  slow_input_buffers $port_hold_margin 30
+  slow_input_buffers $port_hold_margin 60
   repair_timing -hold -hold_margin $port_hold_margin
+  repair_timing -setup -setup_margin $cts_setup_margin
 }

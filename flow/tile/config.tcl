@@ -9,7 +9,7 @@ set core_margin 1.08
 set width_over_height 16.75
 
 # PINS
-set pin_span 60.0
+set pin_span 97.0
 set pin_layers {M5}
 set pin_depth {M5 0.120}
 set clock_port clk

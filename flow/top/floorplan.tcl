@@ -89,15 +89,11 @@ dict for {index inst} $tile_instances {
     dict set tile_origins $index [list $x $y]
 }
 
-# The eastern column's trunk must come down beside the keep-out, not under it.
-set pin_reach 0
-foreach mterm [$tile_master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} continue
-    set pin_reach [expr {max($pin_reach, [um [[$mterm getBBox] xMax]])}]
-}
-set trunk_east [expr {$array_x + 3 * $x_pitch + $pin_reach}]
-if {$trunk_east > $die_width - $keepout} {
-    error [format "tile pins of the eastern column reach x = %.3f um, under the keep-out from %.3f um" $trunk_east [expr {$die_width - $keepout}]]
+# The eastern column's pins reach under the keep-out's x range, so its trunk leaves the band through
+# the strip below the keep-out, which must be at least a channel tall.
+set strip [expr {$band_height - $keepout}]
+if {$strip < $channel} {
+    error [format "band leaves %.1f um below the keep-out, less than a %.1f um channel" $strip $channel]
 }
 
 # BANKS
