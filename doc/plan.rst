@@ -496,10 +496,13 @@ mostly from the second derivative lane. With scan flops the cell area is
 four tile widths and three channels must match four tile heights, three
 channels and the band. That gives a core of 96.98 x 80.46 um and a tile of
 99.144 x 82.620 um. The tile's signal pins lie on its north edge within the
-western 60 um on M5 (563 pins, about 0.10 um apart, every second M5 track),
-and its clock pin is in the middle of that edge. M5 runs across the edge, so
-the top's router reaches each pin along its own layer. Pins on M4 and M6,
-which run along the edge, had no access point from the top.
+western 97 um on M5 (563 pins, about 0.17 um apart on M5 tracks), and its
+clock pin is in the middle of that edge. M5 runs across the edge, so the
+top's router reaches each pin along its own layer. Pins on M4 and M6, which
+run along the edge, had no access point from the top. The global router gives
+a tile about 7 M7 tracks per um, so a column's 546 trunk wires need some
+80 um of the edge: over 60 um the top's global route overflowed inside the
+tiles.
 
 Array and band
 ~~~~~~~~~~~~~~
@@ -518,8 +521,10 @@ Array and band
 * A column returns one record bus. The OR of each tile's record with the
   column's records from further south is a small module placed in the channel
   above that tile, so over any row there are 216 record wires and the column's
-  input buses, about 550 of the 1,500 M7 tracks over a tile. The collector
-  ORs columns 0 and 2 into pixel A and columns 1 and 3 into pixel B.
+  input buses, 546 wires in all. The collector ORs columns 0 and 2 into
+  pixel A and columns 1 and 3 into pixel B.
+* The eastern column's pins reach under the keep-out's x range. Its trunk
+  leaves the band through the 17 um strip below the keep-out.
 
 Pins
 ~~~~
