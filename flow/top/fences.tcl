@@ -80,12 +80,3 @@ foreach column $columns {
     }
 }
 puts "fences: $fenced cells fenced to their column, [expr {[dict size $reached] - $fenced}] fed by more than one column left free"
-
-# The fences serve global placement only. The detailed placer keeps every cell outside a group out
-# of its fence, and the fences cover the horizontal channels, so repair buffers on the column
-# trunks found no legal site within reach (594 failed, DPL-0036). They are removed after it.
-proc drop_fences {} {
-    set block [ord::get_db_block]
-    foreach group [$block getGroups] { odb::dbGroup_destroy $group }
-    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
-}
