@@ -260,3 +260,5 @@ include flow/ci.mk
 include flow/checks.mk
 include flow/four_state.mk
 include flow/scan_shift.mk
+include flow/flat.mk
+include flow/signoff.mk
