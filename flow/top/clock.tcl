@@ -44,7 +44,8 @@ proc unhook_clock_pins {master pin} {
     return $pins
 }
 
-# Hangs each pin on the register leaf of the tree nearest to it.
+# Hangs each pin on a twin of the register leaf buffer nearest to it, placed at the pin. On the
+# leaf net itself a bank's clock pin saw 134 ps of slew at the end of the leaf's wire.
 proc hang_on_register_leaves {pins} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
@@ -64,9 +65,32 @@ proc hang_on_register_leaves {pins} {
             if {$distance < $best_distance} { set best $net; set best_distance $distance }
         }
         if {$best eq ""} { error "no register leaf found for [[$iterm getInst] getName]" }
-        $iterm connect $best
-        puts "clock: [[$iterm getInst] getName] on [$best getName]"
+        set leaf [[$best getFirstOutput] getInst]
+        set name [[$iterm getInst] getName]_clock_buffer
+        set twin [place_new [[$leaf getMaster] getName] $name $x $y]
+        [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+        set net [clock_net ${name}_net]
+        [$twin findITerm Y] connect $net
+        $iterm connect $net
+        puts "clock: [[$iterm getInst] getName] on $name, a twin of [$leaf getName]"
     }
+}
+
+# Upsizes each clock gate until its output slew at SS is within the limit. An ICGx1 driving its
+# subtree's root across the band gave 313 ps.
+proc size_clock_gates {limit} {
+    set sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+    set count 0
+    foreach inst [get_cells -hierarchical *] {
+        if {![string match ICGx*_ASAP7_75t_* [get_property $inst ref_name]]} continue
+        set output [get_pins -of_objects $inst -filter "direction == output"]
+        foreach size $sizes {
+            if {[get_property $output slew_max] <= $limit} break
+            replace_cell $inst $size
+            incr count
+        }
+    }
+    puts "clock: $count clock gate upsizes"
 }
 
 # Index of the grid line nearest to a value

@@ -31,6 +31,8 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
     -distance_between_buffers 60 -apply_ndr none
 hang_on_register_leaves $bank_pins
+estimate_parasitics -placement
+size_clock_gates 45
 
 # TILE TREE
 # The tile pins lead the band's registers by the tile's insertion at SS.
