@@ -8,7 +8,11 @@ TOP_VTS ?= LVT SLVT
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC ?= constraints/tcu_top.func.sdc
 TOP_FENCES ?= 1
-TOP_CHANNEL ?= 10.0
+# Channels stay under the 12 um limit after the tile pitch is rounded up to its grid.
+TOP_CHANNEL ?= 11.8
+# With the column fences and the tile's pins over 97 um the placer diverged at its default phi
+# (GPL-0307).
+TOP_GPL_ARGS ?= -max_phi_coef 1.03
 
 # The hardened tile's views once they are written, its stand-in until then.
 ifeq ($(words $(wildcard build/tcu_tile/tcu_tile.lef build/tcu_tile/tcu_tile_SS.lib build/tcu_tile/tcu_tile_FF.lib)),3)
@@ -24,6 +28,7 @@ TILE_GDS ?= build/tcu_tile/6_final.gds
 
 TOP_COMMON := flow/top/read.tcl flow/common/platform.tcl flow/common/rc.tcl
 TOP_ENV = FLOW_DIR=flow TOP_BUILD=$(TOP_BUILD) TILES=$(TILES) THREADS=$(TOP_THREADS) TOP_FENCES=$(TOP_FENCES) TOP_CHANNEL=$(TOP_CHANNEL) \
+	TOP_GPL_ARGS="$(TOP_GPL_ARGS)" \
 	TOP_VTS="$(TOP_VTS)" TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
 	TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) \
 	OMP_NUM_THREADS=$(TOP_THREADS)

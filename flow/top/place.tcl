@@ -21,35 +21,31 @@ if {$fences} { source $::env(FLOW_DIR)/top/fences.tcl }
 
 # CREDIT COUNTER
 # tex_credit arrives on the east edge with 425 ps of its cycle used outside, and the counter's
-# registers sat on an early leaf in the west of the band (-43.8 ps after the tree). They are held
-# in the band's strip below the keep-out for global placement. The count itself reaches the
-# dispatch logic a full cycle later.
+# registers sat on an early leaf in the west of the band (-43.8 ps after the tree). They are set
+# beside the port and held there through global placement. The count itself reaches the dispatch
+# logic a full cycle later. A region of its own made the placer diverge (GPL-0304).
 set block [ord::get_db_block]
-set die [$block getDieArea]
-set array_top 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "tcu_tile"} { set array_top [expr {max($array_top, [[$inst getBBox] yMax])}] }
-}
-set keepout_low [$die yMax]
-foreach blockage [$block getBlockages] { set keepout_low [expr {min($keepout_low, [[$blockage getBBox] yMin])}] }
 set micron [$block getDbUnitsPerMicron]
-set credit_region [odb::dbRegion_create $block credit_counter]
-$credit_region setRegionType INCLUSIVE
-odb::dbBox_create $credit_region [expr {[$die xMax] - 45 * $micron}] [expr {$array_top + 2 * $micron}] \
-    [expr {[$die xMax] - 2 * $micron}] [expr {$keepout_low - 2 * $micron}]
-set credit_group [odb::dbGroup_create $credit_region credit_counter]
-set credit_cells 0
+set port_box [[lindex [[$block findBTerm tex_credit] getBPins] 0] getBBox]
+set credit_cells {}
 foreach inst [$block getInsts] {
-    if {[string match u_credit.* [$inst getName]]} { $credit_group addInst $inst; incr credit_cells }
+    if {[string match u_credit.* [$inst getName]]} { lappend credit_cells $inst }
 }
-puts "credit counter: $credit_cells cells held below the keep-out"
+set step [expr {round(0.54 * $micron)}]
+set y [expr {[$port_box yMin] - [llength $credit_cells] / 2 * $step}]
+foreach inst $credit_cells {
+    $inst setLocation [expr {[$port_box xMin] - 8 * $micron}] $y
+    $inst setPlacementStatus FIRM
+    incr y $step
+}
+puts "credit counter: [llength $credit_cells] cells beside tex_credit"
 
 # GLOBAL PLACEMENT
 # The band is lightly filled, so the density target only spreads the top's logic enough to route.
 # Routability mode stays off. The congestion it sees is over the tiles, where inflating cells
 # cannot help, and with the column fences it inflated them by 87% and diverged (GPL-0305).
 set place_density 0.55
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1 {*}$::env(TOP_GPL_ARGS)
 global_connect
 
 # Fences and regions serve global placement only. The detailed placer keeps every cell outside a
@@ -57,6 +53,7 @@ global_connect
 # the trunks found no legal site within reach (594 failed, DPL-0036).
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+foreach inst $credit_cells { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS
 # Seven core chains on clk and chain 7 on ring_clk. No chain may end on a synchronizer's first stage.
