@@ -51,3 +51,250 @@ reason = "acknowledgement from the core into ring_clk"
 scheme = "qualified"
 from = ["u_ring.shadow"]
 reason = "the shadow is locked while the request is high, and the core copies it only under the synchronized request"
+
+# BUMPS
+# Feed points under each bump's pad, written by flow/top/bumps.tcl (make bumps-top) for the
+# 464.4 x 445.2 um floorplan: a bump every 50 um a rail on 16 um pads. Rewrite after a floorplan change.
+[power.sources]
+VDD = [
+    ["M9", 30.240, 25.000],
+    ["M9", 19.440, 25.000],
+    ["M9", 30.240, 75.000],
+    ["M9", 19.440, 75.000],
+    ["M9", 30.240, 125.000],
+    ["M9", 19.440, 125.000],
+    ["M9", 30.240, 175.000],
+    ["M9", 19.440, 175.000],
+    ["M9", 30.240, 225.000],
+    ["M9", 19.440, 225.000],
+    ["M9", 30.240, 275.000],
+    ["M9", 19.440, 275.000],
+    ["M9", 30.240, 325.000],
+    ["M9", 19.440, 325.000],
+    ["M9", 30.240, 375.000],
+    ["M9", 19.440, 375.000],
+    ["M9", 30.240, 425.000],
+    ["M9", 19.440, 425.000],
+    ["M9", 73.440, 25.000],
+    ["M9", 73.440, 75.000],
+    ["M9", 73.440, 125.000],
+    ["M9", 73.440, 175.000],
+    ["M9", 73.440, 225.000],
+    ["M9", 73.440, 275.000],
+    ["M9", 73.440, 325.000],
+    ["M9", 73.440, 375.000],
+    ["M9", 73.440, 425.000],
+    ["M9", 127.440, 25.000],
+    ["M9", 127.440, 75.000],
+    ["M9", 127.440, 125.000],
+    ["M9", 127.440, 175.000],
+    ["M9", 127.440, 225.000],
+    ["M9", 127.440, 275.000],
+    ["M9", 127.440, 325.000],
+    ["M9", 127.440, 375.000],
+    ["M9", 127.440, 425.000],
+    ["M9", 181.440, 25.000],
+    ["M9", 170.640, 25.000],
+    ["M9", 181.440, 75.000],
+    ["M9", 170.640, 75.000],
+    ["M9", 181.440, 125.000],
+    ["M9", 170.640, 125.000],
+    ["M9", 181.440, 175.000],
+    ["M9", 170.640, 175.000],
+    ["M9", 181.440, 225.000],
+    ["M9", 170.640, 225.000],
+    ["M9", 181.440, 275.000],
+    ["M9", 170.640, 275.000],
+    ["M9", 181.440, 325.000],
+    ["M9", 170.640, 325.000],
+    ["M9", 181.440, 375.000],
+    ["M9", 170.640, 375.000],
+    ["M9", 181.440, 425.000],
+    ["M9", 170.640, 425.000],
+    ["M9", 224.640, 25.000],
+    ["M9", 224.640, 75.000],
+    ["M9", 224.640, 125.000],
+    ["M9", 224.640, 175.000],
+    ["M9", 224.640, 225.000],
+    ["M9", 224.640, 275.000],
+    ["M9", 224.640, 325.000],
+    ["M9", 224.640, 375.000],
+    ["M9", 224.640, 425.000],
+    ["M9", 278.640, 25.000],
+    ["M9", 267.840, 25.000],
+    ["M9", 278.640, 75.000],
+    ["M9", 267.840, 75.000],
+    ["M9", 278.640, 125.000],
+    ["M9", 267.840, 125.000],
+    ["M9", 278.640, 175.000],
+    ["M9", 267.840, 175.000],
+    ["M9", 278.640, 225.000],
+    ["M9", 267.840, 225.000],
+    ["M9", 278.640, 275.000],
+    ["M9", 267.840, 275.000],
+    ["M9", 278.640, 325.000],
+    ["M9", 267.840, 325.000],
+    ["M9", 278.640, 375.000],
+    ["M9", 267.840, 375.000],
+    ["M9", 278.640, 425.000],
+    ["M9", 267.840, 425.000],
+    ["M9", 332.640, 25.000],
+    ["M9", 321.840, 25.000],
+    ["M9", 332.640, 75.000],
+    ["M9", 321.840, 75.000],
+    ["M9", 332.640, 125.000],
+    ["M9", 321.840, 125.000],
+    ["M9", 332.640, 175.000],
+    ["M9", 321.840, 175.000],
+    ["M9", 332.640, 225.000],
+    ["M9", 321.840, 225.000],
+    ["M9", 332.640, 275.000],
+    ["M9", 321.840, 275.000],
+    ["M9", 332.640, 325.000],
+    ["M9", 321.840, 325.000],
+    ["M9", 332.640, 375.000],
+    ["M9", 321.840, 375.000],
+    ["M9", 332.640, 425.000],
+    ["M9", 321.840, 425.000],
+    ["M9", 375.840, 25.000],
+    ["M9", 375.840, 75.000],
+    ["M9", 375.840, 125.000],
+    ["M9", 375.840, 175.000],
+    ["M9", 375.840, 225.000],
+    ["M9", 375.840, 275.000],
+    ["M9", 375.840, 325.000],
+    ["M9", 375.840, 375.000],
+    ["M9", 375.840, 425.000],
+    ["M9", 429.840, 25.000],
+    ["M9", 419.040, 25.000],
+    ["M9", 429.840, 75.000],
+    ["M9", 419.040, 75.000],
+    ["M9", 429.840, 125.000],
+    ["M9", 419.040, 125.000],
+    ["M9", 429.840, 175.000],
+    ["M9", 419.040, 175.000],
+    ["M9", 429.840, 225.000],
+    ["M9", 419.040, 225.000],
+    ["M9", 429.840, 275.000],
+    ["M9", 419.040, 275.000],
+    ["M9", 429.840, 325.000],
+    ["M9", 419.040, 325.000],
+    ["M9", 429.840, 375.000],
+    ["M9", 419.040, 375.000],
+    ["M9", 429.840, 425.000],
+    ["M9", 419.040, 425.000],
+]
+VSS = [
+    ["M9", 57.240, 50.000],
+    ["M9", 46.440, 50.000],
+    ["M9", 57.240, 100.000],
+    ["M9", 46.440, 100.000],
+    ["M9", 57.240, 150.000],
+    ["M9", 46.440, 150.000],
+    ["M9", 57.240, 200.000],
+    ["M9", 46.440, 200.000],
+    ["M9", 57.240, 250.000],
+    ["M9", 46.440, 250.000],
+    ["M9", 57.240, 300.000],
+    ["M9", 46.440, 300.000],
+    ["M9", 57.240, 350.000],
+    ["M9", 46.440, 350.000],
+    ["M9", 57.240, 400.000],
+    ["M9", 46.440, 400.000],
+    ["M9", 100.440, 50.000],
+    ["M9", 100.440, 100.000],
+    ["M9", 100.440, 150.000],
+    ["M9", 100.440, 200.000],
+    ["M9", 100.440, 250.000],
+    ["M9", 100.440, 300.000],
+    ["M9", 100.440, 350.000],
+    ["M9", 100.440, 400.000],
+    ["M9", 154.440, 50.000],
+    ["M9", 143.640, 50.000],
+    ["M9", 154.440, 100.000],
+    ["M9", 143.640, 100.000],
+    ["M9", 154.440, 150.000],
+    ["M9", 143.640, 150.000],
+    ["M9", 154.440, 200.000],
+    ["M9", 143.640, 200.000],
+    ["M9", 154.440, 250.000],
+    ["M9", 143.640, 250.000],
+    ["M9", 154.440, 300.000],
+    ["M9", 143.640, 300.000],
+    ["M9", 154.440, 350.000],
+    ["M9", 143.640, 350.000],
+    ["M9", 154.440, 400.000],
+    ["M9", 143.640, 400.000],
+    ["M9", 197.640, 50.000],
+    ["M9", 197.640, 100.000],
+    ["M9", 197.640, 150.000],
+    ["M9", 197.640, 200.000],
+    ["M9", 197.640, 250.000],
+    ["M9", 197.640, 300.000],
+    ["M9", 197.640, 350.000],
+    ["M9", 197.640, 400.000],
+    ["M9", 251.640, 50.000],
+    ["M9", 251.640, 100.000],
+    ["M9", 251.640, 150.000],
+    ["M9", 251.640, 200.000],
+    ["M9", 251.640, 250.000],
+    ["M9", 251.640, 300.000],
+    ["M9", 251.640, 350.000],
+    ["M9", 251.640, 400.000],
+    ["M9", 305.640, 50.000],
+    ["M9", 294.840, 50.000],
+    ["M9", 305.640, 100.000],
+    ["M9", 294.840, 100.000],
+    ["M9", 305.640, 150.000],
+    ["M9", 294.840, 150.000],
+    ["M9", 305.640, 200.000],
+    ["M9", 294.840, 200.000],
+    ["M9", 305.640, 250.000],
+    ["M9", 294.840, 250.000],
+    ["M9", 305.640, 300.000],
+    ["M9", 294.840, 300.000],
+    ["M9", 305.640, 350.000],
+    ["M9", 294.840, 350.000],
+    ["M9", 305.640, 400.000],
+    ["M9", 294.840, 400.000],
+    ["M9", 348.840, 50.000],
+    ["M9", 348.840, 100.000],
+    ["M9", 348.840, 150.000],
+    ["M9", 348.840, 200.000],
+    ["M9", 348.840, 250.000],
+    ["M9", 348.840, 300.000],
+    ["M9", 348.840, 350.000],
+    ["M9", 348.840, 400.000],
+    ["M9", 402.840, 50.000],
+    ["M9", 392.040, 50.000],
+    ["M9", 402.840, 100.000],
+    ["M9", 392.040, 100.000],
+    ["M9", 402.840, 150.000],
+    ["M9", 392.040, 150.000],
+    ["M9", 402.840, 200.000],
+    ["M9", 392.040, 200.000],
+    ["M9", 402.840, 250.000],
+    ["M9", 392.040, 250.000],
+    ["M9", 402.840, 300.000],
+    ["M9", 392.040, 300.000],
+    ["M9", 402.840, 350.000],
+    ["M9", 392.040, 350.000],
+    ["M9", 402.840, 400.000],
+    ["M9", 392.040, 400.000],
+    ["M9", 456.840, 50.000],
+    ["M9", 446.040, 50.000],
+    ["M9", 456.840, 100.000],
+    ["M9", 446.040, 100.000],
+    ["M9", 456.840, 150.000],
+    ["M9", 446.040, 150.000],
+    ["M9", 456.840, 200.000],
+    ["M9", 446.040, 200.000],
+    ["M9", 456.840, 250.000],
+    ["M9", 446.040, 250.000],
+    ["M9", 456.840, 300.000],
+    ["M9", 446.040, 300.000],
+    ["M9", 456.840, 350.000],
+    ["M9", 446.040, 350.000],
+    ["M9", 456.840, 400.000],
+    ["M9", 446.040, 400.000],
+]

@@ -61,7 +61,9 @@ set array_y [snap_up $south_margin $y_grid]
 set array_top [expr {$array_y + ($west_rows - 1) * $y_pitch + $tile_height}]
 set die_width [snap_up [expr {$array_x + 3 * $x_pitch + $tile_width + $east_margin}] $x_grid]
 set die_height [snap_up [expr {$array_top + $channel + $band_height}] $row_height]
-set band_bottom [expr {$die_height - $band_height}]
+# The band takes what rounding the die to rows adds, so the channel below it stays as asked.
+set band_bottom [expr {$array_top + $channel}]
+set band_height [expr {$die_height - $band_bottom}]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
