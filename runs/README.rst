@@ -21,6 +21,11 @@ tile-cts-2      clock tree  +1.1       0.0       -0.7       n/a       n/a  35,94
 tile-route-1    global rt.  +3.8       0.0       +1.6       0         n/a  36,076   4,940.2      2.0%
 tile-route-1    routing     +3.3       0.0       +0.9       0         0    36,076   4,940.2      2.0%
 tile-route-2    routing     -8.1       -13.3     +6.1       0         0    36,091   4,943.5      2.0%
+tile-route-3c   routing     +1.2       0.0       +0.3       0         0    36,099   n/a          n/a
+tile-route-4    placement   +12.5      0.0       -0.3       n/a       n/a  n/a      n/a          n/a
+tile-route-4    global rt.  +11.5      0.0       +6.1       0         n/a  n/a      n/a          n/a
+tile-route-4    routing     +30.5      0.0       +1.6       0         0    35,814   4,924.7      0.9%
+tile-route-4    sign-off    +30.5      0.0       +5.7       0         0    35,814   4,894.2      0.9%
 top-place-2     placement   -64.1      -1,486    -202.3     n/a       n/a  52,852   5,600.3      0.9%
 top-cts-1       clock tree  +4.0       0.0       +6.0       n/a       n/a  63,889   6,513.5      1.0%
 top-route-1     global rt.  -503.0     -54,094   -206.1     155,514   n/a  63,889   6,513.5      1.0%
@@ -54,6 +59,11 @@ the extracted wires. DRC is the router's count of markers.
   ``tile-cts-2.rst``.
 * ``tile-route-1`` redraws the north-edge pins so that the router can reach
   them, recorded in ``tile-route-1.rst``.
+* ``tile-route-3c`` is the last of three runs on the M5 pin row, recorded in
+  ``tile-route-3.rst``: the matrix bank ports met neither setup nor hold with
+  margin, which led to the matrix port register.
+* ``tile-route-4`` has the matrix port register and the pins over 97 um, and
+  its sign-off run passes (``tile-route-4.rst``, runs/signoff.csv).
 * ``top-route-1`` is the top's global route after eight overflow iterations
   (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the
