@@ -76,21 +76,25 @@ proc hang_on_register_leaves {pins} {
     }
 }
 
-# Upsizes each clock gate until its output slew at SS is within the limit. An ICGx1 driving its
-# subtree's root across the band gave 313 ps.
-proc size_clock_gates {limit} {
-    set sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+# Sizes each clock gate by the registers it drives, ahead of the tree so that the tree balances the
+# gated branches with their final drivers. An ICGx1 driving its subtree's root across the band gave
+# 313 ps of slew, and sizing the gates after the tree spread the registers from 131 to 286 ps.
+proc size_clock_gates {} {
     set count 0
-    foreach inst [get_cells -hierarchical *] {
-        if {![string match ICGx*_ASAP7_75t_* [get_property $inst ref_name]]} continue
-        set output [get_pins -of_objects $inst -filter "direction == output"]
-        foreach size $sizes {
-            if {[get_property $output slew_max] <= $limit} break
-            replace_cell $inst $size
-            incr count
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICGx1_ASAP7_75t_* [[$inst getMaster] getName]]} continue
+        set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+        if {$sinks >= 64} {
+            set size ICGx5_ASAP7_75t_L
+        } elseif {$sinks >= 16} {
+            set size ICGx3_ASAP7_75t_L
+        } else {
+            continue
         }
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        incr count
     }
-    puts "clock: $count clock gate upsizes"
+    puts "clock: $count clock gates sized"
 }
 
 # Index of the grid line nearest to a value

@@ -24,6 +24,9 @@ set root_net [buffer_clock_port clk BUFx16f_ASAP7_75t_L]
 set bank_pins [unhook_clock_pins fakeram7_64x256 clk]
 set tile_pins [unhook_clock_pins tcu_tile clk]
 
+# CLOCK GATES
+size_clock_gates
+
 # REGISTER TREE
 # Buffers every 60 um keep the long branches to the ends of the band from slowing the leaves.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
@@ -31,8 +34,6 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
     -distance_between_buffers 60 -apply_ndr none
 hang_on_register_leaves $bank_pins
-estimate_parasitics -placement
-size_clock_gates 45
 
 # TILE TREE
 # The tile pins lead the band's registers by the tile's insertion at SS.

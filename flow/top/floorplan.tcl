@@ -114,6 +114,16 @@ foreach inst $banks x $bank_x orientation {MY R0} {
     $inst setPlacementStatus FIRM
 }
 
+# VERTICAL CHANNELS
+# Cells between the columns pull the band's wiring sideways over the tiles, where no horizontal
+# layer is free. In the first routed placement 3,811 cells sat there (432 of them tex_data
+# registers and 1,642 repeaters), and the overflow lay across the whole first row. The channels
+# between columns are kept free of cells from the array's foot to its top.
+set column_edges [lsort -unique -integer [lmap inst [dict values $tile_instances] {[$inst getBBox] xMin}]]
+foreach left [lrange $column_edges 0 end-1] right [lrange $column_edges 1 end] {
+    odb::dbBlockage_create $block [expr {$left + [dbu $tile_width]}] [dbu $array_y] $right [dbu $array_top]
+}
+
 # KEEP-OUT
 # Placement and routing are barred through M7 in the northeast corner. M8 and M9 may cross it.
 set keepout_box [list [dbu [expr {$die_width - $keepout}]] [dbu [expr {$die_height - $keepout}]] [dbu $die_width] [dbu $die_height]]

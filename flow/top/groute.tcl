@@ -24,6 +24,21 @@ set_global_routing_layer_adjustment M8-M9 1.0
 global_route -congestion_report_file $reports/${step_out}_congestion.rpt -allow_congestion -verbose \
     -congestion_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
 
+# TIMING REPAIR
+# The tree's repair worked on placement estimates, so setup and hold are repaired once more on the
+# routes, and only the changed nets are routed again.
+if {$::clock_tree_built} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_percent 10
+    global_route -start_incremental
+    detailed_placement
+    check_placement -verbose
+    global_connect
+    global_route -end_incremental -congestion_report_file $reports/${step_out}_congestion_repair.rpt
+}
+
 # TIMING ON ROUTE ESTIMATES
 estimate_parasitics -global_routing
 sta::redirect_file_begin $reports/${step_out}_setup_ss.rpt

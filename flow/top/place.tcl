@@ -20,25 +20,33 @@ set fences [expr {[info exists ::env(TOP_FENCES)] && $::env(TOP_FENCES)}]
 if {$fences} { source $::env(FLOW_DIR)/top/fences.tcl }
 
 # CREDIT COUNTER
-# tex_credit arrives on the east edge with 425 ps of its cycle used outside, and the counter's
-# registers sat on an early leaf in the west of the band (-43.8 ps after the tree). They are set
-# beside the port and held there through global placement. The count itself reaches the dispatch
-# logic a full cycle later. A region of its own made the placer diverge (GPL-0304).
+# The counter takes tex_credit from the east edge and the accepted beats from in_* on the west
+# edge, each with under 600 ps of its cycle left. In the west of the band tex_credit missed by
+# 43.8 ps after the tree, and beside the east pin in_first missed by 39.6 ps at placement, so
+# its registers are set midway, just below the banks, and held there through global placement.
+# A region of its own made the placer diverge (GPL-0304).
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set port_box [[lindex [[$block findBTerm tex_credit] getBPins] 0] getBBox]
+set east [[lindex [[$block findBTerm tex_credit] getBPins] 0] getBBox]
+set west [[lindex [[$block findBTerm in_valid] getBPins] 0] getBBox]
+set bank_low [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} { set bank_low [expr {min($bank_low, [[$inst getBBox] yMin])}] }
+}
+set credit_x [expr {([$east xMin] + [$west xMax]) / 2}]
+set credit_y [expr {min(([$east yMin] + [$west yMin]) / 2, $bank_low - 4 * $micron)}]
 set credit_cells {}
 foreach inst [$block getInsts] {
     if {[string match u_credit.* [$inst getName]]} { lappend credit_cells $inst }
 }
 set step [expr {round(0.54 * $micron)}]
-set y [expr {[$port_box yMin] - [llength $credit_cells] / 2 * $step}]
+set y [expr {$credit_y - [llength $credit_cells] / 2 * $step}]
 foreach inst $credit_cells {
-    $inst setLocation [expr {[$port_box xMin] - 8 * $micron}] $y
+    $inst setLocation $credit_x $y
     $inst setPlacementStatus FIRM
     incr y $step
 }
-puts "credit counter: [llength $credit_cells] cells beside tex_credit"
+puts "credit counter: [llength $credit_cells] cells midway between the interface edges"
 
 # GLOBAL PLACEMENT
 # The band is lightly filled, so the density target only spreads the top's logic enough to route.
