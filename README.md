@@ -10,54 +10,57 @@ hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
 ![Top level after placement on the tile's own abstract (457.5 x 438.2 um): control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array](doc/images/top_place.png)
 
-**Status: not signed off.** The tile is routed and its sign-off run passes
-every check but one hold endpoint at FF (0.5 fs short) and the record, which
-needs a recorded run. The top is placed with its clock tree built, but its
-global route still overflows, so it has no final database and its sign-off
-checks on layout stand in signoff/pending. Figures below come from commit
-f56c8cc and later, from the runs named in runs/README.rst.
+**Status: the tile is signed off, the top is not.** The tile's sign-off run
+passes every check (SIGNOFF PASS, recorded in runs/signoff.csv) on the
+routed tile of runs/tile-route-4.rst. The top is being taken through global
+routing on that tile's views; it has no final database yet, so its layout
+checks stand in signoff/pending. Figures below come from commit 6378f7e and
+later, from the runs named in runs/README.rst.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +0.87 ps after routing (sign-off) | tile-route-1, sign-off of tcu_tile |
-| Hold, tile | met at FF | -0.5 fs on one port path (sign-off), ECO in progress | tile-route-1 |
-| Core clock, top | 943 ps | placed -64.1 ps (first-row scan inputs); +4.0 ps setup and +6.0 ps hold after the tree; not routed | top-place-2, top-cts-1 in runs/README.rst |
+| Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +30.5 ps (sign-off) | tile-route-4 |
+| Hold, tile | met at FF | +5.7 ps (sign-off) | tile-route-4 |
+| Core clock, top | 943 ps | not routed yet | runs/top_route_2.rst |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
-| Latency | equal for every quad, at most 44 | 40 in all twelve runs | bench, scripts/check_latency.py |
-| Tile size | about 28,000 cells (corrected to 32,400) | 32,426 synthesized, 36,084 placed | tile-synth-2, sign-off |
-| Top own logic | about 19,000 cells | 28,547 synthesized | top synthesis |
-| Whole unit | about 470,000 cells | 547,363 synthesized with 16 tiles | doc/plan.rst, Sizing |
-| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 509 to 510; top 7 of 679 to 680 and a ring chain of 579 | tile-place-4, top-cts-1 |
-| SLVT share | at most 28% | tile 2.0% after routing | tile-route-1 |
-| Static IR drop | 0.75% tile, 2.25% top | tile 0.31% (2.2 mV); top not run | sign-off of tcu_tile |
+| Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
+| Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,814 routed | tile-route-4 |
+| Top own logic | about 19,000 cells | 27,697 synthesized | top synthesis |
+| Whole unit | about 470,000 cells | about 550,000 synthesized with 16 tiles | doc/plan.rst, Sizing |
+| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 509 to 510, all shift (scan-shift-tile); top 7 of 679 to 680 and a ring chain of 579 | tile-route-4, top placement |
+| SLVT share | at most 28% | tile 0.9% | tile-route-4 |
+| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top not run | tile sign-off |
+| Clock transition | 90 ps on every clock pin (SDC) | tile 70.2 ps at SS | make clock-slew-tile |
 | Fanout | at most 16 loads per tile register | 16 | scripts/check_fanout.py |
-| Stage balance | no stage negative, none above 314 ps | reciprocal stage 0 at 315.4 ps | scripts/stage_balance.py |
-| Outline | within 1.2:1, channels at most 12 um | top 457.5 x 438.2 um (1.04:1), channels 10.1 to 10.2 um | top floorplan |
-| Tile power | | 12.4 mW on the workload at TT | sign-off of tcu_tile |
+| Stage balance | no stage negative, none above 314 ps | passes, reciprocal stage 0 at 280.6 ps | make stage-balance on tile-route-4 |
+| Outline | within 1.2:1, channels at most 12 um | top 464.4 x 445.2 um (1.04:1), channels 11.8 to 11.9 um; tile 99.63 x 82.62 um | top floorplan |
+| Tile power | | 12.34 mW on the workload at TT | tile sign-off |
 
 ## What is closed and what is open
 
 Closed:
 - Specification, reference model, bit-exact unit vectors and case pool.
-- Full-size RTL of both levels and the self-checking testbench (twelve runs),
-  passing through sign-off with 100% line and branch coverage and mutants
-  at 30 of 30 over all modules and 18 of 20 in control logic.
-- The tile from synthesis to GDS: placement, clock tree, routing with no
-  router markers, DRC and LVS clean in the sign-off run.
-- The top's floorplan, pins, banks, grid, placement and clock tree.
+- Full-size RTL of both levels and the self-checking testbench, passing
+  through sign-off with 100% line and branch coverage.
+- The tile from synthesis to GDS and views, signed off (SIGNOFF PASS), with
+  the project's own checks passing on it: stage balance, clock-tree slew,
+  scan shift, four-state reset, fanout and SLVT share.
+- The project's own scripts: latency, stage balance, SLVT share, register
+  fanout, floorplan and scan targets, scan shift simulation
+  (scripts/scan_shift), four-state reset simulation (tb/four_state), flat
+  timing (scripts/flat_timing.py) and clock-tree slew (scripts/clock_slew.py),
+  each with a `test-` target that must see it fail on a bad input.
+- `make signoff` (flow/signoff.mk): both levels to GDS, both sign-off runs and
+  every own check, listing every failing step.
 
 Open (each in signoff/pending):
-- Top routing: global routing overflows by about 155,000, and the detailed
-  router cannot reach the tile's M4 pins (runs/top_route_1.rst). The tile's
-  north-edge pins must move from M4 and M6 to the vertical layer M5. Until
-  then the top has no final database, GDS or sign-off run.
-- The tile's last hold endpoint (an ECO stage, flow/tile/eco.tcl) and the
-  recorded sign-off row.
-- Reciprocal stage 0 is 1.4 ps too light for the stage-balance rule.
-- Flat timing, the scan shift simulation, the four-state reset simulation and
-  the clock-slew check are not written yet.
+- Top routing and everything after it: detailed route, GDS, views, the top's
+  sign-off run, flat timing, and the top's scan shift, four-state and
+  clock-slew runs on its final netlist.
+- The tile's mutation check passes its thresholds but lists six surviving
+  mutants, which doc/verification.rst takes up.
 - RTL freeze is not declared.
 
 ## Building
@@ -74,6 +77,9 @@ Test command (the landing check): `make ci`
 | `make synth-top`, `make place-top` | top netlist and placed database |
 | `make route-tile`, `make views-tile`, `make signoff-tile` | routed tile, its views and its sign-off run |
 | `make check-latency`, `make stage-balance`, `make check-vt`, `make check-fanout` | the project's own checks; each has a `test-` target that runs it on a bad input |
+| `make scan-shift-tile`, `make four-state-tile`, `make clock-slew-tile` (and `-top`), `make flat-timing` | netlist simulations and timing checks of the final databases |
+| `make route-top`, `make final-top`, `make views-top` | the top through detailed routing, GDS and views |
+| `make signoff` | everything above and both sign-off runs, outside CI |
 | `make ci` | model checks, sign-off of lock, design, bench and mutants, tile through global placement with its checks, early sign-off of both levels |
 
 `build/` holds every generated file and is not committed.
