@@ -6,8 +6,12 @@ It feeds primitives from the case pool on the input stream, returns credits
 from a texture unit model (``tcu_texture_model``), and loads matrices through a
 ring master (``tcu_ring_master``) that also checks every forwarded ring beat.
 Every output beat is compared with the reference model's records, so the bench
-needs no knowledge of the tile pipeline. The bench stops with ``BENCH PASS`` or
-``BENCH FAIL`` and prints each error as a ``BENCH ERROR`` line.
+needs no knowledge of the tile pipeline. The top never reads a tile's
+``res_valid``, so a monitor (``tcu_tile_monitor``) is bound into every
+``tcu_tile`` and judges the tile timing contract at the tile's own ports. It
+is bound by module and port names, which a tile netlist keeps. The bench stops
+with ``BENCH PASS`` or ``BENCH FAIL`` and prints each error as a
+``BENCH ERROR`` line.
 
 The arithmetic units have their own benches in ``tests/unit``, which run the
 ``arith_`` case files. Those benches are not counted at sign-off, so we bring
@@ -17,7 +21,7 @@ Runs
 ----
 
 Each run is selected by ``+test=`` and an optional ``+seed=``, and a run
-listed with (1, 2) is run with seeds 1 and 2. All twelve runs take 7.4 s of
+listed with (1, 2) is run with seeds 1 and 2. All twelve runs take 8.5 s of
 simulation together.
 
 ==================  ===================================================================
@@ -81,6 +85,21 @@ credit count and the slots, and judges the ports against it in every cycle.
        later node was consumed or lost``
    * - Watchdog (40,000 cycles, 60,000 for ``matrix`` and ``resets``)
      - ``watchdog: run ... still going``
+   * - Each tile's ``res_valid`` is high exactly 36 cycles after its
+       ``pix_valid``, when the tile's ``rst_n`` stayed high in between, and
+       low otherwise
+     - ``res_valid low 36 cycles after pix_valid``, ``res_valid high with no
+       pix_valid 36 cycles before``
+   * - Each tile's ``res_data`` is zero while its ``res_valid`` is low
+     - ``res_data ... while res_valid is low``
+   * - A tile's ``pix_valid`` is high at most once in eight cycles
+     - ``pix_valid N cycles after the previous one``
+
+The tile checks start once the tile's own reset has acted, and each message
+names the tile. A reset that meets a record one cycle before the output
+register lets that record through on ``res_data``, with ``res_valid`` low, in
+the next cycle. The top's output register is in reset in that cycle, so the
+monitor allows that one cycle and no other.
 
 Case pool
 ---------
@@ -121,11 +140,35 @@ and 3 are random apart from shared elements 0, 1, 4, 6 and 7, and element 15 is
 a power of two. The gradient corner therefore shows under matrices 2 and 3
 only.
 
+Primitives 5, 16, 17, 27, 38 and 49 are aimed at the derivative lanes. Their
+gradient lanes and texture coordinates are exact F20 values and every pixel
+has q = 1. Under the identity, c[k] is then gradient lane k, x20_k is the
+pixel's own coordinate and rq20 is 1.0, so each derivative is the
+``tcu_f20_fms`` result itself. The ``framing`` run meets primitives 16 and 17
+in its fixed part.
+
+=============  ===========================================================================
+Case           Corner
+=============  ===========================================================================
+window         for every pixel and coordinate of the x axis, with a power-of-two slope,
+               c[k] - x20_k * c[3] is an exact F20 tie with an even result whose
+               rounding bit is the lowest set bit of the difference, at bit 18 or 19 of
+               the ``tcu_f20_fms`` window, so the sticky bit rests on the trailing-zero
+               count alone. Primitives 5, 17 and 38 repeat the x coefficients in the y axis.
+infinite       dq/dy rounds to an F20 infinity while the other three y coefficients stay
+slope          finite, so every y derivative is an infinity (primitives 16, 27 and 49)
+=============  ===========================================================================
+
+The generator checks the window position and the tie against the exact
+arithmetic. The window case holds under the identity only. The infinite slope
+holds under matrices 0, 1 and 2, and matrix 3 halves dq/dy to a finite value.
+
 Mutants and coverage
 --------------------
 
 Sign-off draws 30 mutants over all of the RTL and 20 in control logic and runs
-the twelve runs on each. Before the targeted primitives, six mutants survived.
+the twelve runs on each. At the top, before the targeted primitives, six
+mutants survived.
 The targeted cases now catch the four arithmetic ones, each in several runs,
 and we argue below that the other two change no port.
 
@@ -162,6 +205,45 @@ One mutant of the first draw is proved equivalent and one is set aside, and in
 the control draw two are proved equivalent and four set aside. The sign-off
 bars are 85 % and 70 %.
 
+Tile mutants
+~~~~~~~~~~~~
+
+The tile is signed off with the same bench and runs. Its mutants are made in
+the ``tcu_tile`` module, so every copy of the tile carries the mutant. The
+first draw left six survivors. The tile monitor and the derivative primitives
+now catch three of them, and we argue below that the other three change no
+port of the tile.
+
+======  ========================================================  ==========================================
+Mutant  Change                                                    Caught by (first message)
+======  ========================================================  ==========================================
+4       transform ``tcu_fma2`` trailing-zero count: the leaf of   survives, see below
+        window bit 36 inverted
+13      derivative operand clock gate always open                 survives, see below
+25      lane 0 ``tcu_f20_fms`` trailing-zero count: bit 1         ``framing``: pool entry 16 beat 4, pixel A
+        inverted for a lowest set bit at window bits 16 to 19     du/dx expected 3df40 seen 3df41
+28      lane 1 ``tcu_f20_fms``: a NaN slope taken as infinite     ``framing``: pool entry 16 beat 4, pixel A
+        and an infinite slope as finite                           du/dy expected 7f800 seen 7c260
+101     transform operand clock gate always open                  survives, see below
+104     ``res_valid`` loaded from ``frame[35]`` only during       ``framing``: tile 0, ``res_valid high with
+        reset                                                     no pix_valid 36 cycles before``
+======  ========================================================  ==========================================
+
+Run on their own, mutant 104 fails all twelve runs, mutant 28 all but
+``pairs`` and mutant 25 all but ``pairs`` and ``credits``. Every run passes
+with no mutant.
+
+==============================  ============  ============
+Figure                          Before        After
+==============================  ============  ============
+Tile mutants caught, all RTL    26 of 30      28 of 30
+Tile mutants caught, control    18 of 20      19 of 20
+==============================  ============  ============
+
+The proof of mutant 13 is decided in some sign-off runs and not in others.
+When it is proved, mutant 30 is drawn in its place, and it survives unless its
+own proof finishes in time. Mutant 30 changes no port either.
+
 Known weaknesses
 ----------------
 
@@ -179,8 +261,40 @@ Known weaknesses
   only after such a load. No port shows the difference.
 * The gradient unit's sticky corner is met only under matrices 2 and 3, and
   the transform's sticky and cancel corners only under matrices 0, 2 and 3.
-  The ``framing`` run, which uses the identity, reaches only the tie corner.
+  The ``framing`` run, which uses the identity, reaches only the tie corner
+  of these three.
 * The targeted cases cover the places where mutants survived. Other rounding
   corners of the same units reach the ports only through the random traffic.
 * ``scan_en`` is held low, so the clock gates' test enables and the scan ports
   are not exercised.
+* Tile mutant 4 changes no port. The trailing-zero count of the transform's
+  ``tcu_fma2`` only sets the sticky bit, when trailing + leading <= 27, so
+  only counts up to 27 matter. The inverted leaf of window bit 36 changes the
+  count only when window bits 35 to 0 are all zero, and then both the true
+  count and the changed one are 36 or more.
+* Tile mutants 13 and 101 hold the operand clock gate of the derivative lanes
+  and of the transform open in every cycle. The operand registers then also
+  load in cycles in which the selects give zeros (and s and t in the transform),
+  but every value read from them is read in the cycle after a load. The
+  ``tcu_fma2``, ``tcu_fadd``, ``tcu_f20_fms`` and ``tcu_f20_mul`` pipelines
+  have no enable, so a result depends only on the operands of its own issue.
+  The transform's results are taken only in tile cycles 6 to 16 (low half, q'
+  for the reciprocal, s', t' and r' for the projection), from issues in cycles
+  2 to 9 whose operands were loaded in cycles 1 to 8 with ``read`` high. The
+  lane results are taken only in cycles 33 to 35 (the two holds and the output
+  register), from issues in cycles 27 to 29 loaded in cycles 26 to 28 with
+  ``load`` high. After a reset the frame is clear, and nothing is taken before
+  a new pixel's own loads. With ``scan_en`` high the gate is open anyway.
+* Tile mutant 30 (bit 9 of the exponent stuck at 0 in the underflow compare
+  of lane 1's ``tcu_f20_fms`` rounding) changes no port. That exponent lies
+  between -153 and 399 (reference exponent -127 to 383, plus 16, less a count
+  of at most 42). Bit 9 is clear for every value from 0 to 399, and clearing
+  it in a value from -153 to -1 leaves a value below -512, so
+  ``exponent < 1`` never changes.
+* The window case of the derivative primitives reaches the ports under the
+  identity only, so a miscount of a lane's trailing zeros shows in the runs
+  that use matrix 1 (all but ``credits`` and ``pairs``).
+* A tile's ``res_data`` may carry a record with ``res_valid`` low in the
+  first cycle of the tile's reset. The monitor allows that cycle, and only
+  when a record was one cycle from the output register, because the top's
+  output register is in reset then and clears ``tex_data``.

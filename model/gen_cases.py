@@ -16,6 +16,8 @@ SPECIAL = {7: "zero_q", 19: "negative_q", 28: "range", 37: "nan_inf", 46: "subno
 TARGETED = {3: ("tie", "sticky"), 24: ("sticky", "cancel"), 31: ("cancel", "tie"),
             42: ("tie", "cancel"), 51: ("cancel", "sticky"), 60: ("sticky", "tie")}
 SHARED = (0, 1, 4, 6, 7, 15)
+# the y axis of each: an infinite slope, or the x axis's window corner
+DERIVATIVE = {5: "window", 16: "infinite", 17: "window", 27: "infinite", 38: "window", 49: "infinite"}
 
 NAN = [0x7FC00000, 0xFFC00000, 0x7F800001, 0xFFBFFFFF]
 INF = [0x7F800000, 0xFF800000]
@@ -311,6 +313,82 @@ def targeted_pixel(rng, kind, matrix):
     return cancel_pixel(rng, matrix)
 
 
+# DERIVATIVE PRIMITIVES
+# Under the identity a coefficient is its gradient lane, and a pixel with
+# q = 1 has rq20 = 1.0 and x20_k equal to its own lane, so every derivative
+# is the tcu_f20_fms result itself.
+
+def f20(sign, exponent, significand):
+    assert 0 < exponent < 255 and significand >> 11 == 1
+    return sign << 19 | exponent << 11 | significand & 0x7FF
+
+
+def widen(x):
+    return x << 12
+
+
+def fms_window(a, b, c):
+    """a - b*c in units of the lowest bit of the tcu_f20_fms window, where b*c sits at bits 26:3."""
+    term = tcu_arith.negate(tcu_arith.product(tcu_arith.decode(b, 11), tcu_arith.decode(c, 11)))
+    kind, sign, magnitude, scale = tcu_arith.total(tcu_arith.decode(a, 11), term)
+    lowest = ((b >> 11) & 0xFF) + ((c >> 11) & 0xFF) - 279
+    assert kind == "num" and scale >= lowest
+    return magnitude << (scale - lowest)
+
+
+def window_lane(rng, a, c):
+    """A lane value b such that a - b*c is an exact F20 tie whose rounding bit, the
+    lowest set bit of the difference, lies at bit 18 or 19 of the window."""
+    a_sign, a_exp, a_sig = a >> 19, (a >> 11) & 0xFF, 1 << 11 | a & 0x7FF
+    c_exp = (c >> 11) & 0xFF
+    lowest = rng.choice([18, 19])
+    subtract = rng.getrandbits(1)
+
+    # the difference is (2 a_sig -+ m) << lowest with m = b_sig * c_sig >> (lowest - 3)
+    residue = (2 * a_sig - 1) % 4 if subtract else (1 - 2 * a_sig) % 4
+    m = rng.choice([n for n in range(1 << (25 - lowest), 1 << (26 - lowest)) if n % 4 == residue])
+    b_exp = a_exp - c_exp + 140 - lowest
+    b = f20(a_sign ^ (c >> 19) ^ subtract ^ 1, b_exp, m << (lowest - 14))
+
+    window = fms_window(a, b, c)
+    assert trailing(window) == lowest and window.bit_length() == lowest + 13
+    assert (window >> (lowest + 1)) % 2 == 0
+    assert tcu_arith.f20_fms(a, b, c) & 0x7FF == (window >> (lowest + 1)) & 0x7FF
+    return b
+
+
+def derivative_primitive(rng, kind):
+    slope = f20(rng.getrandbits(1), rng.randint(120, 124), 1 << 11)
+    addends = [f20(rng.getrandbits(1), rng.randint(119, 123), rng.randint(2176, 3967)) for _ in range(3)]
+    x_lanes = [widen(v) for v in addends + [slope]]
+    if kind == "infinite":
+        # dq/dy rounds to an F20 infinity, so c[7] is infinite while c[4..6] stay finite
+        big = rng.getrandbits(1) << 31 | rng.randint(0x7F7FF800, 0x7F7FFFFF)
+        y_lanes = [widen(f20(rng.getrandbits(1), rng.randint(119, 123), 1 << 11 | rng.getrandbits(11)))
+                   for _ in range(3)] + [big]
+    else:
+        y_lanes = x_lanes
+    lanes = x_lanes + y_lanes
+
+    identity = [f32(1.0 if r == c else 0.0) for r in range(4) for c in range(4)]
+    bus = tcu_model.unpack_bus(tcu_model.coefficients(identity, beat_of(lanes))[1])
+    assert bus[:4] == addends + [slope]
+    assert (bus[7] & 0x7FFFF == 0x7F800) == (kind == "infinite")
+
+    one = f32(1.0)
+    assert tcu_arith.cvt20(tcu_arith.recip(one)) == 0x3F800
+    beats = []
+    for _ in range(BEATS):
+        pair = []
+        for _ in range(2):
+            texcoords = [window_lane(rng, addends[k], slope) for k in range(3)]
+            for value in texcoords:
+                assert tcu_arith.cvt20(tcu_arith.fmul(widen(value), tcu_arith.recip(one))) == value
+            pair += [widen(value) for value in texcoords] + [one]
+        beats.append(beat_of(pair))
+    return lanes, beats
+
+
 # POOL
 
 def build():
@@ -338,6 +416,12 @@ def build():
                 for kind, pixel in zip(TARGETED[j], pair):
                     if kind == "tie":
                         assert all(tcu_arith.recip(tcu_arith.row(m, 3, pixel)) & 0x1FFF == 0x800 for m in pool)
+
+    corners = random.Random("tcu derivative primitives")
+    for j, kind in DERIVATIVE.items():
+        lanes, quads = derivative_primitive(corners, kind)
+        gradients[j] = beat_of(lanes)
+        beats[BEATS * j:BEATS * (j + 1)] = quads
 
     coef, records = [], []
     for matrix in pool:
