@@ -259,6 +259,20 @@ Known weaknesses
   bank, and every bank is written in full by a complete load before a swap
   lets any pixel read it. At power-up the write lands in a bank that is read
   only after such a load. No port shows the difference.
+* Two mutants of the tile's matrix port register survive the top's control
+  draw: ``load_we`` without its reset in one tile (mutant 103) and
+  ``load_we`` stuck high in another (mutant 109). Both only repeat bank
+  writes. The top's ``mat_bank``, ``mat_index`` and ``mat_data`` registers
+  change only during a load, together with ``mat_we``, so between loads a
+  repeated write puts the last element of the last load back where it
+  already is. During a load each element is written in its own cycle, and a
+  repeat writes the same element with the same value. A write in the first
+  cycle after power-up lands in a bank that a complete load rewrites before
+  any pixel reads it, as for mutant 108. No port shows the difference. The
+  top's draw on the current RTL catches 30 of 30 over all RTL and 16 of 20 in
+  control logic. The other two control survivors repeat earlier ones: 101
+  holds a frame term of ``low_half`` high, as mutant 100 did, and 111 raises
+  ``mat_we`` during a core reset, as mutant 108 did.
 * The gradient unit's sticky corner is met only under matrices 2 and 3, and
   the transform's sticky and cancel corners only under matrices 0, 2 and 3.
   The ``framing`` run, which uses the identity, reaches only the tie corner
