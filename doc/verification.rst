@@ -6,10 +6,7 @@ It feeds primitives from the case pool on the input stream, returns credits
 from a texture unit model (``tcu_texture_model``), and loads matrices through a
 ring master (``tcu_ring_master``) that also checks every forwarded ring beat.
 Every output beat is compared with the reference model's records, so the bench
-needs no knowledge of the tile pipeline. The top never reads a tile's
-``res_valid``, so a monitor (``tcu_tile_monitor``) is bound into every
-``tcu_tile`` and judges the tile timing contract at the tile's own ports. It
-is bound by module and port names, which a tile netlist keeps. The bench stops
+needs no knowledge of the tile pipeline. The bench stops
 with ``BENCH PASS`` or ``BENCH FAIL`` and prints each error as a
 ``BENCH ERROR`` line.
 
@@ -85,21 +82,12 @@ credit count and the slots, and judges the ports against it in every cycle.
        later node was consumed or lost``
    * - Watchdog (40,000 cycles, 60,000 for ``matrix`` and ``resets``)
      - ``watchdog: run ... still going``
-   * - Each tile's ``res_valid`` is high exactly 36 cycles after its
-       ``pix_valid``, when the tile's ``rst_n`` stayed high in between, and
-       low otherwise
-     - ``res_valid low 36 cycles after pix_valid``, ``res_valid high with no
-       pix_valid 36 cycles before``
-   * - Each tile's ``res_data`` is zero while its ``res_valid`` is low
-     - ``res_data ... while res_valid is low``
-   * - A tile's ``pix_valid`` is high at most once in eight cycles
-     - ``pix_valid N cycles after the previous one``
 
-The tile checks start once the tile's own reset has acted, and each message
-names the tile. A reset that meets a record one cycle before the output
-register lets that record through on ``res_data``, with ``res_valid`` low, in
-the next cycle. The top's output register is in reset in that cycle, so the
-monitor allows that one cycle and no other.
+The top never reads a tile's ``res_valid``, and sign-off counts a bench that
+reaches inside the design as a fault, so the tile's own timing contract is
+checked at the tile's ports by the four-state bench (``make four-state-tile``),
+which requires ``res_valid`` exactly 36 cycles after each ``pix_valid`` on the
+tile netlist.
 
 Case pool
 ---------
@@ -210,9 +198,9 @@ Tile mutants
 
 The tile is signed off with the same bench and runs. Its mutants are made in
 the ``tcu_tile`` module, so every copy of the tile carries the mutant. The
-first draw left six survivors. The tile monitor and the derivative primitives
-now catch three of them, and we argue below that the other three change no
-port of the tile.
+first draw left six survivors. The derivative primitives now catch two of
+them, and we argue below that three others change no port of the tile.
+Mutant 104 changes a tile port that the top never reads.
 
 ======  ========================================================  ==========================================
 Mutant  Change                                                    Caught by (first message)
@@ -225,19 +213,19 @@ Mutant  Change                                                    Caught by (fir
 28      lane 1 ``tcu_f20_fms``: a NaN slope taken as infinite     ``framing``: pool entry 16 beat 4, pixel A
         and an infinite slope as finite                           du/dy expected 7f800 seen 7c260
 101     transform operand clock gate always open                  survives, see below
-104     ``res_valid`` loaded from ``frame[35]`` only during       ``framing``: tile 0, ``res_valid high with
-        reset                                                     no pix_valid 36 cycles before``
+104     ``res_valid`` loaded from ``frame[35]`` only during       survives, see below
+        reset
 ======  ========================================================  ==========================================
 
-Run on their own, mutant 104 fails all twelve runs, mutant 28 all but
-``pairs`` and mutant 25 all but ``pairs`` and ``credits``. Every run passes
+Run on their own, mutant 28 fails all runs but ``pairs`` and mutant 25 all
+but ``pairs`` and ``credits``. Every run passes
 with no mutant.
 
 ==============================  ============  ============
 Figure                          Before        After
 ==============================  ============  ============
 Tile mutants caught, all RTL    26 of 30      28 of 30
-Tile mutants caught, control    18 of 20      19 of 20
+Tile mutants caught, control    18 of 20      18 of 20
 ==============================  ============  ============
 
 The proof of mutant 13 is decided in some sign-off runs and not in others.
@@ -308,7 +296,13 @@ Known weaknesses
 * The window case of the derivative primitives reaches the ports under the
   identity only, so a miscount of a lane's trailing zeros shows in the runs
   that use matrix 1 (all but ``credits`` and ``pairs``).
+* Tile mutant 104 keeps a tile's ``res_valid`` low after reset. The top
+  never reads ``res_valid``, so no port of ``tcu_top`` shows it, and the
+  sign-off bench does not catch it. A bench monitor bound into the tiles
+  caught it in all twelve runs, but sign-off counts a bench that reaches
+  inside the design as a fault, so it was taken out. The four-state bench
+  checks the 36-cycle ``res_valid`` on the tile's own ports instead, outside
+  the mutation count.
 * A tile's ``res_data`` may carry a record with ``res_valid`` low in the
-  first cycle of the tile's reset. The monitor allows that cycle, and only
-  when a record was one cycle from the output register, because the top's
-  output register is in reset then and clears ``tex_data``.
+  first cycle of the tile's reset. The top's output register is in reset then
+  and clears ``tex_data``.

@@ -1,9 +1,4 @@
 `timescale 1ns/1ps
-// Errors of the tile contract monitors, which sit inside the design.
-package tcu_bench_pkg;
-  int tile_errors = 0;
-endpackage
-
 // Self-checking testbench of tcu_top against the reference model's case pool.
 module tcu_tb;
 
@@ -145,18 +140,6 @@ module tcu_tb;
     .ring_out_data  (ring_out_data)
   );
 
-  // TILE CONTRACT
-  // The top never reads res_valid and ORs every tile's res_data into its
-  // records, so each tile's own ports are judged where the tile stands. The
-  // monitor is bound by module and port names, which a tile netlist keeps.
-  bind tcu_tile tcu_tile_monitor u_contract (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .pix_valid(pix_valid),
-    .res_valid(res_valid),
-    .res_data (res_data)
-  );
-
   // CASE POOL
   logic [31:0]  pool_matrices[64];
   logic [255:0] pool_gradients[64];
@@ -182,7 +165,7 @@ module tcu_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + texture.errors + ring.errors + tcu_bench_pkg::tile_errors;
+    return errors + texture.errors + ring.errors;
   endfunction
 
   // STIMULUS QUEUE
@@ -1504,70 +1487,6 @@ module tcu_tb;
     if (latency < 0)
       fail("no output beat came out");
     finish();
-  end
-
-endmodule
-
-// Tile timing contract, judged at the ports of every tile that it is bound into.
-module tcu_tile_monitor (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         pix_valid,
-  input  logic         res_valid,
-  input  logic [215:0] res_data
-);
-
-  localparam int RESULT_CYCLE = 36;  // res_valid in cycle n + 36 for pix_valid in n
-  localparam int PIXEL_GAP    = 8;
-  localparam int ERROR_LIMIT  = 40;
-
-  longint cycle = 0;
-  longint last_pixel = -1000;
-  bit     reset_seen = 1'b0;
-  bit     mask_known = 1'b0;
-  bit     record_cut = 1'b0;
-  logic [RESULT_CYCLE-1:0] in_flight = '0;  // bit k: a pixel taken k + 1 cycles ago
-  string  path;
-
-  initial path = $sformatf("%m");
-
-  function automatic void fail(string text);
-    tcu_bench_pkg::tile_errors++;
-    if (tcu_bench_pkg::tile_errors <= ERROR_LIMIT)
-      $display("BENCH ERROR cycle %0d: %s: %s", cycle, path, text);
-  endfunction
-
-  // Sampled on the falling edge, as the bench samples the top's ports. Nothing
-  // is judged before the tile's own reset has acted, and res_data only from the
-  // cycle after, because the output mask held a random value until then.
-  always @(negedge clk) begin
-    cycle++;
-
-    if (reset_seen) begin
-      if (res_valid !== in_flight[RESULT_CYCLE-1])
-        fail(in_flight[RESULT_CYCLE-1] ? "res_valid low 36 cycles after pix_valid"
-                                       : "res_valid high with no pix_valid 36 cycles before");
-      if (rst_n && pix_valid && cycle - last_pixel < PIXEL_GAP)
-        fail($sformatf("pix_valid %0d cycles after the previous one", cycle - last_pixel));
-    end
-
-    // A reset that meets a record one cycle before the output register lets
-    // that record through, with res_valid low, in the next cycle. The top's
-    // output register is in reset in that cycle, so it is allowed there alone.
-    if (mask_known && res_valid !== 1'b1 && res_data !== '0 && !record_cut)
-      fail($sformatf("res_data %0h while res_valid is low", res_data));
-
-    if (rst_n && pix_valid)
-      last_pixel = cycle;
-
-    mask_known = reset_seen;
-    record_cut = !rst_n && in_flight[RESULT_CYCLE-2];
-    if (!rst_n) begin
-      in_flight = '0;
-      reset_seen = 1'b1;
-    end else begin
-      in_flight = {in_flight[RESULT_CYCLE-2:0], pix_valid};
-    end
   end
 
 endmodule

@@ -118,10 +118,20 @@ foreach inst $banks x $bank_x orientation {MY R0} {
 # Cells between the columns pull the band's wiring sideways over the tiles, where no horizontal
 # layer is free. In the first routed placement 3,811 cells sat there (432 of them tex_data
 # registers and 1,642 repeaters), and the overflow lay across the whole first row. The channels
-# between columns are kept free of cells from the array's foot to its top.
+# between columns are kept free of cells beside the tiles.
+# Only the stretches beside the tiles are blocked, so the channel crossings keep their rows.
 set column_edges [lsort -unique -integer [lmap inst [dict values $tile_instances] {[$inst getBBox] xMin}]]
+set row_spans [lsort -unique -index 0 -integer [lmap inst [dict values $tile_instances] {
+    list [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}]]
+set column_gaps {}
 foreach left [lrange $column_edges 0 end-1] right [lrange $column_edges 1 end] {
-    odb::dbBlockage_create $block [expr {$left + [dbu $tile_width]}] [dbu $array_y] $right [dbu $array_top]
+    set low [expr {$left + [dbu $tile_width]}]
+    foreach span $row_spans {
+        lassign $span bottom top
+        lappend column_gaps [list $low $bottom $right $top]
+        odb::dbBlockage_create $block $low $bottom $right $top
+    }
 }
 
 # KEEP-OUT
@@ -150,7 +160,22 @@ foreach row [$block getRows] {
 source $::env(FLOW_DIR)/top/pins.tcl
 
 # ROWS AND TAPS
+# The row pieces that cut_rows leaves between the columns are removed too, so that no tap or
+# legalized cell lands under the channels' blockages.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach gap $column_gaps {
+        lassign $gap low bottom high top
+        if {[$box xMin] >= $low && [$box xMax] <= $high && [$box yMax] > $bottom && [$box yMin] < $top} {
+            odb::dbRow_destroy $row
+            incr removed
+            break
+        }
+    }
+}
+puts "floorplan: $removed row pieces removed between the columns"
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
