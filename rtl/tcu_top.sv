@@ -100,6 +100,7 @@ module tcu_top #(
   logic [TILES-1:0]   res_valid;
   logic [215:0]       res_data [TILES];
   logic [215:0]       column_record [COLUMNS][WEST_PAIRS+1] /* verilator split_var */;  // OR from a row south
+  logic [7:0]         tile_scan_out [TILES];
 
   // OUTPUT
   logic [6:0]       out_slot;
@@ -319,8 +320,12 @@ module tcu_top #(
       .res_data (res_data[tile]),
       .scan_en  (scan_en),
       .scan_in  (scan_in[8 + 8*tile +: 8]),
-      .scan_out (scan_out[8 + 8*tile +: 8])
+      .scan_out (tile_scan_out[tile])
     );
+
+    // A tile's chains reach the south pins only in shift mode. Held low otherwise, they are quiet
+    // and carry no functional-mode path across the die.
+    assign scan_out[8 + 8*tile +: 8] = tile_scan_out[tile] & {8{scan_en}};
 
     // Records run north on M7 over the column and are ORed in the channel
     // above each tile, so a row sends one bus up.
