@@ -603,3 +603,19 @@ random values seldom reach: an exact F20 tie of 1/q', a sticky bit that only
 the lowest bit of the smaller product sets, and products that cancel down to
 the last bit of the window. Their gradient beats carry the same sticky case
 for the gradient unit under matrices 2 and 3.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 12bb759, after the last changes that the layout
+runs called for: the column record OR links, the tile's matrix port
+register and the tiles' scan outputs held low outside shift mode. From here
+an RTL change needs a reason from a report, a review or a failing test, and
+its record names it. The floorplans give these outlines.
+
+==========  ==========  ==========  ===============  ======
+Level       Width       Height      Area             Aspect
+==========  ==========  ==========  ===============  ======
+tcu_top     464.400 um  445.230 um  206,764.8 um2    1.04:1
+tcu_tile    99.630 um   82.620 um   8,231.4 um2      1.21:1
+==========  ==========  ==========  ===============  ======
