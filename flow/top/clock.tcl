@@ -215,9 +215,17 @@ proc align_tile_tree {root source_net master insertion limit} {
                 if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_tile_root_buffer" && ![string match clk_tile_* [[$iterm getInst] getName]]} { lappend loads $iterm }
             }
         }
+        # A stage in front of the register tree drives the whole band's root wire, and a BUFx4 there
+        # added 367 ps in one step, so that side takes the tree's root buffer, set at the driver.
         set input [[lindex $loads 0] getNet]
-        lassign [[lindex $loads 0] getAvgXY] found x y
-        set delay [place_new $master clk_delay_buffer_$added [expr {$x - 2000}] $y]
+        if {$short > 0} {
+            set stage $master
+            lassign [[lindex $loads 0] getAvgXY] found x y
+        } else {
+            set stage BUFx12f_ASAP7_75t_L
+            lassign [[$input getFirstOutput] getAvgXY] found x y
+        }
+        set delay [place_new $stage clk_delay_buffer_$added [expr {$x - 2000}] $y]
         set delay_net [clock_net clk_delay_$added]
         foreach load $loads {
             $load disconnect

@@ -13,11 +13,9 @@ proc report_step {name} {
         [llength [get_cells *]]]
 }
 
-# COLUMN FENCES
-# Each column's record OR links are kept apart by synthesis and fenced to the channels above
-# their tiles. On the earlier flat trees, which mixed the columns, fences cost 105 ps.
-set fences [expr {[info exists ::env(TOP_FENCES)] && $::env(TOP_FENCES)}]
-if {$fences} { source $::env(FLOW_DIR)/top/fences.tcl }
+# RECORD OR LINKS
+set held_cells {}
+if {[info exists ::env(TOP_FENCES)] && $::env(TOP_FENCES)} { source $::env(FLOW_DIR)/top/fences.tcl }
 
 # CREDIT COUNTER
 # The counter takes tex_credit from the east edge and the accepted beats from in_* on the west
@@ -44,6 +42,7 @@ set y [expr {$credit_y - [llength $credit_cells] / 2 * $step}]
 foreach inst $credit_cells {
     $inst setLocation $credit_x $y
     $inst setPlacementStatus FIRM
+    lappend held_cells $inst
     incr y $step
 }
 puts "credit counter: [llength $credit_cells] cells midway between the interface edges"
@@ -61,7 +60,7 @@ global_connect
 # the trunks found no legal site within reach (594 failed, DPL-0036).
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
-foreach inst $credit_cells { $inst setPlacementStatus PLACED }
+foreach inst $held_cells { $inst setPlacementStatus PLACED }
 
 # SCAN CHAINS
 # Seven core chains on clk and chain 7 on ring_clk. No chain may end on a synchronizer's first stage.
@@ -80,12 +79,12 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
 # REPAIR
 buffer_ports
 repair_design -slew_margin 10 -cap_margin 10
-detailed_placement
+legalize
 estimate_parasitics -placement
 report_step "repair design"
 
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 global_connect
