@@ -12,10 +12,12 @@ hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
 **Status: the tile is signed off, the top is not.** The tile's sign-off run
 passes every check (SIGNOFF PASS, recorded in runs/signoff.csv) on the
-routed tile of runs/tile-route-4.rst. The top is being taken through global
-routing on that tile's views; it has no final database yet, so its layout
-checks stand in signoff/pending. Figures below come from commit 6378f7e and
-later, from the runs named in runs/README.rst.
+routed tile of runs/tile-route-4.rst, and again on the frozen RTL. The top is
+placed with its clock tree built on that tile's views and is in global
+routing; it has no final database yet, so its layout checks stand in
+signoff/pending. The RTL is frozen at 12bb759 (doc/plan.rst, RTL freeze).
+Figures below come from commit 6378f7e and later, from the runs named in
+runs/README.rst.
 
 ## Targets and results
 
@@ -23,11 +25,11 @@ later, from the runs named in runs/README.rst.
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +30.5 ps (sign-off) | tile-route-4 |
 | Hold, tile | met at FF | +5.7 ps (sign-off) | tile-route-4 |
-| Core clock, top | 943 ps | not routed yet | runs/top_route_2.rst |
+| Core clock, top | 943 ps | placed -30.8 ps (ideal clocks); -69.1 ps setup and -77.5 ps hold after the tree; not routed | runs/top_route_3.rst |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
 | Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,814 routed | tile-route-4 |
-| Top own logic | about 19,000 cells | 27,697 synthesized | top synthesis |
+| Top own logic | about 19,000 cells | 27,697 synthesized (before the scan-output gates) | top synthesis |
 | Whole unit | about 470,000 cells | about 550,000 synthesized with 16 tiles | doc/plan.rst, Sizing |
 | Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 509 to 510, all shift (scan-shift-tile); top 7 of 679 to 680 and a ring chain of 579 | tile-route-4, top placement |
 | SLVT share | at most 28% | tile 0.9% | tile-route-4 |
@@ -61,7 +63,11 @@ Open (each in signoff/pending):
   clock-slew runs on its final netlist.
 - The tile's mutation check passes its thresholds but lists six surviving
   mutants, which doc/verification.rst takes up.
-- RTL freeze is not declared.
+- The top's clock tree leaves the collector's output registers about 280 ps
+  after the registers' mean (runs/top_route_3.rst), and its global route
+  still overflows.
+- The tile's outline is 1.21:1 (99.63 x 82.62 um). The 1.2:1 outline limit is
+  taken as the die's, which is 1.04:1.
 
 ## Building
 
