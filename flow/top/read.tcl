@@ -87,4 +87,13 @@ proc read_top_sdc {} {
     set ::scan_enable_free 1
     uplevel #0 [list read_sdc $::env(TOP_SDC)]
     set_false_path -setup -from [get_ports scan_en]
+    # With scan_en free the tiles' gated scan outputs look like functional-mode paths, which the
+    # functional constraints hold low. Their shift timing at 10 ns stays with sign-off.
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
+# The channels between the columns are blocked, and a repeater or hold buffer that repair sets
+# there may be 45 um from the nearest free row, beyond the legalizer's default reach (DPL-0036).
+proc legalize {} {
+    detailed_placement -max_displacement {100 100}
 }
