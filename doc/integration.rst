@@ -67,4 +67,9 @@ Physical
   pattern given in the specification's floorplan section.
 * Scan: eight chains at the top (bit 7 on ``ring_clk``) and eight per tile,
   on ``scan_in`` and ``scan_out``. ASAP7 scan flops have only an inverted
-  output, so a chain may invert.
+  output, so a chain may invert. The tiles' chains (``scan_out[135:8]``) are
+  held low while ``scan_en`` is low, so they are quiet in functional mode.
+  ``make scan-shift-top`` shifts a pattern through every chain of the final
+  netlist and gives each chain's length and inversion.
+* The clock-tree transition limit is 90 ps at every clock pin, in both modes
+  and at every corner (``make clock-slew-top``).
