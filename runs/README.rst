@@ -29,6 +29,8 @@ tile-route-4    sign-off    +30.5      0.0       +5.7       0         0    35,81
 top-place-2     placement   -64.1      -1,486    -202.3     n/a       n/a  52,852   5,600.3      0.9%
 top-cts-1       clock tree  +4.0       0.0       +6.0       n/a       n/a  63,889   6,513.5      1.0%
 top-route-1     global rt.  -503.0     -54,094   -206.1     155,514   n/a  63,889   6,513.5      1.0%
+top-place-3     placement   -30.8      -76       -76.6      110,351   n/a  44,950   n/a          n/a
+top-cts-3       clock tree  -69.1      -2,360    -77.5      88,539    n/a  52,541   n/a          n/a
 ==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -64,6 +66,9 @@ the extracted wires. DRC is the router's count of markers.
   margin, which led to the matrix port register.
 * ``tile-route-4`` has the matrix port register and the pins over 97 um, and
   its sign-off run passes (``tile-route-4.rst``, runs/signoff.csv).
+* ``top-place-3`` and ``top-cts-3`` are the top on the frozen RTL and the
+  signed-off tile's views, with overflow before any extra iteration
+  (``top_route_3.rst``; ``top_route_2.rst`` compares the pin rows).
 * ``top-route-1`` is the top's global route after eight overflow iterations
   (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the

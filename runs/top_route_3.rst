@@ -63,3 +63,49 @@ mode by up to 116 ps::
 A tile's clock-to-scan_out arc is about 465 ps at SS. The chains mean
 nothing outside shift mode, so each tile's scan outputs now pass an AND with
 ``scan_en`` in the RTL, and functional mode holds them low.
+
+Run on the frozen RTL
+---------------------
+
+The flow as committed at 1581454, from floorplan to global route, on the
+frozen RTL and the signed-off tile's views (``make groute-top``,
+``TOP_THREADS=8``).
+
+==============================  ====================  ====================
+Figure                          Placement             After the tree
+==============================  ====================  ====================
+Setup WNS at SS                 -30.8 ps              -69.1 ps
+Setup TNS at SS                 -76 ps                -2,360 ps
+Hold WNS at FF                  -76.6 ps (ideal)      -77.5 ps
+Instances                       44,950                52,541
+==============================  ====================  ====================
+
+Global route overflow, before any extra iteration, was 110,351 on the
+placement and 88,539 on the clock-tree database after its repair at global
+route (M2 11,031, M3 29,922, M4 14,356, M5 19,651, M6 10,351, M7 3,228). The
+vertical overflow is still inside the tiles of rows 0 to 2. The horizontal
+overflow moved under the banks: 44,361 units at y = 370 to 380 um, at the top
+of the first tile row and in the channel under the band, on the column
+coefficient buses (``coef_data``), the records and their repeaters. The
+coefficient registers sit in the middle of the band, next to the banks they
+are read from, and the buses to the four columns fan out sideways there,
+where the banks leave 10 um of band.
+
+The tree placed the collector's ``tex_data`` registers at 918 ps at SS,
+280 ps after the registers' mean (565 to 919 ps), and the worst setup paths
+run from the far tiles into them and from the tiles to the scan outputs
+(the latter are not paths in functional mode and are now set aside in the
+flow). Hold repair stopped at -77.5 ps, on ``u_gradient`` registers.
+
+The global route with 30 extra iterations was still at iteration 13 after
+45 minutes when this record was written, so detailed routing did not start.
+
+Next steps
+----------
+
+* Spread the coefficient registers over the band above their columns, so
+  that the sideways fan-out runs in the band's full height and not under the
+  banks, or give the channel under the band its full 12 um.
+* Balance the collector's registers into the tree (they are on the band's
+  east end, 460 um from the clock port).
+* Then route in detail, and ECO the last violations on the routed database.
