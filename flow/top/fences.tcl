@@ -25,3 +25,40 @@ foreach inst [$block getInsts] {
     }
 }
 puts "fences: [llength $held_cells] record OR cells set above their record pins"
+
+# COLUMN HEADS
+# Each column's shared input buses leave registers in the band. Left to the placer, the
+# coefficient registers gathered beside the banks, and 640 bus wires fanned out sideways under
+# them, in the 10 um that the banks leave of the band (44,361 units of overflow there). Each
+# column register and its output inverter are set at the foot of the band above their first-row
+# pin, so that the buses run straight down and the fan-out happens in the band.
+set array_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tcu_tile"} { set array_top [expr {max($array_top, [[$inst getBBox] yMax])}] }
+}
+set foot [expr {$array_top + round(($::env(TOP_CHANNEL) + 1.0) * $micron)}]
+set heads 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tcu_tile" || [[$inst getBBox] yMax] != $array_top} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^(pix_data|pix_epoch|coef_data|mat_)} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cells [list [$driver getInst]]
+        set input [[$driver getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL" && [[$input getNet] getFirstOutput] ne "NULL"} {
+            lappend cells [[[$input getNet] getFirstOutput] getInst]
+        }
+        lassign [$iterm getAvgXY] found x y
+        set row [expr {$heads % 4}]
+        foreach cell $cells {
+            if {[$cell getPlacementStatus] eq "FIRM"} continue
+            $cell setLocation $x [expr {$foot + round(0.54 * $row * $micron)}]
+            $cell setPlacementStatus FIRM
+            lappend held_cells $cell
+            incr row 4
+        }
+        incr heads
+    }
+}
+puts "fences: $heads column bus drivers set at the foot of the band"
