@@ -13,8 +13,8 @@ hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 **Status: the tile is signed off, the top is not.** The tile's sign-off run
 passes every check (SIGNOFF PASS, recorded in runs/signoff.csv) on the
 routed tile of runs/tile-route-4.rst, and again on the frozen RTL. The top is
-placed with its clock tree built on that tile's views and is in global
-routing; it has no final database yet, so its layout checks stand in
+placed with its clock tree built on that tile's views; its global route still
+overflows, so it has no final database and its layout checks stand in
 signoff/pending. The RTL is frozen at 12bb759 (doc/plan.rst, RTL freeze).
 Figures below come from commit 6378f7e and later, from the runs named in
 runs/README.rst.
@@ -25,7 +25,7 @@ runs/README.rst.
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +30.5 ps (sign-off) | tile-route-4 |
 | Hold, tile | met at FF | +5.7 ps (sign-off) | tile-route-4 |
-| Core clock, top | 943 ps | placed -30.8 ps (ideal clocks); -69.1 ps setup and -77.5 ps hold after the tree; not routed | runs/top_route_3.rst |
+| Core clock, top | 943 ps | placed +1.6 ps (ideal clocks), -12.6 ps on global routes; not routed | runs/top_route_3.rst |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
 | Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,814 routed | tile-route-4 |
@@ -58,14 +58,15 @@ Closed:
   every own check, listing every failing step.
 
 Open (each in signoff/pending):
-- Top routing and everything after it: detailed route, GDS, views, the top's
-  sign-off run, flat timing, and the top's scan shift, four-state and
-  clock-slew runs on its final netlist.
-- The tile's mutation check passes its thresholds but lists six surviving
-  mutants, which doc/verification.rst takes up.
-- The top's clock tree leaves the collector's output registers about 280 ps
-  after the registers' mean (runs/top_route_3.rst), and its global route
-  still overflows.
+- Top routing and everything after it: global-route overflow (75,393 before
+  extra iterations on the latest placement, from 275,796), detailed route,
+  GDS, views, the top's sign-off run, flat timing, and the top's scan shift,
+  four-state and clock-slew runs on its final netlist.
+- The mutation checks pass their thresholds with survivors that
+  doc/verification.rst argues one by one. Tile mutant 104 (a tile's
+  `res_valid`) shows at no top port; the four-state bench checks it instead.
+- The top's clock tree leaves the collector's output registers about 300 ps
+  after the registers' mean (runs/top_route_3.rst).
 - The tile's outline is 1.21:1 (99.63 x 82.62 um). The 1.2:1 outline limit is
   taken as the die's, which is 1.04:1.
 
