@@ -31,6 +31,8 @@ top-cts-1       clock tree  +4.0       0.0       +6.0       n/a       n/a  63,88
 top-route-1     global rt.  -503.0     -54,094   -206.1     155,514   n/a  63,889   6,513.5      1.0%
 top-place-3     placement   -30.8      -76       -76.6      110,351   n/a  44,950   n/a          n/a
 top-cts-3       clock tree  -69.1      -2,360    -77.5      88,539    n/a  52,541   n/a          n/a
+top-place-4     placement   +1.6       0.0       -88.4      75,393    n/a  44,983   n/a          n/a
+top-cts-4       clock tree  -62.0      -1,663    -153.8     n/a       n/a  53,141   n/a          n/a
 ==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -69,6 +71,8 @@ the extracted wires. DRC is the router's count of markers.
 * ``top-place-3`` and ``top-cts-3`` are the top on the frozen RTL and the
   signed-off tile's views, with overflow before any extra iteration
   (``top_route_3.rst``; ``top_route_2.rst`` compares the pin rows).
+  ``top-place-4`` and ``top-cts-4`` add the column heads at the foot of the
+  band (``top_route_3.rst``, Column heads).
 * ``top-route-1`` is the top's global route after eight overflow iterations
   (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the

@@ -100,12 +100,41 @@ flow). Hold repair stopped at -77.5 ps, on ``u_gradient`` registers.
 The global route with 30 extra iterations was still at iteration 13 after
 45 minutes when this record was written, so detailed routing did not start.
 
+Column heads
+------------
+
+The column bus registers and their output inverters were then held at the
+foot of the band above their first-row pins through global placement
+(``fences.tcl``), on the same floorplan (``build/tcu_top_b``, the stages run
+one by one).
+
+==============================  ==============  ==============
+Figure                          top-place-3     top-place-4
+==============================  ==============  ==============
+Setup WNS at SS, placement      -30.8 ps        +1.6 ps
+Overflow, M2                    22,872          8,237
+Overflow, M3                    30,625          24,332
+Overflow, M4                    19,808          9,447
+Overflow, M5                    20,775          20,683
+Overflow, M6                    12,991          10,038
+Overflow, M7                    3,280           2,656
+Overflow, total                 110,351         75,393
+Setup WNS on global routes      n/a             -12.6 ps
+Setup WNS after the tree        -69.1 ps        -62.0 ps
+Hold WNS after the tree         -77.5 ps        -153.8 ps
+Register spread at SS           353 ps          371 ps
+==============================  ==============  ==============
+
+The horizontal overflow under the banks is gone. What is left is mostly
+vertical, inside the tiles of rows 0 to 2. The tree still places the
+collector's registers about 300 ps after the registers' mean (570.6 to
+941.6 ps at SS), and hold repair stopped at its 30% cap with -153.8 ps.
+
 Next steps
 ----------
 
-* Spread the coefficient registers over the band above their columns, so
-  that the sideways fan-out runs in the band's full height and not under the
-  banks, or give the channel under the band its full 12 um.
 * Balance the collector's registers into the tree (they are on the band's
-  east end, 460 um from the clock port).
+  east end, 460 um from the clock port), which also frees the hold repair.
+* Spread the vertical demand over the tiles: the trunks use M7 only, at
+  about 7 tracks a um in the global router's count.
 * Then route in detail, and ECO the last violations on the routed database.
