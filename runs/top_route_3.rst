@@ -133,8 +133,14 @@ collector's registers about 300 ps after the registers' mean (570.6 to
 Next steps
 ----------
 
-* Balance the collector's registers into the tree (they are on the band's
-  east end, 460 um from the clock port), which also frees the hold repair.
+* Balance the collector's registers into the tree, which also frees the
+  hold repair. The clock path of ``tex_data[218]`` on ``top-cts-4`` shows
+  where the time goes: the last register-side delay stage, set at the port
+  buffer, drives the wire to the register tree's root buffer in the band
+  (69.7 fF, 235.2 ps), and the level-4 branch buffer drives the wire to the
+  collector's leaf buffer at the east end (78.6 fF, 316.0 ps). Both wires
+  need repeaters, and the delay stages belong at the root buffer's end of
+  their wire.
 * Spread the vertical demand over the tiles: the trunks use M7 only, at
   about 7 tracks a um in the global router's count.
 * Then route in detail, and ECO the last violations on the routed database.
