@@ -47,7 +47,7 @@ set tile_root [build_tile_tree $tile_pins BUFx12f_ASAP7_75t_L $root_net]
 align_tile_tree $tile_root $root_net BUFx4_ASAP7_75t_L $insertion_ss 40
 estimate_parasitics -placement
 restitch_by_leaf {0 1 2 3 4 5 6 7}
-detailed_placement
+legalize
 write_db $build/4_1_tree.odb
 
 # TIMING ON THE BUILT TREE
@@ -65,7 +65,7 @@ report_step "clock tree"
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_percent 30
 repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
+legalize
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

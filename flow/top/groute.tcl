@@ -33,7 +33,7 @@ if {$::clock_tree_built} {
     repair_timing -setup -setup_margin 5 -repair_tns 100
     repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_percent 10
     global_route -start_incremental
-    detailed_placement
+    legalize
     check_placement -verbose
     global_connect
     global_route -end_incremental -congestion_report_file $reports/${step_out}_congestion_repair.rpt
