@@ -139,8 +139,10 @@ Next steps
   buffer, drives the wire to the register tree's root buffer in the band
   (69.7 fF, 235.2 ps), and the level-4 branch buffer drives the wire to the
   collector's leaf buffer at the east end (78.6 fF, 316.0 ps). Both wires
-  need repeaters, and the delay stages belong at the root buffer's end of
-  their wire.
+  need repeaters. Moving the delay stages to the root buffer's end of the
+  wire alone made it worse: one BUFx12f stage there added 301 ps (563.5 to
+  864.3 ps), and the registers spread over 409 ps, so the flow keeps the
+  stages at the port buffer until the root wire gets repeaters.
 * Spread the vertical demand over the tiles: the trunks use M7 only, at
   about 7 tracks a um in the global router's count.
 * Then route in detail, and ECO the last violations on the routed database.
