@@ -8,7 +8,7 @@ pixel's u, v, w and six derivatives to the texture address unit. The design
 is a control top (`tcu_top`) with two 64 x 256 coefficient banks over sixteen
 hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
-![Top level after placement on the tile's own abstract (457.5 x 438.2 um): control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array](doc/images/top_place.png)
+![Top level after placement (top-place-4, 464.4 x 445.2 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, and the record OR links sit in the channels above the tiles](doc/images/top_place.png)
 
 **Status: the tile is signed off, the top is not.** The tile's sign-off run
 passes every check (SIGNOFF PASS, recorded in runs/signoff.csv) on the
@@ -31,7 +31,7 @@ runs/README.rst.
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,814 routed | tile-route-4 |
 | Top own logic | about 19,000 cells | 27,697 synthesized (before the scan-output gates) | top synthesis |
 | Whole unit | about 470,000 cells | about 550,000 synthesized with 16 tiles | doc/plan.rst, Sizing |
-| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 509 to 510, all shift (scan-shift-tile); top 7 of 679 to 680 and a ring chain of 579 | tile-route-4, top placement |
+| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 679 to 680 and a ring chain of 579 | tile-route-4, top placement |
 | SLVT share | at most 28% | tile 0.9% | tile-route-4 |
 | Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top not run | tile sign-off |
 | Clock transition | 90 ps on every clock pin (SDC) | tile 70.2 ps at SS | make clock-slew-tile |
@@ -53,7 +53,9 @@ Closed:
   fanout, floorplan and scan targets, scan shift simulation
   (scripts/scan_shift), four-state reset simulation (tb/four_state), flat
   timing (scripts/flat_timing.py) and clock-tree slew (scripts/clock_slew.py),
-  each with a `test-` target that must see it fail on a bad input.
+  each with a `test-` target that must see it fail on a bad input. Flat
+  timing and its test need the top's final netlist, so they have run only on
+  a stand-in top built from the clock-tree database.
 - `make signoff` (flow/signoff.mk): both levels to GDS, both sign-off runs and
   every own check, listing every failing step.
 
