@@ -29,8 +29,8 @@ runs/README.rst.
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
 | Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,814 routed | tile-route-4 |
-| Top own logic | about 19,000 cells | 27,697 synthesized (before the scan-output gates) | top synthesis |
-| Whole unit | about 470,000 cells | about 550,000 synthesized with 16 tiles | doc/plan.rst, Sizing |
+| Top own logic | about 19,000 cells | 31,087 synthesized (27,631 in the top and 3,456 in the record OR links) | top synthesis on the frozen RTL |
+| Whole unit | about 470,000 cells | 553,039 synthesized with 16 tiles | top and tile synthesis on the frozen RTL |
 | Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 679 to 680 and a ring chain of 579 | tile-route-4, top placement |
 | SLVT share | at most 28% | tile 0.9% | tile-route-4 |
 | Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top not run | tile sign-off |
