@@ -97,6 +97,58 @@ proc size_clock_gates {} {
     puts "clock: $count clock gates sized"
 }
 
+# REPEATERS ON LONG CLOCK WIRES
+# The tree builder leaves the wire from a net's driver to a far load unbuffered when the load is not
+# part of its own H-tree, as with the root wire from the port to the register tree's root in the
+# band (69.7 fF, 235 ps at SS). Every load of a clock net more than limit um from its driver gets a
+# chain of repeaters of its own, evenly along the L from the driver, no more than spacing um apart.
+# The tile tree's nets carry their own repeaters and are left alone.
+proc repeat_clock_wires {limit spacing master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set far {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [string match clk_tile_* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found x0 y0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x1 y1
+            set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+            if {$distance > $limit} { lappend far [list $net $iterm $x0 $y0 $x1 $y1 $distance] }
+        }
+    }
+    set added 0
+    foreach load $far {
+        lassign $load net iterm x0 y0 x1 y1 distance
+        set stages [expr {int(ceil($distance / $spacing)) - 1}]
+        set run [expr {abs($x1 - $x0)}]
+        set length [expr {$run + abs($y1 - $y0)}]
+        set feed $net
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            set along [expr {$length * $stage / double($stages + 1)}]
+            if {$along <= $run} {
+                set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+                set y $y0
+            } else {
+                set x $x1
+                set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
+            }
+            set repeater [place_new $master clk_repeater_$added $x $y]
+            [$repeater findITerm A] connect $feed
+            set feed [clock_net clk_repeated_$added]
+            [$repeater findITerm Y] connect $feed
+            incr added
+        }
+        $iterm disconnect
+        $iterm connect $feed
+        puts [format "clock: %s/%s %.1f um from its driver on %s, %d repeaters" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance [$net getName] $stages]
+    }
+    puts "clock: $added repeaters on [llength $far] long clock wires"
+}
+
 # Index of the grid line nearest to a value
 proc grid_index {values value} {
     set best 0

@@ -33,6 +33,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
     -distance_between_buffers 60 -apply_ndr none
+repeat_clock_wires 80 60 BUFx12f_ASAP7_75t_L
 hang_on_register_leaves $bank_pins
 
 # TILE TREE

@@ -62,6 +62,26 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 foreach inst $held_cells { $inst setPlacementStatus PLACED }
 
+# REGISTERS IN THE BAND
+# The tree builder spans its H-tree over the box of all its registers. Two pix_valid registers set
+# in the channel above their first-row tile stretched that box from the band down to y = 99 um, and
+# one branch of the tree then ran 402 um unbuffered to the collector (316 ps late). Every register
+# and clock gate below the band is moved to the band's foot at its own x; its output wire to the
+# tile is left to repair.
+set array_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tcu_tile"} { set array_top [expr {max($array_top, [[$inst getBBox] yMax])}] }
+}
+set band_foot [expr {$array_top + round(($::env(TOP_CHANNEL) + 1.0) * $micron)}]
+set lifted 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [[$inst getBBox] yMin] >= $band_foot} continue
+    if {![regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]} continue
+    $inst setLocation [[$inst getBBox] xMin] $band_foot
+    incr lifted
+}
+puts "band: $lifted registers moved up from below the band"
+
 # SCAN CHAINS
 # Seven core chains on clk and chain 7 on ring_clk. No chain may end on a synchronizer's first stage.
 scan_stitch {{clk 0 1 2 3 4 5 6} {ring_clk 7}} 800 {*meta_q*} $reports/scan_chains.txt
