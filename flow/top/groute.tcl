@@ -21,8 +21,13 @@ set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3-M6 0.1
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8-M9 1.0
+# Over the tiles the global router counts about half of M7's tracks, so its overflow iterations
+# pushed the column buses into the channels, on M2 to M5 around the tiles. Routed so, a column
+# coefficient net took 740.6 ps to its last tile and setup read -320.1 ps at SS after detailed
+# routing. Resistance-aware routing keeps long nets on the upper layers: on the same tree, setup on
+# global routes went to -118.9 ps before repair, and the wire demand fell from 2.93 to 2.52 M.
 global_route -congestion_report_file $reports/${step_out}_congestion.rpt -allow_congestion -verbose \
-    -congestion_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
+    -resistance_aware -congestion_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
 
 # TIMING REPAIR
 # The tree's repair worked on placement estimates, so setup and hold are repaired once more on the
