@@ -43,7 +43,7 @@ define top_stage
 	@grep -E "^[a-z][a-z ]+: " $(TOP_BUILD)/logs/$(2).log || true
 endef
 
-.PHONY: tile-stub tile-early-abstract test-guides-top congestion-top floorplan-top gpl-top place-top cts-top groute-top route-top final-top bumps-top clean-top
+.PHONY: tile-stub tile-early-abstract test-guides-top congestion-top floorplan-top gpl-top place-top cts-top groute-top route-top eco-top final-top bumps-top clean-top
 
 tile-stub: $(TILE_STUB)/tcu_tile.lef
 
@@ -113,9 +113,16 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/route.tcl
 	$(call top_stage,flow/top/route.tcl,5_2_route)
 	STEP=5_2_route $(TOP_IMAGE) > $(TOP_BUILD)/logs/5_2_route_image.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/5_2_route_image.log; exit 1; }
 
+# The last violations are repaired on the routed database and its extraction, and only the
+# nets that the repair touched are routed again.
+eco-top: $(TOP_BUILD)/5_3_eco.odb
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl
+	$(call top_stage,flow/top/eco.tcl,5_3_eco)
+
 final-top: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_2_route.odb flow/top/final.tcl
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_3_eco.odb flow/top/final.tcl
 	$(call top_stage,flow/top/final.tcl,6_final)
 
 # The tile's own layout is merged in under its cell name.

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/top/read.tcl
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 set reports $build/reports
 
 # CELLS
@@ -17,9 +17,13 @@ puts [format "final: %d standard cells of %.1f um2 before fill" $cells $area]
 
 # FILL
 # The kit's fill and decap cells carry M1 rails only, so they go in after detailed routing
-# without new markers.
+# without new markers. A gap beside an SLVT cell takes SLVT fill (DPL-0050 otherwise), so each
+# flavour in use is offered.
 set fill_cells {}
-foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${name}_ASAP7_75t_L }
+foreach vt $::env(TOP_VTS) {
+    set flavour [dict get {LVT L SLVT SL RVT R} $vt]
+    foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${name}_ASAP7_75t_$flavour }
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect

@@ -1,0 +1,116 @@
+source $::env(FLOW_DIR)/top/read.tcl
+set step_in [expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "5_2_route"}]
+set step_out [expr {[info exists ::env(STEP_OUT)] ? $::env(STEP_OUT) : "5_3_eco"}]
+read_db $build/$step_in.odb
+set ::clock_tree_built 1
+read_top_sdc
+set_propagated_clock [all_clocks]
+set_top_rc
+set_top_dont_use
+set reports $build/reports
+set block [ord::get_db_block]
+
+proc report_step {name} {
+    puts [format "%s: setup WNS at SS %.1f ps, TNS %.0f ps, hold WNS at FF %.1f ps, %d instances" $name \
+        [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff] \
+        [llength [get_cells *]]]
+}
+
+# ECO ON THE ROUTED DATABASE
+# Timing is read on the extraction of the routed layout. Repair then works on those wires, and
+# estimates only the nets that it builds or changes, from placement.
+estimate_parasitics -placement
+foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
+report_step "routed"
+
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+# The resizer's edits reach the global router through its database callbacks, which fail until
+# the router has a grid (a crash in addDirtyNet on the first cell swap). One pass without overflow
+# iterations sets it up; the nets that the repair changes are routed again afterwards.
+set_routing_layers -signal M2-M9 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3-M6 0.1
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8-M9 1.0
+global_route -allow_congestion -resistance_aware -congestion_iterations 0
+
+# The worst paths end in long wires to the tiles' pins: a column coefficient net with four tile
+# loads took 645.6 ps over 590 um, a scan input 372.6 ps over 375 um of M7. Wires are split at
+# 120 um, and timing repair then sizes cells only: its buffering spent 20 minutes on one endpoint
+# without a gain.
+repair_design -max_wire_length 120 -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_buffering
+repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_percent 5
+
+report_step "repaired"
+if {[info exists ::env(ECO_DRY)]} { exit }
+
+# As in the global-route stage, the router takes the nets that the repair and the legalizer
+# touched, and routes them again incrementally.
+global_route -start_incremental
+
+# Only new and resized cells move: the others are locked while the legalizer runs.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } elseif {[[$inst getMaster] getType] eq "CORE"} {
+        lappend changed $inst
+    }
+}
+set removed 0
+dict for {name master} $before {
+    if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+legalize
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Every net on a new, resized or moved cell loses its wires and is routed again.
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+}
+# Buffer removal is skipped, since a merged net keeps wires that no longer join. New nets have none.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set nets [$net getName] $net }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts [format "eco: %d cells new or resized, %d removed, %d nets to route again" [llength $changed] $removed [dict size $nets]]
+global_connect
+
+global_route -end_incremental -congestion_report_file $reports/${step_out}_congestion.rpt
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1
+check_antennas -report_file $reports/${step_out}.antenna.rpt
+set markers 0
+foreach category [$block getMarkerCategories] {
+    foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
+    incr markers [llength [$category getMarkers]]
+}
+puts "eco: $markers markers after detailed route"
+
+write_db $build/$step_out.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$step_out.spef
+foreach corner {ss ff} { read_spef -corner $corner $build/$step_out.spef }
+report_step "eco"
+sta::redirect_file_begin $reports/${step_out}_timing.rpt
+report_checks -corner ss -path_delay max -group_path_count 5 -digits 1
+report_checks -corner ff -path_delay min -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
