@@ -37,19 +37,21 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "resets are asynchronous at the pins and pass a two-flop synchronizer in their own domain"
 
+# The crossings are judged on the final netlist, where the ring node's registers carry their flat
+# names (request, shadow) and so does the core's acknowledgement.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.request"]
+from = ["request"]
 reason = "commit request from the ring node into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_matrix.acknowledge"]
+from = ["acknowledge"]
 reason = "acknowledgement from the core into ring_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.shadow"]
+from = ["shadow"]
 reason = "the shadow is locked while the request is high, and the core copies it only under the synchronized request"
 
 # BUMPS

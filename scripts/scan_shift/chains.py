@@ -83,14 +83,16 @@ class Graph:
         self.module = module
         self.loads = loads
         self.outputs = outputs
+        self.constants = {"1'b0": 0, "1'b1": 1}  # net -> value held throughout shift
 
 
 class Tracer:
-    def __init__(self, modules, kinds, scan_in, scan_out):
+    def __init__(self, modules, kinds, scan_in, scan_out, held=None):
         self.modules = modules
         self.kinds = kinds
         self.scan_in = scan_in
         self.scan_out = scan_out
+        self.held = held or {}  # input port -> value held throughout shift, such as scan_en = 1
         self.arcs = {}  # module -> {input bit: Arc}
 
     def module_arcs(self, name):
@@ -111,7 +113,52 @@ class Tracer:
         for left, right in module.assigns:
             loads.setdefault(right, []).append((None, left, 0))
         outputs = set(module.bits(self.scan_out)) if self.scan_out in module.directions else set()
-        return Graph(module, loads, outputs)
+        graph = Graph(module, loads, outputs)
+        # Held ports reach gates on the chains, such as the AND that passes a tile's scan output
+        # only while scan_en is high, through buffers and inverters.
+        stack = []
+        for port, value in self.held.items():
+            if module.directions.get(port) == "input":
+                for bit in module.bits(port):
+                    graph.constants[bit] = value
+                    stack.append(bit)
+        while stack:
+            net = stack.pop()
+            for instance, pin, index in loads.get(net, []):
+                if instance is None or instance.cell not in self.kinds.passing:
+                    continue
+                _, output, inverts = self.kinds.passing[instance.cell]
+                for bit in instance.pins.get(output, []):
+                    if bit not in graph.constants:
+                        graph.constants[bit] = graph.constants[net] ^ int(inverts)
+                        stack.append(bit)
+        return graph
+
+    def held_gate(self, graph, instance, pin):
+        """Output and inversion of a gate that passes pin while its other inputs are held, else None."""
+        cell = self.kinds.cells.get(instance.cell)
+        if cell is None or cell.ff or cell.latch or cell.gating or instance.cell in self.kinds.passing:
+            return None
+        inputs = cell.inputs()
+        outputs = cell.outputs()
+        if len(outputs) != 1 or pin not in inputs or "function" not in cell.pins[outputs[0]]:
+            return None
+        values = {}
+        for other in inputs:
+            if other == pin:
+                continue
+            bits = instance.pins.get(other, [])
+            if len(bits) != 1 or bits[0] not in graph.constants:
+                return None
+            values[other] = graph.constants[bits[0]]
+        function = to_verilog(cell.pins[outputs[0]]["function"], set(inputs))
+        passed = []
+        for bit in (0, 1):
+            values[pin] = bit
+            passed.append(evaluate(function, values))
+        if passed not in ([0, 1], [1, 0]):
+            return None
+        return outputs[0], passed == [1, 0]
 
     def pin_direction(self, cell, pin):
         if cell in self.kinds.cells:
@@ -121,7 +168,8 @@ class Tracer:
         return None
 
     def reach(self, graph, net):
-        """Scan inputs and scan outputs reached from a net through buffers, inverters and lockup latches."""
+        """Scan inputs and scan outputs reached from a net through buffers, inverters, lockup latches
+        and gates whose other inputs shift mode holds."""
         found = []
         stack = [(net, 0, ())]
         seen = {net}
@@ -145,6 +193,9 @@ class Tracer:
                 elif instance.cell in self.modules and pin == self.scan_in:
                     found.append(("module", instance, index, inversions, lockups))
                     continue
+                elif self.held_gate(graph, instance, pin) is not None:
+                    output, inverts = self.held_gate(graph, instance, pin)
+                    following = [(bit, int(inverts), lockups) for bit in instance.pins.get(output, [])]
                 else:
                     continue
                 for bit, inverts, chain_lockups in following:

@@ -253,7 +253,7 @@ def main():
         models = out / "cells.v"
         cells, macros = write_models(modules, top, models)
         kinds = chains.Kinds(cells, modules)
-        tracer = chains.Tracer(modules, kinds, "scan_in", "scan_out")
+        tracer = chains.Tracer(modules, kinds, "scan_in", "scan_out", {"scan_en": 1})
         sources = [models, *macros]
         if args.edits:
             apply_edits(args.edits, modules, top, tracer)
