@@ -260,7 +260,13 @@ Known weaknesses
   top's draw on the current RTL catches 30 of 30 over all RTL and 16 of 20 in
   control logic. The other two control survivors repeat earlier ones: 101
   holds a frame term of ``low_half`` high, as mutant 100 did, and 111 raises
-  ``mat_we`` during a core reset, as mutant 108 did.
+  ``mat_we`` during a core reset, as mutant 108 did. The sign-off run on the
+  routed top (``runs/top_route_4.rst``) set mutants 90, 96 and 101 aside by
+  its own rule and drew others; its control survivors were 103, 106, 109 and
+  111, and 106 holds another frame term of ``low_half`` high
+  (``frame[6] | frame[8] | frame[10]``), as mutants 100 and 101 did. That it
+  changes no port is argued from mutant 100's case and was not simulated
+  apart.
 * The gradient unit's sticky corner is met only under matrices 2 and 3, and
   the transform's sticky and cancel corners only under matrices 0, 2 and 3.
   The ``framing`` run, which uses the identity, reaches only the tie corner

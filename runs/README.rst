@@ -33,6 +33,12 @@ top-place-3     placement   -30.8      -76       -76.6      110,351   n/a  44,95
 top-cts-3       clock tree  -69.1      -2,360    -77.5      88,539    n/a  52,541   n/a          n/a
 top-place-4     placement   +1.6       0.0       -88.4      75,393    n/a  44,983   n/a          n/a
 top-cts-4       clock tree  -62.0      -1,663    -153.8     n/a       n/a  53,141   n/a          n/a
+top-cts-5       clock tree  +2.8       0.0       +5.8       n/a       n/a  48,630   n/a          n/a
+top-route-4a    global rt.  -288.0     -13,324   -9.1       0         n/a  n/a      n/a          n/a
+top-route-4a    routing     -320.1     -22,436   -31.7      0         0    50,033   n/a          n/a
+top-route-4     global rt.  -54.1      -371      +6.0       0         n/a  n/a      n/a          n/a
+top-route-4     routing     -181.6     -2,728    -10.2      0         0    48,961   n/a          n/a
+top-route-4     sign-off    -149.8     -1,880    -10.2      0         0    48,961   n/a          n/a
 ==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -73,6 +79,12 @@ the extracted wires. DRC is the router's count of markers.
   (``top_route_3.rst``; ``top_route_2.rst`` compares the pin rows).
   ``top-place-4`` and ``top-cts-4`` add the column heads at the foot of the
   band (``top_route_3.rst``, Column heads).
+* ``top-cts-5`` keeps every register in the band and repeats long clock
+  wires; the register tree spreads over 90.6 ps at SS (``top_route_4.rst``).
+  ``top-route-4a`` routes it with the stock global router, and
+  ``top-route-4`` with resistance-aware global routing. The sign-off row is
+  ``signoff run signoff/tcu_top.toml`` on ``top-route-4`` without its ECO
+  stage; its TNS is the sum of the 56 missing endpoints.
 * ``top-route-1`` is the top's global route after eight overflow iterations
   (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the

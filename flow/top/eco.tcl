@@ -27,14 +27,15 @@ set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
 # The resizer's edits reach the global router through its database callbacks, which fail until
-# the router has a grid (a crash in addDirtyNet on the first cell swap). One pass without overflow
-# iterations sets it up; the nets that the repair changes are routed again afterwards.
+# the router has a grid (a crash in addDirtyNet on the first cell swap), so the global route is
+# run again first, as in its own stage. Without overflow iterations here, the incremental route
+# after the repair was still working on the whole design's overflow after 65 minutes.
 set_routing_layers -signal M2-M9 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3-M6 0.1
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8-M9 1.0
-global_route -allow_congestion -resistance_aware -congestion_iterations 0
+global_route -allow_congestion -resistance_aware -congestion_iterations 30
 
 # The worst paths end in long wires to the tiles' pins: a column coefficient net with four tile
 # loads took 645.6 ps over 590 um, a scan input 372.6 ps over 375 um of M7. Wires are split at
@@ -43,6 +44,13 @@ global_route -allow_congestion -resistance_aware -congestion_iterations 0
 repair_design -max_wire_length 120 -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_buffering
 repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_percent 5
+
+# TIE CELLS
+# The record links of the first tile row take a constant 0 on their chain input, and synthesis
+# gives the kept link modules one tie cell for all 864 of them. Sign-off read 31 ns of slew on
+# that net across the die. Each load gets a tie cell of its own, beside it. This runs after the
+# repairs, which otherwise stop on an inconsistent parasitics state (EST-0104).
+repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 
 report_step "repaired"
 if {[info exists ::env(ECO_DRY)]} { exit }
@@ -88,6 +96,16 @@ foreach net [$block getNets] {
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+# A net left with one pin or none, such as the shared tie net, keeps no wires.
+set emptied 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        odb::dbWire_destroy [$net getWire]
+        incr emptied
+    }
+}
+puts "eco: wires taken off $emptied nets with fewer than two pins"
 puts [format "eco: %d cells new or resized, %d removed, %d nets to route again" [llength $changed] $removed [dict size $nets]]
 global_connect
 

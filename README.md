@@ -10,14 +10,16 @@ hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
 ![Top level after placement (top-place-4, 464.4 x 445.2 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, and the record OR links sit in the channels above the tiles](doc/images/top_place.png)
 
-**Status: the tile is signed off, the top is not.** The tile's sign-off run
-passes every check (SIGNOFF PASS, recorded in runs/signoff.csv) on the
-routed tile of runs/tile-route-4.rst, and again on the frozen RTL. The top is
-placed with its clock tree built on that tile's views; its global route still
-overflows, so it has no final database and its layout checks stand in
-signoff/pending. The RTL is frozen at 12bb759 (doc/plan.rst, RTL freeze).
-Figures below come from commit 6378f7e and later, from the runs named in
-runs/README.rst.
+**Status: the tile is signed off, the top is routed but not signed off.**
+The tile's sign-off run passes every check (SIGNOFF PASS, recorded in
+runs/signoff.csv) on the routed tile of runs/tile-route-4.rst, and again on
+the frozen RTL. The top is routed with no overflow and no router markers on
+that tile's views, and `signoff run signoff/tcu_top.toml` on it passes every
+layout check (DRC, LVS, antenna, routing, grid) and the logic checks; setup,
+hold, IR drop, slew and clock skew stay open in signoff/pending with their
+figures (runs/top_route_4.rst). The RTL is frozen at 12bb759 (doc/plan.rst,
+RTL freeze). Figures below come from commit 6378f7e and later, from the runs
+named in runs/README.rst; the top's routed figures from 24d5bb9 and later.
 
 ## Targets and results
 
@@ -25,16 +27,16 @@ runs/README.rst.
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +30.5 ps (sign-off) | tile-route-4 |
 | Hold, tile | met at FF | +5.7 ps (sign-off) | tile-route-4 |
-| Core clock, top | 943 ps | placed +1.6 ps (ideal clocks), -12.6 ps on global routes; not routed | runs/top_route_3.rst |
+| Core clock, top | 943 ps | -149.8 ps setup at SS, hold -10.2 ps at FF (sign-off, routed without its ECO) | top-route-4 |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
 | Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,814 routed | tile-route-4 |
 | Top own logic | about 19,000 cells | 31,087 synthesized (27,631 in the top and 3,456 in the record OR links) | top synthesis on the frozen RTL |
 | Whole unit | about 470,000 cells | 553,039 synthesized with 16 tiles | top and tile synthesis on the frozen RTL |
-| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 679 to 680 and a ring chain of 579 | tile-route-4, top placement |
+| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 679 to 680 and a ring chain of 579; all 136 chains of the routed top shift (scan-shift-top) | tile-route-4, top-route-4 |
 | SLVT share | at most 28% | tile 0.9% | tile-route-4 |
-| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top not run | tile sign-off |
-| Clock transition | 90 ps on every clock pin (SDC) | tile 70.2 ps at SS | make clock-slew-tile |
+| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 17.5% VDD, 20.3% VSS, open | tile sign-off, top-route-4 |
+| Clock transition | 90 ps on every clock pin (SDC) | tile 70.2 ps at SS; top 82.4 ps at SS on the routed layout | make clock-slew-tile, make clock-slew-top |
 | Fanout | at most 16 loads per tile register | 16 | scripts/check_fanout.py |
 | Stage balance | no stage negative, none above 314 ps | passes, reciprocal stage 0 at 280.6 ps | make stage-balance on tile-route-4 |
 | Outline | within 1.2:1, channels at most 12 um | top 464.4 x 445.2 um (1.04:1), channels 11.8 to 11.9 um; tile 99.63 x 82.62 um | top floorplan |
@@ -59,16 +61,26 @@ Closed:
 - `make signoff` (flow/signoff.mk): both levels to GDS, both sign-off runs and
   every own check, listing every failing step.
 
+- The top through detailed routing (no overflow, no markers) and GDS, with
+  its register tree at 90.6 ps of spread; its sign-off run passes DRC, LVS,
+  antenna, routing, grid, macros, placement, equivalence, gate simulation,
+  crossings and the rest of the logic checks (runs/top_route_4.rst). Its
+  scan shift (136 chains), four-state and clock-slew runs pass on the routed
+  layout.
+
 Open (each in signoff/pending):
-- Top routing and everything after it: global-route overflow (75,393 before
-  extra iterations on the latest placement, from 275,796), detailed route,
-  GDS, views, the top's sign-off run, flat timing, and the top's scan shift,
-  four-state and clock-slew runs on its final netlist.
+- The top's timing and supply on the routed layout (runs/top_route_4.rst):
+  setup -149.8 ps at SS (56 endpoints, long wires to the tiles), hold -16.7
+  ps at SS; 31 ns of slew on one tie net for 864 record-link inputs; port
+  register skew 78.3 ps against 47.15; static IR drop 17.5% and 20.3%
+  against 2.25%, because the record links sit where the grid has no M5
+  straps. The ECO stage (make eco-top) mends the wires and the tie net; its
+  run had not finished routing when these figures were taken, so the top's
+  GDS and views come from the routed database without it.
+- Flat timing across both levels and the top's views on the final layout.
 - The mutation checks pass their thresholds with survivors that
   doc/verification.rst argues one by one. Tile mutant 104 (a tile's
   `res_valid`) shows at no top port; the four-state bench checks it instead.
-- The top's clock tree leaves the collector's output registers about 300 ps
-  after the registers' mean (runs/top_route_3.rst).
 - The tile's outline is 1.21:1 (99.63 x 82.62 um). The 1.2:1 outline limit is
   taken as the die's, which is 1.04:1.
 
@@ -87,7 +99,7 @@ Test command (the landing check): `make ci`
 | `make route-tile`, `make views-tile`, `make signoff-tile` | routed tile, its views and its sign-off run |
 | `make check-latency`, `make stage-balance`, `make check-vt`, `make check-fanout` | the project's own checks; each has a `test-` target that runs it on a bad input |
 | `make scan-shift-tile`, `make four-state-tile`, `make clock-slew-tile` (and `-top`), `make flat-timing` | netlist simulations and timing checks of the final databases |
-| `make route-top`, `make final-top`, `make views-top` | the top through detailed routing, GDS and views |
+| `make route-top`, `make eco-top`, `make final-top`, `make views-top` | the top through detailed routing, its ECO on the routed database, GDS and views |
 | `make signoff` | everything above and both sign-off runs, outside CI |
 | `make ci` | model checks, sign-off of lock, design, bench and mutants, tile through global placement with its checks, early sign-off of both levels |
 
