@@ -112,11 +112,38 @@ mutants. Open:
   the final netlist they are flat (``request``). Renamed, the check passes
   (``signoff run --only crossings``).
 
+A second whole run with ``--record`` (``runs/signoff.csv``), after the
+pending rows were brought up to date, passed 25 checks, left ir, slack,
+clocks and electrical open on their rows, found no antenna rules in the kit
+(N/A), passed DRC on its windows in 2,510 s, and failed only on the stale
+pending row for its own record.
+
 The own checks on the same netlist: ``make scan-shift-top`` shifted all 136
 chains (the trace now passes the AND that gates each tile's scan output with
 ``scan_en``), ``make four-state-top`` passed 20 of 20, and ``make
 clock-slew-top`` read at most 82.4 ps of clock transition at SS, 73.9 ps at
 FF, against the SDC's 90 ps on all 7,081 clock pins.
+
+``make flat-timing`` read the top's final netlist and SPEF with the tile's
+netlist and SPEF under all sixteen instances (612,341 cells, 5 to 6 minutes
+and 8.5 GB a session, 4 threads):
+
+=====  ======  =========  ==========  =====  ========  ========  =====
+Mode   Corner  Setup WNS  Setup TNS   Viol   Hold WNS  Hold TNS  Viol
+=====  ======  =========  ==========  =====  ========  ========  =====
+func   SS      -471.9     -50,441.5   581    -61.8     -198.2    10
+shift  SS      +247.3     0.0         0      -56.7     -171.7    8
+func   TT      -282.5     -4,501.9    66     -22.6     -136.0    13
+shift  TT      +413.0     0.0         0      -18.4     -119.4    13
+func   FF      -155.2     -570.8      13     -19.1     -302.2    57
+shift  FF      +504.0     0.0         0      -19.1     -257.2    50
+=====  ======  =========  ==========  =====  ========  ========  =====
+
+Flat, the worst path is the same column coefficient wire, but it ends at
+the tile's input hold buffer and register: the 132 fF wire leaves a 116 ps
+slew there and the buffer takes 1,042.8 ps with the wire, 320 ps worse than
+the tile's timing view gives at its pin. Wires to the tiles need repeaters
+before the tile's views can stand in for the flat timing.
 
 ECO stage
 ---------

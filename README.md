@@ -17,7 +17,10 @@ the frozen RTL. The top is routed with no overflow and no router markers on
 that tile's views, and `signoff run signoff/tcu_top.toml` on it passes every
 layout check (DRC, LVS, antenna, routing, grid) and the logic checks; setup,
 hold, IR drop, slew and clock skew stay open in signoff/pending with their
-figures (runs/top_route_4.rst). The RTL is frozen at 12bb759 (doc/plan.rst,
+figures (runs/top_route_4.rst). That run was recorded (`--record`,
+runs/signoff.csv): 25 checks passed, 4 stayed open on their pending rows, and
+its verdict was FAIL only because the pending row for the run's own record
+was then stale; the row is gone now. The RTL is frozen at 12bb759 (doc/plan.rst,
 RTL freeze). Figures below come from commit 6378f7e and later, from the runs
 named in runs/README.rst; the top's routed figures from 24d5bb9 and later.
 
@@ -77,7 +80,10 @@ Open (each in signoff/pending):
   straps. The ECO stage (make eco-top) mends the wires and the tie net; its
   run had not finished routing when these figures were taken, so the top's
   GDS and views come from the routed database without it.
-- Flat timing across both levels and the top's views on the final layout.
+- Flat timing across both levels (make flat-timing) on the routed top: setup
+  -471.9 ps at SS, hold -61.8 ps, worse than on the tile's views because a
+  long wire's slew reaches the tile's input buffers. The top's views are not
+  yet written from the final layout.
 - The mutation checks pass their thresholds with survivors that
   doc/verification.rst argues one by one. Tile mutant 104 (a tile's
   `res_valid`) shows at no top port; the four-state bench checks it instead.
