@@ -59,8 +59,9 @@ Closed:
   (scripts/scan_shift), four-state reset simulation (tb/four_state), flat
   timing (scripts/flat_timing.py) and clock-tree slew (scripts/clock_slew.py),
   each with a `test-` target that must see it fail on a bad input. Flat
-  timing and its test need the top's final netlist, so they have run only on
-  a stand-in top built from the clock-tree database.
+  timing and its test ran on the routed top (runs/top_route_4.rst). The scan
+  trace's pass through gates held open in shift mode has no failing-input
+  case of its own yet.
 - `make signoff` (flow/signoff.mk): both levels to GDS, both sign-off runs and
   every own check, listing every failing step.
 
