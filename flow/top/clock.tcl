@@ -97,58 +97,6 @@ proc size_clock_gates {} {
     puts "clock: $count clock gates sized"
 }
 
-# REPEATERS ON LONG CLOCK WIRES
-# The tree builder leaves the wire from a net's driver to a far load unbuffered when the load is not
-# part of its own H-tree, as with the root wire from the port to the register tree's root in the
-# band (69.7 fF, 235 ps at SS). Every load of a clock net more than limit um from its driver gets a
-# chain of repeaters of its own, evenly along the L from the driver, no more than spacing um apart.
-# The tile tree's nets carry their own repeaters and are left alone.
-proc repeat_clock_wires {limit spacing master} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set far {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [string match clk_tile_* [$net getName]]} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [$driver getAvgXY] found x0 y0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lassign [$iterm getAvgXY] found x1 y1
-            set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-            if {$distance > $limit} { lappend far [list $net $iterm $x0 $y0 $x1 $y1 $distance] }
-        }
-    }
-    set added 0
-    foreach load $far {
-        lassign $load net iterm x0 y0 x1 y1 distance
-        set stages [expr {int(ceil($distance / $spacing)) - 1}]
-        set run [expr {abs($x1 - $x0)}]
-        set length [expr {$run + abs($y1 - $y0)}]
-        set feed $net
-        for {set stage 1} {$stage <= $stages} {incr stage} {
-            set along [expr {$length * $stage / double($stages + 1)}]
-            if {$along <= $run} {
-                set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
-                set y $y0
-            } else {
-                set x $x1
-                set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
-            }
-            set repeater [place_new $master clk_repeater_$added $x $y]
-            [$repeater findITerm A] connect $feed
-            set feed [clock_net clk_repeated_$added]
-            [$repeater findITerm Y] connect $feed
-            incr added
-        }
-        $iterm disconnect
-        $iterm connect $feed
-        puts [format "clock: %s/%s %.1f um from its driver on %s, %d repeaters" \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance [$net getName] $stages]
-    }
-    puts "clock: $added repeaters on [llength $far] long clock wires"
-}
-
 # Index of the grid line nearest to a value
 proc grid_index {values value} {
     set best 0
@@ -355,4 +303,99 @@ proc restitch_by_leaf {chains} {
         }
         puts "clock: chain $chain restitched, [llength $order] flops on [dict size $leaves] leaves"
     }
+}
+
+# PORT REGISTERS
+# Sign-off holds the registers on port paths within 5% of the period of their mean arrival.
+
+# Registers reached from a data port, or reaching one, through combinational cells only
+proc port_registers {} {
+    set ::port_register_set {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] ne "SIGNAL" || [regexp {^(clk|ring_|scan_|test_|rst)} $name] || [$bterm getNet] eq "NULL"} continue
+        if {[$bterm getIoType] eq "INPUT"} {
+            port_registers_forward [$bterm getNet] 0
+        } else {
+            port_registers_backward [$bterm getNet] 0
+        }
+    }
+    return $::port_register_set
+}
+
+proc is_register {inst} { return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]] }
+
+proc port_registers_forward {net depth} {
+    if {$depth > 8} return
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[is_register $inst]} { dict set ::port_register_set [$inst getName] 1; continue }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { port_registers_forward [$output getNet] [expr {$depth + 1}] }
+        }
+    }
+}
+
+proc port_registers_backward {net depth} {
+    if {$depth > 8} return
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} return
+    if {[is_register $inst]} { dict set ::port_register_set [$inst getName] 1; return }
+    foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { port_registers_backward [$input getNet] [expr {$depth + 1}] }
+    }
+}
+
+# Arrival at SS in ps of each port register of clk, with the instance that drives its clock pin
+proc port_register_arrivals {registers} {
+    estimate_parasitics -placement
+    set arrivals {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![dict exists $registers [$inst getName]] || ![dict exists $corners ss]} continue
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        lappend arrivals [list [expr {1e12 * [dict get $corners ss]}] [$driver getInst]]
+    }
+    return $arrivals
+}
+
+# The spread of the port registers' clock arrival at SS
+proc report_port_registers {} {
+    set times [lmap item [port_register_arrivals [port_registers]] {lindex $item 0}]
+    set mean [expr {[::tcl::mathop::+ {*}$times] / double([llength $times])}]
+    puts [format "clock: %d port registers, mean %.1f ps, earliest %.1f, latest %.1f at SS" \
+        [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# CLOCK SLEW
+# Sign-off allows 60 ps of clock slew at TT, and read 61.7 ps on 8 registers whose leaf buffer
+# drove a wide cluster. A clock buffer whose loads see more than limit ps at SS takes the next
+# stronger size.
+proc strengthen_clock_drivers {limit} {
+    estimate_parasitics -placement
+    set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set index [lsearch $sizes [[$inst getMaster] getName]]
+        if {$index < 0 || $index == [llength $sizes] - 1} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst > $limit} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+            incr count
+        }
+    }
+    puts "clock: $count clock buffers sized up for slew over $limit ps at SS"
 }

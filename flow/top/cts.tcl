@@ -28,13 +28,22 @@ set tile_pins [unhook_clock_pins tcu_tile clk]
 size_clock_gates
 
 # REGISTER TREE
-# Buffers every 60 um keep the long branches to the ends of the band from slowing the leaves.
+# The band is six times as wide as it is tall. With clusters of 12 sinks within 40 um, the builder's
+# last level left leaf buffers up to 127 um from their branch, and repeaters on those wires made
+# the collector's tex_data registers at the east end late: on one placement the port registers
+# spread from 372.6 to 462.6 ps at SS (sign-off read 78.3 ps of port register skew on such a tree).
+# Clusters of 8 within 25 um, with the builder's own repair of long clock nets, gave 340.2 to
+# 371.8 ps there, and 74.6 ps of spread over all registers against 114.8.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 40 \
-    -distance_between_buffers 60 -apply_ndr none
-repeat_clock_wires 80 60 BUFx12f_ASAP7_75t_L
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 25 \
+    -distance_between_buffers 60 -apply_ndr none -repair_clock_nets
 hang_on_register_leaves $bank_pins
+set ::clock_tree_built 1
+read_top_sdc
+set_propagated_clock [all_clocks]
+strengthen_clock_drivers 60
+report_port_registers
 
 # TILE TREE
 # The tile pins lead the band's registers by the tile's insertion at SS.
@@ -62,15 +71,18 @@ report_step "clock tree"
 # REPAIR
 # The top reads its own hold 4 to 6 ps worse in flat timing than on the tile's views, so hold is
 # repaired with a 6 ps margin. On the same placement a 12 ps margin took 12,717 buffers and 6 ps
-# took 10,969, nearly all of them on the chains' SI pins.
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# took 10,969, nearly all of them on the chains' SI pins. Timing repair keeps the repeaters that
+# placement set on long wires: removing one merged a scan input's two halves into a 292 um wire
+# to its tile, with 577 ps of slew at the tile's pin.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_percent 30
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 legalize
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
 report_top_clock $reports/4_cts.clock.txt
+report_port_registers
 report_step "repaired"
 
 proc report_to {file script} {

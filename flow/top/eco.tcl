@@ -38,10 +38,10 @@ set_global_routing_layer_adjustment M8-M9 1.0
 global_route -allow_congestion -resistance_aware -congestion_iterations 30
 
 # The worst paths end in long wires to the tiles' pins: a column coefficient net with four tile
-# loads took 645.6 ps over 590 um, a scan input 372.6 ps over 375 um of M7. Wires are split at
-# 120 um, and timing repair then sizes cells only: its buffering spent 20 minutes on one endpoint
+# loads took 645.6 ps over 590 um, a scan input 372.6 ps over 375 um of M7. Wires are split as in
+# placement, and timing repair then sizes cells only: its buffering spent 20 minutes on one endpoint
 # without a gain.
-repair_design -max_wire_length 120 -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length $top_max_wire -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_buffering
 repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_percent 5
 
@@ -111,8 +111,26 @@ global_connect
 
 global_route -end_incremental -congestion_report_file $reports/${step_out}_congestion.rpt
 
+# Detailed routing of a routed database stopped on the first try with DRT-1231 (no access point
+# for pix_data[451]'s SE pin), on a net that the repair had not touched. The net of each such pin
+# loses its wires too, and the router starts again.
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+    if {$attempt >= 5 || ![llength $pins]} { error "eco: detailed route failed: $message" }
+    foreach {line pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "eco: $pin had no access point, wires taken off [$net getName]"
+    }
+}
 check_antennas -report_file $reports/${step_out}.antenna.rpt
 set markers 0
 foreach category [$block getMarkerCategories] {

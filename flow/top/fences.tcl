@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
             set cell [$load getInst]
             if {$cell eq $inst || ![string match *u_record/* [$cell getName]]} continue
             set row [expr {[llength $held_cells] % 3}]
-            $cell setLocation $x [expr {$top + round((1.0 + 0.54 * $row) * $micron)}]
+            $cell setLocation $x [expr {$top + round((3.3 + 0.54 * $row) * $micron)}]
             $cell setPlacementStatus FIRM
             lappend held_cells $cell
         }

@@ -176,6 +176,33 @@ foreach row [$block getRows] {
     }
 }
 puts "floorplan: $removed row pieces removed between the columns"
+
+# The grid keeps its M5 straps 3 um clear of the tiles' pins (the pin strips in the grid below), so
+# a cell in that strip would draw its current along the M1 and M2 rails alone, from the strip's
+# ends: sign-off read a static drop of 17.5% on VDD and 20.3% on VSS at the record links placed
+# there. The rows are cut across each strip, and no cell or tap is placed in it.
+set cut 0
+foreach strip [tile_pin_strips 3.0] {
+    lassign $strip strip_low strip_bottom strip_high strip_top
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $strip_bottom || [$box yMin] >= $strip_top || [$box xMax] <= $strip_low || [$box xMin] >= $strip_high} continue
+        lassign [$row getOrigin] x y
+        set site [$row getSite]
+        set width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set row_end [$box xMax]
+        odb::dbRow_destroy $row
+        set left_sites [expr {($strip_low - $x) / $width}]
+        if {$left_sites > 0} { odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left_sites $width }
+        set right_x [expr {$x + (($strip_high - $x + $width - 1) / $width) * $width}]
+        set right_sites [expr {($row_end - $right_x) / $width}]
+        if {$right_sites > 0} { odb::dbRow_create $block ${name}_east $site $right_x $y $orient HORIZONTAL $right_sites $width }
+        incr cut
+    }
+}
+puts "floorplan: $cut rows cut across the tiles' pin strips"
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 

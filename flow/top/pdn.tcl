@@ -37,23 +37,8 @@ add_pdn_connect -grid banks -layers {M4 M5}
 # The tiles' M5 pins are reached along M5 from the north, and an M5 strap ending on the tile's edge
 # would short them. Each pin row gets an M5 obstruction 3 um deep for the grid alone.
 set pin_strips {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne "tcu_tile"} continue
-    set x_low {}
-    set x_high {}
-    set y_high {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        set box [$iterm getBBox]
-        lappend x_low [$box xMin]
-        lappend x_high [$box xMax]
-        lappend y_high [$box yMax]
-    }
-    set margin [expr {round(0.5 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    set depth [expr {round(3.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
-    set top [tcl::mathfunc::max {*}$y_high]
-    lappend pin_strips [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M5] \
-        [expr {[tcl::mathfunc::min {*}$x_low] - $margin}] $top [expr {[tcl::mathfunc::max {*}$x_high] + $margin}] [expr {$top + $depth}]]
+foreach box [tile_pin_strips 3.0] {
+    lappend pin_strips [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer M5] {*}$box]
 }
 
 pdngen

@@ -47,6 +47,12 @@ foreach inst $credit_cells {
 }
 puts "credit counter: [llength $credit_cells] cells midway between the interface edges"
 
+# TIE CELLS
+# The first tile row's record links take a constant 0 on their chain input, and synthesis gives
+# the 864 inputs of the kept link modules one tie cell, whose net crossed the die with 31 ns of
+# slew at sign-off. Each load gets a tie cell of its own, placed with it.
+repair_tie_fanout -separation 1 [lindex [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]] 0]
+
 # GLOBAL PLACEMENT
 # The band is lightly filled, so the density target only spreads the top's logic enough to route.
 # Routability mode stays off. The congestion it sees is over the tiles, where inflating cells
@@ -97,8 +103,11 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
 }
 
 # REPAIR
+# Wires over 100 um get repeaters. Left whole, a column coefficient net ran 590 um past four
+# tiles and took 645.6 ps after routing, and its slew at the last tile's input buffer was 116 ps,
+# beyond what the tile's timing view allows for.
 buffer_ports
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $top_max_wire
 legalize
 estimate_parasitics -placement
 report_step "repair design"

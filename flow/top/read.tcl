@@ -20,6 +20,9 @@ proc read_top_lefs {} {
     read_lef $::env(TILE_LEF)
 }
 
+# Longest wire that repair leaves without a repeater, in um
+set top_max_wire 100
+
 proc set_top_dont_use {} {
     set_dont_use $::dont_use_cells
 }
@@ -96,4 +99,30 @@ proc read_top_sdc {} {
 # there may be 45 um from the nearest free row, beyond the legalizer's default reach (DPL-0036).
 proc legalize {} {
     detailed_placement -max_displacement {100 100}
+}
+
+# The strip above each tile's signal pins, in database units {x_low y_low x_high y_high}: from the
+# pins' top edge up by the depth, across the pins' span and half a micron beyond it on each side.
+proc tile_pin_strips {depth} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set strips {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "tcu_tile"} continue
+        set x_low {}
+        set x_high {}
+        set y_high {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set box [$iterm getBBox]
+            lappend x_low [$box xMin]
+            lappend x_high [$box xMax]
+            lappend y_high [$box yMax]
+        }
+        set margin [expr {round(0.5 * $micron)}]
+        set top [tcl::mathfunc::max {*}$y_high]
+        lappend strips [list [expr {[tcl::mathfunc::min {*}$x_low] - $margin}] $top \
+            [expr {[tcl::mathfunc::max {*}$x_high] + $margin}] [expr {$top + round($depth * $micron)}]]
+    }
+    return $strips
 }
