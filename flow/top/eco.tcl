@@ -45,13 +45,6 @@ repair_design -max_wire_length $top_max_wire -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_buffering
 repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_percent 5
 
-# TIE CELLS
-# The record links of the first tile row take a constant 0 on their chain input, and synthesis
-# gives the kept link modules one tie cell for all 864 of them. Sign-off read 31 ns of slew on
-# that net across the die. Each load gets a tie cell of its own, beside it. This runs after the
-# repairs, which otherwise stop on an inconsistent parasitics state (EST-0104).
-repair_tie_fanout -separation 1 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
-
 report_step "repaired"
 if {[info exists ::env(ECO_DRY)]} { exit }
 

@@ -32,11 +32,12 @@ global_route -congestion_report_file $reports/${step_out}_congestion.rpt -allow_
 # TIMING REPAIR
 # The tree's repair worked on placement estimates, so setup and hold are repaired once more on the
 # routes, and only the changed nets are routed again. Hold repaired here with a 6 ps margin read
-# -10.2 ps at FF once routed and extracted, so the margin is 10 ps. Wires over the limit get
-# repeaters here too, since the global routes run longer than placement's estimate.
+# -10.2 ps at FF once routed and extracted, so the margin is 10 ps. Wires are not split here: on
+# global-route parasitics each new repeater has the router route its nets again, and repair of
+# wires over 100 um had placed no repeater after 17 minutes.
 if {$::clock_tree_built} {
     estimate_parasitics -global_routing
-    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::top_max_wire
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
     repair_hold_with_delay_cells -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
     global_route -start_incremental

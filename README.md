@@ -60,8 +60,9 @@ Closed:
   timing (scripts/flat_timing.py) and clock-tree slew (scripts/clock_slew.py),
   each with a `test-` target that must see it fail on a bad input. Flat
   timing and its test ran on the routed top (runs/top_route_4.rst). The scan
-  trace's pass through gates held open in shift mode has no failing-input
-  case of its own yet.
+  trace's pass through gates that shift mode holds open has a case of its
+  own (tests/cases/scan_held_gate.v), which passes only through that gate and
+  fails once the gate is blocked (`make test-scan-shift`).
 - `make signoff` (flow/signoff.mk): both levels to GDS, both sign-off runs and
   every own check, listing every failing step.
 
