@@ -29,23 +29,12 @@ set_global_routing_layer_adjustment M8-M9 1.0
 global_route -congestion_report_file $reports/${step_out}_congestion.rpt -allow_congestion -verbose \
     -resistance_aware -congestion_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
 
-# TIMING REPAIR
-# The tree's repair worked on placement estimates, so setup and hold are repaired once more on the
-# routes, and only the changed nets are routed again. Hold repaired here with a 6 ps margin read
-# -10.2 ps at FF once routed and extracted, so the margin is 10 ps. Wires are not split here: on
-# global-route parasitics each new repeater has the router route its nets again, and repair of
-# wires over 100 um had placed no repeater after 17 minutes.
-if {$::clock_tree_built} {
-    estimate_parasitics -global_routing
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-    repair_hold_with_delay_cells -hold_margin 10 -allow_setup_violations -max_buffer_percent 10
-    global_route -start_incremental
-    legalize
-    check_placement -verbose
-    global_connect
-    global_route -end_incremental -congestion_report_file $reports/${step_out}_congestion_repair.rpt
-}
+# No timing repair here. On global-route parasitics every repeater that repair sets has the router
+# route its nets again: repair of wires over 100 um had set no repeater after 17 minutes, and
+# without that limit the router stopped on a record link's net (GRT-0183, heap underflow in 3D
+# maze routing) after 54 minutes of global routing. In top-route-4 the repair here read -54.1 ps,
+# and the extracted detailed routes -181.6 ps, so it foresaw little. Setup and hold are repaired
+# on the extracted detailed routes instead, in the ECO stage.
 
 # TIMING ON ROUTE ESTIMATES
 estimate_parasitics -global_routing
