@@ -127,9 +127,9 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TO
 
 # The tile's own layout is merged in under its cell name.
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def flow/top/stream.py $(TOP_BUILD)/stamps/tile_gds
-	env $(TOP_ENV) TILE_GDS=$(TILE_GDS) DEF=$< GDS=$@.partial klayout -zz -r flow/top/stream.py \
+	env $(TOP_ENV) TILE_GDS=$(TILE_GDS) DEF=$< GDS=$(@:.gds=.partial.gds) klayout -zz -r flow/top/stream.py \
 		> $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
-	mv $@.partial $@
+	mv $(@:.gds=.partial.gds) $@
 	@grep -E "^(stream|ERROR)" $(TOP_BUILD)/logs/6_final_gds.log
 
 # VIEWS

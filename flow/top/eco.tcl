@@ -104,6 +104,18 @@ global_connect
 
 global_route -end_incremental -congestion_report_file $reports/${step_out}_congestion.rpt
 
+# Routed around the old wires, 1,563 new or resized cells and 3,132 rerouted nets kept 2,136
+# markers (shorts mostly, on M2 to M4) from the 10th to the 21st iteration of the detailed router.
+# Every net therefore loses its wires and is routed again along the global routes, which the
+# incremental route has brought up to date; a whole detailed route took 28.6 minutes here.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+puts "eco: wires taken off all $cleared routed nets"
+
 # Detailed routing of a routed database stopped on the first try with DRT-1231 (no access point
 # for pix_data[451]'s SE pin), on a net that the repair had not touched. The net of each such pin
 # loses its wires too, and the router starts again.
