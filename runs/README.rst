@@ -39,6 +39,10 @@ top-route-4a    routing     -320.1     -22,436   -31.7      0         0    50,03
 top-route-4     global rt.  -54.1      -371      +6.0       0         n/a  n/a      n/a          n/a
 top-route-4     routing     -181.6     -2,728    -10.2      0         0    48,961   n/a          n/a
 top-route-4     sign-off    -149.8     -1,880    -10.2      0         0    48,961   n/a          n/a
+top-place-5     placement   +4.3       0.0       -88.8      n/a       n/a  50,989   n/a          n/a
+top-cts-6       clock tree  +4.5       0.0       +3.6       n/a       n/a  54,618   n/a          n/a
+top-route-5     global rt.  -72.4      -1,101    -1.5       0         n/a  54,618   n/a          n/a
+top-route-5     routing     -134.2     -5,130    -13.0      0         0    54,618   n/a          n/a
 ==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -85,6 +89,11 @@ the extracted wires. DRC is the router's count of markers.
   ``top-route-4`` with resistance-aware global routing. The sign-off row is
   ``signoff run signoff/tcu_top.toml`` on ``top-route-4`` without its ECO
   stage; its TNS is the sum of the 56 missing endpoints.
+* ``top-place-5``, ``top-cts-6`` and ``top-route-5`` cut the rows in the
+  tiles' pin strips, give each tie load its own cell, repeat wires over
+  100 um, build the register tree from clusters of 8 within 25 um, and
+  leave timing repair from the global routes to the ECO stage
+  (``top_route_5.rst``). The register spread is 64.4 ps at SS.
 * ``top-route-1`` is the top's global route after eight overflow iterations
   (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the

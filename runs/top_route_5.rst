@@ -98,3 +98,124 @@ arrives 356 ps after the port, where the functional constraints leave it
 284 ps (a 377 ps external delay, 40% of the period, and the tile's 66.5 ps
 setup at its pin). Repair on these routes cannot recover that; the pins of
 the upper rows' chains need an edge nearer their tiles.
+
+Detailed routing
+----------------
+
+Detailed routing ended with no markers in 28.6 minutes at 12 threads. On
+the extracted routes setup read -134.2 ps at SS (TNS -5,130 ps) and hold
+-13.0 ps at FF, before the ECO stage:
+
+==========================================  =========  ===========
+Setup endpoints at SS, extracted            Count      Worst (ps)
+==========================================  =========  ===========
+collector ``tex_data`` registers            94         -100.8
+tile scan inputs                            19         -134.2
+tile ``coef_data`` inputs                   8          -53.2
+tile ``mat_data`` inputs                    6          -64.8
+others                                      4          -23.3
+==========================================  =========  ===========
+
+The collector's paths are new misses. Each record bit leaves its tile's
+``res_data`` pin and passes four OR links, one a row, before the
+``tex_data`` register in the band::
+
+    g_tile[6].u_tile/clk                          368.9 ps
+    g_tile[6].u_tile/res_data[97]                 753.9 ps   the tile's clock to output
+    g_tile[6], [4], [2], [0] record OR links     1297.1 ps   32.8, 154.7, 149.5, 206.1 ps
+    wire20772, place15341, _36854_ (OA21)        1538.8 ps
+    tex_data[97] register, setup                 1446.6 ps   clock at 565.1 ps
+    slack                                        -100.8 ps
+
+In ``top-route-4`` the same registers were clocked up to 78 ps after the
+other port registers (the port register skew that sign-off failed), and
+that lateness is what the record paths had lived on. With the port
+registers now within 31 ps of one another, the links' hops over the tiles,
+150 to 206 ps each for about 95 um, are too slow for the cycle. The hops
+and the collector's last 250 ps in the band are the next work; the tile
+scan inputs need pins on an edge nearer the upper rows.
+
+ECO stage
+---------
+
+A trial of the ECO stage on the ``top-route-4`` database, with hold repair
+and sizing only (153 cells, 281 nets), showed the stage's mechanics: the
+full global route that sets up the router took 13 s on the routed
+database, the incremental route of the 281 nets 1 s, and detailed routing
+stopped on ``DRT-1231`` (no access point for ``pix_data[451]``'s SE pin, on
+a net the repair had not touched). The stage now takes the wires off the
+net of each such pin and starts the router again; the trial then routed
+with no markers in 40 minutes, hold +6.2 ps at FF.
+
+On ``top-route-5`` (``make eco-top``, 12 threads) the repair read the
+extracted routes and took setup from -134.2 to -91.6 ps at SS (TNS -5,130
+to -1,114 ps) and hold from -13.0 to +6.0 ps at FF, with 1,287 buffers on
+1,224 wires that it counted over 100 um and 480 slew misses, 321 cells
+resized and 61 hold buffers. The incremental route of 3,132 nets ended
+quickly, but detailed routing around the old wires kept 2,133 to 2,142
+markers from its 10th to its 21st iteration (shorts mostly, 270 on M2, 332
+on M3, 315 on M4, and end-of-line keep-outs), and was stopped. The stage now
+takes the wires off every net after the incremental route and routes the
+whole top again along the updated global routes; that version has not run.
+
+Final stage and sign-off
+------------------------
+
+The final stage ran on the routed database without the ECO
+(``STEP_IN=5_2_route``): 43,987 standard cells of 6,799.7 um2 before fill,
+setup -134.2 ps at SS and hold -13.0 ps at FF on its extraction. Streaming
+through make had never run: KLayout cannot tell the format of a file named
+``6_final.gds.partial``, so the partial file is now ``6_final.partial.gds``.
+
+``signoff run signoff/tcu_top.toml --only ir,clocks,electrical,slack``
+(``build/signoff/top_quick``) judged it first, and the whole run with
+``--record`` followed (``build/signoff/tcu_top``):
+
+==============================  ==========================  ==========================
+Check                           top-route-4                 top-route-5
+==============================  ==========================  ==========================
+Static drop, VDD / VSS          17.5% / 20.3%               1.98% / 1.82% (pass)
+Port register skew at SS        78.3 ps                     19.4 ps (pass)
+Clock slew at TT                61.7 ps                     44.2 ps (pass)
+Capacitance                     4 pins over                 none over (pass)
+Slew at SS                      2,155 pins over             290 pins over
+Setup at SS, func               -149.8 ps (56 endpoints)    -141.7 ps (133 endpoints)
+Setup at TT, func               -37.5 ps                    +3.5 ps
+Hold at FF                      -10.2 ps                    -12.2 ps (17 endpoints)
+==============================  ==========================  ==========================
+
+The remaining slews are the inputs of wire repeaters (worst 620.7 ps at
+``wire24970/A``), whose nets routed longer than placement's estimate; the
+ECO stage's repair had found 480 such misses and mended them. The worst
+hold path at FF runs from ``ring_in_data[35]`` to ``ring_out_data[35]``.
+
+The own checks on the same netlist: ``make scan-shift-top`` shifted all 136
+chains; ``make four-state-top`` passed; ``make flat-timing`` (the tile's
+netlist and SPEF under all sixteen instances, 4 threads, 4 to 6 minutes a
+session):
+
+=====  ======  =========  ==========  =====  ========  ========  =====
+Mode   Corner  Setup WNS  Setup TNS   Viol   Hold WNS  Hold TNS  Viol
+=====  ======  =========  ==========  =====  ========  ========  =====
+func   SS      -169.3     -5,109.4    136    -24.5     -34.6     5
+shift  SS      +264.1     0.0         0      -21.2     -25.8     3
+func   TT      -33.6      -33.6       1      -8.0      -18.1     4
+shift  TT      +425.0     0.0         0      -6.2      -9.4      2
+func   FF      +53.4      0.0         0      -12.2     -81.4     21
+shift  FF      +514.5     0.0         0      -12.3     -27.7     9
+=====  ======  =========  ==========  =====  ========  ========  =====
+
+Flat, the worst setup path is the same scan input, followed into tile 8 to
+its first scan flop; the record links into ``tex_data`` follow at -98.3 ps.
+The worst hold path, ``in_last`` to ``beat_last`` at -24.5 ps, is timed
+against a port budget counted from the mean of every register, the tiles'
+included, which flat timing draws earlier than the band's. Against
+-471.9 ps and -61.8 ps on ``top-route-4``, the repeaters took the tiles'
+input slews back within what their views allow.
+
+``make clock-slew-top`` failed where sign-off's register pins pass: the
+wires from the dispatcher's two pixel clock gates to the roots of their
+subtrees read 130.5 and 127.9 ps at SS against the SDC's 90 ps, and one
+gate's output 92.4 ps. The flow's own repeaters had covered those wires
+(104.6 and 111.0 um) before the tree builder's clock-net repair took their
+place, and that repair does not reach a clock gate's output.
