@@ -43,6 +43,7 @@ top-place-5     placement   +4.3       0.0       -88.8      n/a       n/a  50,98
 top-cts-6       clock tree  +4.5       0.0       +3.6       n/a       n/a  54,618   n/a          n/a
 top-route-5     global rt.  -72.4      -1,101    -1.5       0         n/a  54,618   n/a          n/a
 top-route-5     routing     -134.2     -5,130    -13.0      0         0    54,618   n/a          n/a
+top-route-5     sign-off    -141.7     -5,279    -12.2      0         0    54,618   n/a          n/a
 ==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -93,7 +94,9 @@ the extracted wires. DRC is the router's count of markers.
   tiles' pin strips, give each tie load its own cell, repeat wires over
   100 um, build the register tree from clusters of 8 within 25 um, and
   leave timing repair from the global routes to the ECO stage
-  (``top_route_5.rst``). The register spread is 64.4 ps at SS.
+  (``top_route_5.rst``). The register spread is 64.4 ps at SS. The sign-off
+  row is the whole run on ``top-route-5`` without its ECO stage (SIGNOFF
+  OPEN, 27 checks passed).
 * ``top-route-1`` is the top's global route after eight overflow iterations
   (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the

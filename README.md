@@ -8,21 +8,22 @@ pixel's u, v, w and six derivatives to the texture address unit. The design
 is a control top (`tcu_top`) with two 64 x 256 coefficient banks over sixteen
 hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
-![Top level after placement (top-place-4, 464.4 x 445.2 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, and the record OR links sit in the channels above the tiles](doc/images/top_place.png)
+![Top level after detailed routing (top-route-5, 464.4 x 445.2 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, and the record OR links and the wire repeaters sit in the channels above the tiles](doc/images/top_route.png)
 
 **Status: the tile is signed off, the top is routed but not signed off.**
 The tile's sign-off run passes every check (SIGNOFF PASS, recorded in
 runs/signoff.csv) on the routed tile of runs/tile-route-4.rst, and again on
 the frozen RTL. The top is routed with no overflow and no router markers on
-that tile's views, and `signoff run signoff/tcu_top.toml` on it passes every
-layout check (DRC, LVS, antenna, routing, grid) and the logic checks; setup,
-hold, IR drop, slew and clock skew stay open in signoff/pending with their
-figures (runs/top_route_4.rst). That run was recorded (`--record`,
-runs/signoff.csv): 25 checks passed, 4 stayed open on their pending rows, and
-its verdict was FAIL only because the pending row for the run's own record
-was then stale; the row is gone now. The RTL is frozen at 12bb759 (doc/plan.rst,
-RTL freeze). Figures below come from commit 6378f7e and later, from the runs
-named in runs/README.rst; the top's routed figures from 24d5bb9 and later.
+that tile's views (top-route-5, runs/top_route_5.rst), and `signoff run
+signoff/tcu_top.toml --record` on it, without its ECO stage, ends SIGNOFF
+OPEN: 27 checks pass, among them every layout check (DRC, LVS, routing,
+grid, IR drop), the clock checks and the logic checks, and slack (setup at
+SS, hold) and electrical (slew) stay open in signoff/pending with their
+figures. The ECO stage repaired the extracted timing but its reroute
+did not route clean, so the GDS and views come from the routed database
+without it. The RTL is frozen at 12bb759 (doc/plan.rst, RTL freeze).
+Figures below come from commit 6378f7e and later, from the runs named in
+runs/README.rst; the top's routed figures from 4f4fc3d and later.
 
 ## Targets and results
 
@@ -30,16 +31,17 @@ named in runs/README.rst; the top's routed figures from 24d5bb9 and later.
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +30.5 ps (sign-off) | tile-route-4 |
 | Hold, tile | met at FF | +5.7 ps (sign-off) | tile-route-4 |
-| Core clock, top | 943 ps | -149.8 ps setup at SS, hold -10.2 ps at FF (sign-off, routed without its ECO) | top-route-4 |
+| Core clock, top | 943 ps | setup -141.7 ps at SS, +3.5 ps at TT, +88.9 ps at FF; hold -12.2 ps at FF (sign-off, routed without its ECO) | top-route-5 |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
 | Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,814 routed | tile-route-4 |
 | Top own logic | about 19,000 cells | 31,087 synthesized (27,631 in the top and 3,456 in the record OR links) | top synthesis on the frozen RTL |
 | Whole unit | about 470,000 cells | 553,039 synthesized with 16 tiles | top and tile synthesis on the frozen RTL |
-| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 679 to 680 and a ring chain of 579; all 136 chains of the routed top shift (scan-shift-top) | tile-route-4, top-route-4 |
+| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 679 to 680 and a ring chain of 579; all 136 chains of the routed top shift (scan-shift-top) | tile-route-4, top-route-5 |
 | SLVT share | at most 28% | tile 0.9% | tile-route-4 |
-| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 17.5% VDD, 20.3% VSS, open | tile sign-off, top-route-4 |
-| Clock transition | 90 ps on every clock pin (SDC) | tile 70.2 ps at SS; top 82.4 ps at SS on the routed layout | make clock-slew-tile, make clock-slew-top |
+| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 1.98% VDD, 1.82% VSS (sign-off) | tile sign-off, top-route-5 |
+| Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile 70.2 ps at SS; top 44.2 ps at TT (sign-off) | make clock-slew-tile, top-route-5 sign-off |
+| Port register skew, top | 5% of the period (47.15 ps) | 19.4 ps at SS (sign-off) | top-route-5 |
 | Fanout | at most 16 loads per tile register | 16 | scripts/check_fanout.py |
 | Stage balance | no stage negative, none above 314 ps | passes, reciprocal stage 0 at 280.6 ps | make stage-balance on tile-route-4 |
 | Outline | within 1.2:1, channels at most 12 um | top 464.4 x 445.2 um (1.04:1), channels 11.8 to 11.9 um; tile 99.63 x 82.62 um | top floorplan |
@@ -59,33 +61,40 @@ Closed:
   (scripts/scan_shift), four-state reset simulation (tb/four_state), flat
   timing (scripts/flat_timing.py) and clock-tree slew (scripts/clock_slew.py),
   each with a `test-` target that must see it fail on a bad input. Flat
-  timing and its test ran on the routed top (runs/top_route_4.rst). The scan
+  timing and its test ran on the routed top (runs/top_route_4.rst), and flat
+  timing again on top-route-5 (runs/top_route_5.rst). The scan
   trace's pass through gates that shift mode holds open has a case of its
   own (tests/cases/scan_held_gate.v), which passes only through that gate and
   fails once the gate is blocked (`make test-scan-shift`).
 - `make signoff` (flow/signoff.mk): both levels to GDS, both sign-off runs and
   every own check, listing every failing step.
 
-- The top through detailed routing (no overflow, no markers) and GDS, with
-  its register tree at 90.6 ps of spread; its sign-off run passes DRC, LVS,
-  antenna, routing, grid, macros, placement, equivalence, gate simulation,
-  crossings and the rest of the logic checks (runs/top_route_4.rst). Its
-  scan shift (136 chains), four-state and clock-slew runs pass on the routed
-  layout.
+- The top through detailed routing (no overflow, no markers), GDS and its
+  views (LEF, Liberty at SS, TT and FF, each in a session of its own), with
+  its register tree at 64.4 ps of spread and its port registers within
+  19.4 ps of their mean; its sign-off run passes DRC, LVS, routing, grid,
+  IR drop, clocks, macros, placement, equivalence, gate simulation,
+  crossings and the rest of the logic checks (runs/top_route_5.rst).
 
 Open (each in signoff/pending):
-- The top's timing and supply on the routed layout (runs/top_route_4.rst):
-  setup -149.8 ps at SS (56 endpoints, long wires to the tiles), hold -16.7
-  ps at SS; 31 ns of slew on one tie net for 864 record-link inputs; port
-  register skew 78.3 ps against 47.15; static IR drop 17.5% and 20.3%
-  against 2.25%, because the record links sit where the grid has no M5
-  straps. The ECO stage (make eco-top) mends the wires and the tie net; its
-  run had not finished routing when these figures were taken, so the top's
-  GDS and views come from the routed database without it.
-- Flat timing across both levels (make flat-timing) on the routed top: setup
-  -471.9 ps at SS, hold -61.8 ps, worse than on the tile's views because a
-  long wire's slew reaches the tile's input buffers. The top's views are not
-  yet written from the final layout.
+- The top's timing on the routed layout without its ECO
+  (runs/top_route_5.rst): setup -141.7 ps at SS in func (133 endpoints):
+  the tile scan inputs run up to 376 um from their pins on the south edge,
+  and the record links into the collector's tex_data registers take 150 to
+  206 ps a row; hold -12.2 ps at FF; 290 pins over the slew limit, at
+  repeaters on wires that routed longer than placement estimated.
+- The ECO stage (make eco-top) repairs the extracted timing (setup -91.6
+  ps, hold +6.0 ps before rerouting), but routed around the old wires it
+  kept 2,136 markers. It now reroutes every net along the updated global
+  routes; that version has not run, and `make final-top` goes through it.
+- Flat timing across both levels (make flat-timing) on the routed top:
+  setup -169.3 ps at SS in func, hold -24.5 ps (runs/top_route_5.rst).
+- The own clock-slew check on the routed top (make clock-slew-top): the
+  wires from the dispatcher's two pixel clock gates to their subtrees'
+  roots read 130.5 and 127.9 ps at SS against the SDC's 90 ps; sign-off's
+  register clock pins read 44.2 ps at TT against 60. The tree builder's
+  clock-net repair, which replaced the flow's own repeaters, does not reach
+  a clock gate's output.
 - The mutation checks pass their thresholds with survivors that
   doc/verification.rst argues one by one. Tile mutant 104 (a tile's
   `res_valid`) shows at no top port; the four-state bench checks it instead.
