@@ -156,7 +156,13 @@ quickly, but detailed routing around the old wires kept 2,133 to 2,142
 markers from its 10th to its 21st iteration (shorts mostly, 270 on M2, 332
 on M3, 315 on M4, and end-of-line keep-outs), and was stopped. The stage now
 takes the wires off every net after the incremental route and routes the
-whole top again along the updated global routes; that version has not run.
+whole top again along the updated global routes. Run so on the same routed
+database (8 threads, about 50 minutes, in a scratch folder), it routed with
+no markers (47,435 nets rerouted), but its extraction read setup -144.3 ps
+at SS (TNS -4,627 ps) and hold -8.1 ps at FF, against the -91.6 ps and
++6.0 ps that the repair had estimated on the old wires: the new routes take
+other paths than the ones the repair was judged on. That database has not
+been through the final stage or sign-off.
 
 Final stage and sign-off
 ------------------------

@@ -86,7 +86,10 @@ Open (each in signoff/pending):
 - The ECO stage (make eco-top) repairs the extracted timing (setup -91.6
   ps, hold +6.0 ps before rerouting), but routed around the old wires it
   kept 2,136 markers. It now reroutes every net along the updated global
-  routes; that version has not run, and `make final-top` goes through it.
+  routes: run once, it routed with no markers but read setup -144.3 ps and
+  hold -8.1 ps on its extraction, so it gains nothing yet, and its database
+  has not been through the final stage or sign-off. `make final-top` goes
+  through it.
 - Flat timing across both levels (make flat-timing) on the routed top:
   setup -169.3 ps at SS in func, hold -24.5 ps (runs/top_route_5.rst).
 - The own clock-slew check on the routed top (make clock-slew-top): the
