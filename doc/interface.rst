@@ -166,9 +166,11 @@ Tile port                                  Driven by
 
 The column registers hold their value between loads. A tile samples them
 only in the cycles that its contract names. Every tile result passes through
-its column's OR chain, then the OR of its parity (columns 0 and 2 to pixel A,
-columns 1 and 3 to pixel B) and the output register. ``tex_valid`` is taken from the tag line, which
-holds a valid bit for every beat up to the output register. The tiles'
+its column's OR chain and its column's register at the foot of the band,
+then the OR of its parity (columns 0 and 2 to pixel A, columns 1 and 3 to
+pixel B) on the way to the ``tex_data`` pins. ``tex_valid`` is taken from
+the tag line, which holds a valid bit for every beat up to the output
+register, loaded in the same cycle as the column registers. The tiles'
 ``res_valid`` is high in the same cycle by the tile contract and is not
 read by the top.
 

@@ -521,8 +521,10 @@ Array and band
 * A column returns one record bus. The OR of each tile's record with the
   column's records from further south is a small module placed in the channel
   above that tile, so over any row there are 216 record wires and the column's
-  input buses, 546 wires in all. The collector ORs columns 0 and 2 into
-  pixel A and columns 1 and 3 into pixel B.
+  input buses, 546 wires in all. Each column's record is registered at the
+  foot of the band above its column, and the collector ORs those registers'
+  columns 0 and 2 into pixel A and 1 and 3 into pixel B on the way to the
+  ``tex_data`` pins.
 * The eastern column's pins reach under the keep-out's x range. Its trunk
   leaves the band through the 17 um strip below the keep-out.
 
@@ -612,6 +614,17 @@ runs called for: the column record OR links, the tile's matrix port
 register and the tiles' scan outputs held low outside shift mode. From here
 an RTL change needs a reason from a report, a review or a failing test, and
 its record names it. The floorplans give these outlines.
+
+Changes after the freeze:
+
+* The collector's record register moved back across the ORs between
+  columns, to one register a column at the foot of the band (864 flops in
+  place of 432). Reason: the top's sign-off on top-route-5 read setup
+  -100.8 ps at SS on 94 paths from the far tile rows through the column's
+  links and then up to 220 um across the band into the ``tex_data``
+  registers. The ports see the same values in the same cycles, so the
+  latency stays 40 cycles; the bench, its coverage and the design check
+  passed on the changed RTL (``signoff run --only design,bench,coverage``).
 
 ==========  ==========  ==========  ===============  ======
 Level       Width       Height      Area             Aspect

@@ -310,5 +310,5 @@ Known weaknesses
   checks the 36-cycle ``res_valid`` on the tile's own ports instead, outside
   the mutation count.
 * A tile's ``res_data`` may carry a record with ``res_valid`` low in the
-  first cycle of the tile's reset. The top's output register is in reset then
-  and clears ``tex_data``.
+  first cycle of the tile's reset. The top's column registers are in reset
+  then and clear ``tex_data``.

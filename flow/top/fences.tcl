@@ -26,6 +26,51 @@ foreach inst [$block getInsts] {
 }
 puts "fences: [llength $held_cells] record OR cells set above their record pins"
 
+# COLUMN REGISTERS
+# Each column's record is registered where it leaves the array. Every register behind a first-row
+# link, with the reset gate in front of it, is set at the foot of the band above that link, so that
+# the column's last link is the few microns across the channel.
+set array_top 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tcu_tile"} { set array_top [expr {max($array_top, [[$inst getBBox] yMax])}] }
+}
+set foot [expr {$array_top + round(($::env(TOP_CHANNEL) + 1.0) * $micron)}]
+proc register_behind {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isCore]} continue
+        if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+            lappend found [list $inst]
+        } elseif {$depth > 0} {
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach path [register_behind [$output getNet] [expr {$depth - 1}]] { lappend found [concat $path [list $inst]] }
+            }
+        }
+    }
+    return $found
+}
+set column_registers 0
+foreach link $held_cells {
+    lassign [$link getLocation] x y
+    if {$y < $array_top || $y >= $foot} continue
+    set output [$link findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    foreach path [register_behind [$output getNet] 2] {
+        set row [expr {$column_registers % 10}]
+        foreach cell $path {
+            if {[$cell getPlacementStatus] eq "FIRM"} continue
+            $cell setLocation $x [expr {$foot + round(0.54 * $row * $micron)}]
+            $cell setPlacementStatus FIRM
+            lappend held_cells $cell
+        }
+        incr column_registers
+    }
+}
+puts "fences: $column_registers column registers set at the foot of the band above their links"
+
 # COLUMN HEADS
 # Each column's shared input buses leave registers in the band. Left to the placer, the
 # coefficient registers gathered beside the banks, and 640 bus wires fanned out sideways under
