@@ -399,3 +399,55 @@ proc strengthen_clock_drivers {limit} {
     }
     puts "clock: $count clock buffers sized up for slew over $limit ps at SS"
 }
+
+# The tree builder repairs long wires inside each tree, but not the wire from a clock gate to the
+# root of the subtree behind it. The pixel gates sit beside the dispatch in the middle of the band,
+# and their subtrees' roots at their registers' centroids, 102 and 116 um away: the project's clock
+# slew check read 130.5 ps at SS at such a root's input (top-route-5), against the SDC's 90 ps.
+# Each gate output load beyond the limit gets repeaters at even steps along an L from the gate.
+proc repeat_gate_outputs {limit spacing master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set far {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$driver getAvgXY] found x0 y0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x1 y1
+            set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+            if {$distance > $limit} { lappend far [list $net $iterm $x0 $y0 $x1 $y1 $distance] }
+        }
+    }
+    set added 0
+    foreach load $far {
+        lassign $load net iterm x0 y0 x1 y1 distance
+        set stages [expr {int(ceil($distance / $spacing)) - 1}]
+        set run [expr {abs($x1 - $x0)}]
+        set length [expr {$run + abs($y1 - $y0)}]
+        set feed $net
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            set along [expr {$length * $stage / double($stages + 1)}]
+            if {$along <= $run} {
+                set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
+                set y $y0
+            } else {
+                set x $x1
+                set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $run)}]
+            }
+            set repeater [place_new $master clk_gate_repeater_$added $x $y]
+            [$repeater findITerm A] connect $feed
+            set feed [clock_net clk_gate_repeated_$added]
+            [$repeater findITerm Y] connect $feed
+            incr added
+        }
+        $iterm disconnect
+        $iterm connect $feed
+        puts [format "clock: %s/%s %.1f um from its gate on %s, %d repeaters" \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName] $distance [$net getName] $stages]
+    }
+    puts "clock: $added repeaters on [llength $far] long clock gate outputs"
+    return $added
+}

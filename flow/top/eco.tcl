@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/top/read.tcl
+source $::env(FLOW_DIR)/top/clock.tcl
 set step_in [expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "5_2_route"}]
 set step_out [expr {[info exists ::env(STEP_OUT)] ? $::env(STEP_OUT) : "5_3_eco"}]
 read_db $build/$step_in.odb
@@ -30,12 +31,16 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMast
 # the router has a grid (a crash in addDirtyNet on the first cell swap), so the global route is
 # run again first, as in its own stage. Without overflow iterations here, the incremental route
 # after the repair was still working on the whole design's overflow after 65 minutes.
-set_routing_layers -signal M2-M9 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3-M6 0.1
-set_global_routing_layer_adjustment M7 0.0
-set_global_routing_layer_adjustment M8-M9 1.0
+set_top_routing_resources
 global_route -allow_congestion -resistance_aware -congestion_iterations 30
+
+# The wires from the pixel clock gates to their subtrees get repeaters (see repeat_gate_outputs).
+# Beyond 90 um that is the two pixel gates' (106 and 119 um on top-cts-6); the coefficient and
+# gradient gates' 63 to 75 um stay whole, since a repeater would clock the coefficient registers,
+# which start the column buses' longest paths, about 20 ps later. The repeated nets keep no
+# extracted parasitics until the ECO's own extraction, a few ps on the pixel registers' clock
+# arrival in the repair below.
+repeat_gate_outputs 90 60 BUFx12f_ASAP7_75t_L
 
 # The worst paths end in long wires to the tiles' pins: a column coefficient net with four tile
 # loads took 645.6 ps over 590 um, a scan input 372.6 ps over 375 um of M7. Wires are split as in

@@ -10,17 +10,7 @@ set_top_dont_use
 set reports $build/reports
 
 # GLOBAL ROUTE
-# Signals use M2 to M7, and the tiles' obstructions leave them only M7 over a tile. The global router
-# blocks its own top layer over a macro, so with M7 as the top it found no room over the tiles at
-# all. It is given M8 and M9 with no capacity instead, which keeps every signal at M7 and below.
-# The channels run out of horizontal tracks first, so the adjustments are light. With 0.5 on M2,
-# 0.25 on M3 to M6 and 0.05 on M7, eight overflow iterations left 258,428 of overflow, and 145,550
-# with the values below.
-set_routing_layers -signal M2-M9 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.3
-set_global_routing_layer_adjustment M3-M6 0.1
-set_global_routing_layer_adjustment M7 0.0
-set_global_routing_layer_adjustment M8-M9 1.0
+set_top_routing_resources
 # Over the tiles the global router counts about half of M7's tracks, so its overflow iterations
 # pushed the column buses into the channels, on M2 to M5 around the tiles. Routed so, a column
 # coefficient net took 740.6 ps to its last tile and setup read -320.1 ps at SS after detailed

@@ -126,3 +126,26 @@ proc tile_pin_strips {depth} {
     }
     return $strips
 }
+
+# GLOBAL ROUTING RESOURCES
+# Signals use M2 to M7, and the tiles' obstructions leave them only M7 over a tile. The global router
+# blocks its own top layer over a macro, so with M7 as the top it found no room over the tiles at
+# all. It is given M8 and M9 with no capacity instead, which keeps every signal at M7 and below.
+# The channels run out of horizontal tracks first, so the adjustments are light. With 0.5 on M2,
+# 0.25 on M3 to M6 and 0.05 on M7, eight overflow iterations left 258,428 of overflow, and 145,550
+# with the values below.
+#
+# The vertical channels beside the tiles stay open on M2 to M6, though they draw column wires off
+# M7: in top-route-5 a record link between two tile rows ran 25 um east into the channel, 87 um
+# north on M3 and back on M2 and M4 (262 ps of slew and 86 ps of wire at the next link), while M7
+# over the tiles carried 342 to 403 nets a column against its 1,557 tracks. Closed there by region
+# adjustments on the same tree, the global route ended with overflow after its 30 iterations: 2,999
+# (setup -776.9 ps on its routes) with the channels closed and 2,142 (-481.5 ps) with 60% of them
+# closed, against none and -72.4 ps open, and 1.93 and 1.87 M um of wire against 1.57.
+proc set_top_routing_resources {} {
+    set_routing_layers -signal M2-M9 -clock M4-M7
+    set_global_routing_layer_adjustment M2 0.3
+    set_global_routing_layer_adjustment M3-M6 0.1
+    set_global_routing_layer_adjustment M7 0.0
+    set_global_routing_layer_adjustment M8-M9 1.0
+}
