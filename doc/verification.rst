@@ -266,7 +266,11 @@ Known weaknesses
   111, and 106 holds another frame term of ``low_half`` high
   (``frame[6] | frame[8] | frame[10]``), as mutants 100 and 101 did. That it
   changes no port is argued from mutant 100's case and was not simulated
-  apart.
+  apart. On the RTL with the collector's column registers (6219f5c),
+  ``signoff run --only mutants,size`` set mutants 27, 90 and 96 aside by
+  rule and caught 30 of 30 over all RTL and 15 of 20 in control logic
+  (75%, against 70%); the control survivors were 101, 103, 106, 109 and
+  111, each one of the cases above.
 * The gradient unit's sticky corner is met only under matrices 2 and 3, and
   the transform's sticky and cancel corners only under matrices 0, 2 and 3.
   The ``framing`` run, which uses the identity, reaches only the tie corner
