@@ -17,6 +17,19 @@ proc report_step {name} {
         [llength [get_cells *]]]
 }
 
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+# CLOCK GATE OUTPUTS
+# The wires from the pixel clock gates to their subtrees get repeaters (see repeat_gate_outputs).
+# Beyond 90 um that is the two pixel gates' (106 and 119 um on top-cts-6); the coefficient and
+# gradient gates' 63 to 75 um stay whole, since a repeater would clock the coefficient registers,
+# which start the column buses' longest paths, about 20 ps later. The repeaters go in before the
+# parasitics are read: set later, they left the estimator in a state that repair refused
+# (EST-0104). The gates' nets keep their extracted wires to the old loads, so the repair below
+# sees the pixel registers' clocks a few ps late, until the ECO's own extraction.
+repeat_gate_outputs 90 60 BUFx12f_ASAP7_75t_L
+
 # ECO ON THE ROUTED DATABASE
 # Timing is read on the extraction of the routed layout. Repair then works on those wires, and
 # estimates only the nets that it builds or changes, from placement.
@@ -24,23 +37,12 @@ estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
 report_step "routed"
 
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
-
 # The resizer's edits reach the global router through its database callbacks, which fail until
 # the router has a grid (a crash in addDirtyNet on the first cell swap), so the global route is
 # run again first, as in its own stage. Without overflow iterations here, the incremental route
 # after the repair was still working on the whole design's overflow after 65 minutes.
 set_top_routing_resources
 global_route -allow_congestion -resistance_aware -congestion_iterations 30
-
-# The wires from the pixel clock gates to their subtrees get repeaters (see repeat_gate_outputs).
-# Beyond 90 um that is the two pixel gates' (106 and 119 um on top-cts-6); the coefficient and
-# gradient gates' 63 to 75 um stay whole, since a repeater would clock the coefficient registers,
-# which start the column buses' longest paths, about 20 ps later. The repeated nets keep no
-# extracted parasitics until the ECO's own extraction, a few ps on the pixel registers' clock
-# arrival in the repair below.
-repeat_gate_outputs 90 60 BUFx12f_ASAP7_75t_L
 
 # The worst paths end in long wires to the tiles' pins: a column coefficient net with four tile
 # loads took 645.6 ps over 590 um, a scan input 372.6 ps over 375 um of M7. Wires are split as in
