@@ -44,6 +44,12 @@ report_step "routed"
 set_top_routing_resources
 global_route -allow_congestion -resistance_aware -congestion_iterations 30
 
+# The router takes every net that the repair and the legalizer touch, and routes them again
+# incrementally. Started only after the repair, as first written, it missed the nets of the hold
+# buffers: on top-route-6 209 of them had no guide and no wire, detailed routing reported no
+# marker, and sign-off found them open.
+global_route -start_incremental
+
 # The worst paths end in long wires to the tiles' pins: a column coefficient net with four tile
 # loads took 645.6 ps over 590 um, a scan input 372.6 ps over 375 um of M7. Wires are split as in
 # placement, and timing repair then sizes cells only: its buffering spent 20 minutes on one endpoint
@@ -54,10 +60,6 @@ repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_
 
 report_step "repaired"
 if {[info exists ::env(ECO_DRY)]} { exit }
-
-# As in the global-route stage, the router takes the nets that the repair and the legalizer
-# touched, and routes them again incrementally.
-global_route -start_incremental
 
 # Only new and resized cells move: the others are locked while the legalizer runs.
 set changed {}
@@ -144,6 +146,16 @@ for {set attempt 1} {1} {incr attempt} {
     }
 }
 check_antennas -report_file $reports/${step_out}.antenna.rpt
+
+# Every net with two pins or more must have wires: the router counts no marker on a net that it
+# never routed.
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} { error "eco: [llength $unrouted] nets have no wires: [lrange $unrouted 0 9]" }
 set markers 0
 foreach category [$block getMarkerCategories] {
     foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
