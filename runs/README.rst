@@ -44,6 +44,12 @@ top-cts-6       clock tree  +4.5       0.0       +3.6       n/a       n/a  54,61
 top-route-5     global rt.  -72.4      -1,101    -1.5       0         n/a  54,618   n/a          n/a
 top-route-5     routing     -134.2     -5,130    -13.0      0         0    54,618   n/a          n/a
 top-route-5     sign-off    -141.7     -5,279    -12.2      0         0    54,618   n/a          n/a
+top-place-6     placement   +8.7       0.0       -83.1      n/a       n/a  52,548   n/a          n/a
+top-cts-7       clock tree  -20.5      -21       +5.3       n/a       n/a  56,249   n/a          n/a
+top-route-6     global rt.  -53.6      -1,085    -2.4       0         n/a  56,249   n/a          n/a
+top-route-6     routing     -100.5     -5,280    -7.0       0         0    56,249   n/a          n/a
+top-route-6     ECO         -108.1     -6,336    -10.4      0         0    57,839   n/a          n/a
+top-route-6     sign-off    -98.6      -5,025    -7.0       0         0    56,249   n/a          n/a
 ==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -97,6 +103,14 @@ the extracted wires. DRC is the router's count of markers.
   (``top_route_5.rst``). The register spread is 64.4 ps at SS. The sign-off
   row is the whole run on ``top-route-5`` without its ECO stage (SIGNOFF
   OPEN, 27 checks passed).
+* ``top-place-6``, ``top-cts-7`` and ``top-route-6`` take the collector's
+  register before the OR between columns, one a column at the foot of the
+  band, and keep the vertical channels open after two global routes with
+  them closed ended in overflow (``top_route_6.rst``). The ECO row is the
+  ECO stage's extraction, whose database left 209 nets without wires and
+  was not signed off. The sign-off row is the whole run on ``top-route-6``
+  without its ECO stage; its TNS is the sum over the 151 output pins and
+  86 endpoints that miss.
 * ``top-route-1`` is the top's global route after eight overflow iterations
   (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the

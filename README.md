@@ -8,22 +8,27 @@ pixel's u, v, w and six derivatives to the texture address unit. The design
 is a control top (`tcu_top`) with two 64 x 256 coefficient banks over sixteen
 hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
-![Top level after detailed routing (top-route-5, 464.4 x 445.2 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, and the record OR links and the wire repeaters sit in the channels above the tiles](doc/images/top_route.png)
+![Top level after detailed routing (top-route-6, 464.4 x 445.2 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, the record OR links and the wire repeaters sit in the channels above the tiles, and the collector's column registers at the band's foot](doc/images/top_route.png)
 
 **Status: the tile is signed off, the top is routed but not signed off.**
 The tile's sign-off run passes every check (SIGNOFF PASS, recorded in
 runs/signoff.csv) on the routed tile of runs/tile-route-4.rst, and again on
 the frozen RTL. The top is routed with no overflow and no router markers on
-that tile's views (top-route-5, runs/top_route_5.rst), and `signoff run
-signoff/tcu_top.toml --record` on it, without its ECO stage, ends SIGNOFF
-OPEN: 27 checks pass, among them every layout check (DRC, LVS, routing,
-grid, IR drop), the clock checks and the logic checks, and slack (setup at
-SS, hold) and electrical (slew) stay open in signoff/pending with their
-figures. The ECO stage repaired the extracted timing but its reroute
-did not route clean, so the GDS and views come from the routed database
-without it. The RTL is frozen at 12bb759 (doc/plan.rst, RTL freeze).
-Figures below come from commit 6378f7e and later, from the runs named in
-runs/README.rst; the top's routed figures from 4f4fc3d and later.
+that tile's views (top-route-6, runs/top_route_6.rst). `signoff run
+signoff/tcu_top.toml --record` on it, without its ECO stage, passes DRC,
+LVS, routing, grid, parasitics, placement, macros, the logic and function
+checks and the timing constraints checks; slack (setup at SS, hold),
+electrical (slew), clocks (clock-pin slew at TT on one leaf) and IR drop
+stay open, each in signoff/pending with its figures. That whole run ended
+SIGNOFF FAIL: clocks, IR and levels failed before their rows were on the
+pending list (levels because the tile's sign-off record predates the
+collector's RTL change), and `signoff run --only clocks,ir` with the rows
+in place was run after it (runs/top_route_6.rst gives its verdict). The ECO stage's database was not signed off: its
+reroute left 209 hold-buffer nets without wires (found by sign-off, fixed in
+the stage since). The RTL is frozen at 12bb759, with one change after the
+freeze, the collector's column registers at 6219f5c (doc/plan.rst, RTL
+freeze). Figures below come from commit 6378f7e and later, from the runs
+named in runs/README.rst; the top's routed figures from 72702d5 and later.
 
 ## Targets and results
 
@@ -31,15 +36,15 @@ runs/README.rst; the top's routed figures from 4f4fc3d and later.
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +30.5 ps (sign-off) | tile-route-4 |
 | Hold, tile | met at FF | +5.7 ps (sign-off) | tile-route-4 |
-| Core clock, top | 943 ps | setup -141.7 ps at SS, +3.5 ps at TT, +88.9 ps at FF; hold -12.2 ps at FF (sign-off, routed without its ECO) | top-route-5 |
+| Core clock, top | 943 ps | setup -98.6 ps at SS, +23.9 ps at TT, +94.0 ps at FF; hold -7.0 ps at FF (sign-off, routed without its ECO) | top-route-6 |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
 | Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,814 routed | tile-route-4 |
-| Top own logic | about 19,000 cells | 31,087 synthesized (27,631 in the top and 3,456 in the record OR links) | top synthesis on the frozen RTL |
-| Whole unit | about 470,000 cells | 553,039 synthesized with 16 tiles | top and tile synthesis on the frozen RTL |
-| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 679 to 680 and a ring chain of 579; all 136 chains of the routed top shift (scan-shift-top) | tile-route-4, top-route-5 |
+| Top own logic | about 19,000 cells | 31,942 synthesized (28,486 in the top and 3,456 in the record OR links) | top synthesis at 6219f5c |
+| Whole unit | about 470,000 cells | 553,894 synthesized with 16 tiles | top and tile synthesis at 6219f5c |
+| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 741 to 742 and a ring chain of 579; all 136 chains of the routed top shift (scan-shift-top, top-route-5) | tile-route-4, top-route-6 |
 | SLVT share | at most 28% | tile 0.9% | tile-route-4 |
-| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 1.98% VDD, 1.82% VSS (sign-off) | tile sign-off, top-route-5 |
+| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 2.29% VDD, 2.99% VSS (sign-off; 1.98% and 1.82% on top-route-5) | tile sign-off, top-route-6 |
 | Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile 70.2 ps at SS; top 44.2 ps at TT (sign-off) | make clock-slew-tile, top-route-5 sign-off |
 | Port register skew, top | 5% of the period (47.15 ps) | 19.4 ps at SS (sign-off) | top-route-5 |
 | Fanout | at most 16 loads per tile register | 16 | scripts/check_fanout.py |
@@ -62,7 +67,7 @@ Closed:
   timing (scripts/flat_timing.py) and clock-tree slew (scripts/clock_slew.py),
   each with a `test-` target that must see it fail on a bad input. Flat
   timing and its test ran on the routed top (runs/top_route_4.rst), and flat
-  timing again on top-route-5 (runs/top_route_5.rst). The scan
+  timing again on top-route-5 and top-route-6 (runs/top_route_6.rst). The scan
   trace's pass through gates that shift mode holds open has a case of its
   own (tests/cases/scan_held_gate.v), which passes only through that gate and
   fails once the gate is blocked (`make test-scan-shift`).
@@ -70,34 +75,45 @@ Closed:
   every own check, listing every failing step.
 
 - The top through detailed routing (no overflow, no markers), GDS and its
-  views (LEF, Liberty at SS, TT and FF, each in a session of its own), with
-  its register tree at 64.4 ps of spread and its port registers within
-  19.4 ps of their mean; its sign-off run passes DRC, LVS, routing, grid,
-  IR drop, clocks, macros, placement, equivalence, gate simulation,
-  crossings and the rest of the logic checks (runs/top_route_5.rst).
+  views (LEF, Liberty at SS, TT and FF, each in a session of its own). On
+  top-route-6 its sign-off run passes DRC, LVS, routing, grid, parasitics,
+  macros, placement, equivalence, gate simulation, crossings and the rest
+  of the logic and constraint checks (runs/top_route_6.rst).
+- The record links from the far rows no longer miss: the collector's
+  register sits before the OR between columns, one a column at the foot of
+  the band (the one RTL change after the freeze, doc/plan.rst).
 
 Open (each in signoff/pending):
 - The top's timing on the routed layout without its ECO
-  (runs/top_route_5.rst): setup -141.7 ps at SS in func (133 endpoints):
-  the tile scan inputs run up to 376 um from their pins on the south edge,
-  and the record links into the collector's tex_data registers take 150 to
-  206 ps a row; hold -12.2 ps at FF; 290 pins over the slew limit, at
+  (runs/top_route_6.rst): setup -98.6 ps at SS in func, on the 151
+  tex_data pins that the column registers now drive across the band (a
+  NAND2x1 that joins two columns drives a long wire) and on 86 register
+  and tile endpoints (the tile scan inputs from the south edge, up to
+  376 um; the coefficient and matrix buses to the far row); met at TT
+  (+23.9 ps) and FF; hold -7.0 ps at FF; 330 pins over the slew limit, at
   repeaters on wires that routed longer than placement estimated.
-- The ECO stage (make eco-top) repairs the extracted timing (setup -91.6
-  ps, hold +6.0 ps before rerouting), but routed around the old wires it
-  kept 2,136 markers. It now reroutes every net along the updated global
-  routes: run once, it routed with no markers but read setup -144.3 ps and
-  hold -8.1 ps on its extraction, so it gains nothing yet, and its database
-  has not been through the final stage or sign-off. `make final-top` goes
-  through it.
+- The top's level check: the tile's sign-off record predates the
+  collector's RTL change, which the tile's configuration reads with the
+  rest of rtl/, so the tile's whole run must be repeated on the current RTL.
+- Clock-pin slew 76.1 ps at TT on four registers of one leaf just below
+  bank 0 (sign-off's limit is 60), and static IR drop 2.29% on VDD and
+  2.99% on VSS against 2.25% (1.98% and 1.82% on top-route-5): the column
+  registers crowd the band's foot, column 1's under bank 0.
+- The ECO stage (make eco-top) repairs the extracted timing (setup -78.7
+  ps, hold +6.3 ps before rerouting on top-route-6), but the reroute of the
+  whole top that it needs to route clean read -108.1 ps and -10.4 ps, and
+  it had left 209 hold-buffer nets without wires, which only sign-off found.
+  The stage now starts its incremental route before the repair and fails on
+  any net without wires; that version has not run to its end yet.
+  `make final-top` goes through it; the signed-off GDS and views come from
+  the final stage run by hand on the routed database (STEP_IN=5_2_route).
 - Flat timing across both levels (make flat-timing) on the routed top:
-  setup -169.3 ps at SS in func, hold -24.5 ps (runs/top_route_5.rst).
-- The own clock-slew check on the routed top (make clock-slew-top): the
-  wires from the dispatcher's two pixel clock gates to their subtrees'
-  roots read 130.5 and 127.9 ps at SS against the SDC's 90 ps; sign-off's
-  register clock pins read 44.2 ps at TT against 60. The tree builder's
-  clock-net repair, which replaced the flow's own repeaters, does not reach
-  a clock gate's output.
+  setup -127.5 ps at SS in func (311 endpoints), +7.6 ps at TT; hold
+  -7.0 ps at FF (runs/top_route_6.rst).
+- The own clock-slew check (make clock-slew-top) on the signed-off
+  database: 118.6 ps at SS against the SDC's 90 ps at the root of the west
+  pixel clock gate's subtree. On the ECO stage's database, with its
+  repeaters on the two pixel gates' outputs, it passed at 85.5 ps.
 - The mutation checks pass their thresholds with survivors that
   doc/verification.rst argues one by one. Tile mutant 104 (a tile's
   `res_valid`) shows at no top port; the four-state bench checks it instead.
