@@ -186,7 +186,7 @@ registers need spreading along the foot, or the grid more straps there.
 The whole run's verdict was SIGNOFF FAIL: the clocks and IR rows were
 added to ``signoff/pending`` only after it had read them. ``signoff run
 --only clocks,ir`` with the rows in place (``build/signoff/top_quick``)
-follows below.
+ended SIGNOFF PARTIAL with both OPEN (IR 730 s, clocks 914 s).
 
 The level check failed as well: the tile's sign-off record predates the
 collector's RTL change, which the tile's configuration reads with the rest
@@ -200,9 +200,11 @@ Own checks on the same netlist
 91.3 ps at FF), the wire from the west pixel clock gate to its subtree.
 On the ECO stage's database, with its two repeaters on the pixel gates'
 outputs, the same check had passed at 85.5 ps (its worst pin then the
-register leaf below bank 0). ``make four-state-top`` passed (20 checks) on
-the ECO stage's netlist; on the signed-off netlist it and ``make
-scan-shift-top`` were still running when this record was written.
+register leaf below bank 0). ``make scan-shift-top`` shifted all 136
+chains of the signed-off netlist (the top's seven core chains of 741 and
+742 flops among them). ``make four-state-top`` passed (20 checks) on the
+ECO stage's netlist; on the signed-off netlist it was still running when
+this record was written.
 ``make flat-timing`` (the tile's netlist and SPEF under all sixteen
 instances, 3 threads, 4.5 to 7 minutes a session):
 

@@ -23,7 +23,7 @@ stay open, each in signoff/pending with its figures. That whole run ended
 SIGNOFF FAIL: clocks, IR and levels failed before their rows were on the
 pending list (levels because the tile's sign-off record predates the
 collector's RTL change), and `signoff run --only clocks,ir` with the rows
-in place was run after it (runs/top_route_6.rst gives its verdict). The ECO stage's database was not signed off: its
+in place then ended SIGNOFF PARTIAL with both OPEN. The ECO stage's database was not signed off: its
 reroute left 209 hold-buffer nets without wires (found by sign-off, fixed in
 the stage since). The RTL is frozen at 12bb759, with one change after the
 freeze, the collector's column registers at 6219f5c (doc/plan.rst, RTL
@@ -42,7 +42,7 @@ named in runs/README.rst; the top's routed figures from 72702d5 and later.
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,814 routed | tile-route-4 |
 | Top own logic | about 19,000 cells | 31,942 synthesized (28,486 in the top and 3,456 in the record OR links) | top synthesis at 6219f5c |
 | Whole unit | about 470,000 cells | 553,894 synthesized with 16 tiles | top and tile synthesis at 6219f5c |
-| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 741 to 742 and a ring chain of 579; all 136 chains of the routed top shift (scan-shift-top, top-route-5) | tile-route-4, top-route-6 |
+| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 741 to 742 and a ring chain of 579; all 136 chains of the routed top shift (scan-shift-top) | tile-route-4, top-route-6 |
 | SLVT share | at most 28% | tile 0.9% | tile-route-4 |
 | Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 2.29% VDD, 2.99% VSS (sign-off; 1.98% and 1.82% on top-route-5) | tile sign-off, top-route-6 |
 | Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile 70.2 ps at SS; top 44.2 ps at TT (sign-off) | make clock-slew-tile, top-route-5 sign-off |
