@@ -45,8 +45,8 @@ named in runs/README.rst; the top's routed figures from 72702d5 and later.
 | Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 741 to 742 and a ring chain of 579; all 136 chains of the routed top shift (scan-shift-top) | tile-route-4, top-route-6 |
 | SLVT share | at most 28% | tile 0.9% | tile-route-4 |
 | Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 2.29% VDD, 2.99% VSS (sign-off; 1.98% and 1.82% on top-route-5) | tile sign-off, top-route-6 |
-| Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile 70.2 ps at SS; top 44.2 ps at TT (sign-off) | make clock-slew-tile, top-route-5 sign-off |
-| Port register skew, top | 5% of the period (47.15 ps) | 19.4 ps at SS (sign-off) | top-route-5 |
+| Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile 70.2 ps at SS; top 76.1 ps at TT on 4 register pins (sign-off), 118.6 ps at SS at a clock gate subtree's root (make clock-slew-top) | make clock-slew-tile, top-route-6 |
+| Port register skew, top | 5% of the period (47.15 ps) | 32.2 ps (sign-off; clock skew 55.9 ps, latency 610.8 ps) | top-route-6 |
 | Fanout | at most 16 loads per tile register | 16 | scripts/check_fanout.py |
 | Stage balance | no stage negative, none above 314 ps | passes, reciprocal stage 0 at 280.6 ps | make stage-balance on tile-route-4 |
 | Outline | within 1.2:1, channels at most 12 um | top 464.4 x 445.2 um (1.04:1), channels 11.8 to 11.9 um; tile 99.63 x 82.62 um | top floorplan |
