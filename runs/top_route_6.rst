@@ -188,9 +188,12 @@ added to ``signoff/pending`` only after it had read them. ``signoff run
 --only clocks,ir`` with the rows in place (``build/signoff/top_quick``)
 ended SIGNOFF PARTIAL with both OPEN (IR 730 s, clocks 914 s).
 
-The level check failed as well: the tile's sign-off record predates the
+The level check failed as well: the tile's sign-off record predated the
 collector's RTL change, which the tile's configuration reads with the rest
-of ``rtl/`` although no tile module changed.
+of ``rtl/`` although no tile module changed. The tile's whole run on the
+current RTL (``signoff run signoff/tcu_tile.toml -j 6``, 14.6 minutes)
+ended SIGNOFF PASS, and ``signoff run --only levels`` on the top then
+passed.
 
 Own checks on the same netlist
 ------------------------------
@@ -202,9 +205,8 @@ On the ECO stage's database, with its two repeaters on the pixel gates'
 outputs, the same check had passed at 85.5 ps (its worst pin then the
 register leaf below bank 0). ``make scan-shift-top`` shifted all 136
 chains of the signed-off netlist (the top's seven core chains of 741 and
-742 flops among them). ``make four-state-top`` passed (20 checks) on the
-ECO stage's netlist; on the signed-off netlist it was still running when
-this record was written.
+742 flops among them). ``make four-state-top`` passed on the signed-off
+netlist (and on the ECO stage's, 20 checks).
 ``make flat-timing`` (the tile's netlist and SPEF under all sixteen
 instances, 3 threads, 4.5 to 7 minutes a session):
 

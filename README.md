@@ -12,8 +12,8 @@ hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
 **Status: the tile is signed off, the top is routed but not signed off.**
 The tile's sign-off run passes every check (SIGNOFF PASS, recorded in
-runs/signoff.csv) on the routed tile of runs/tile-route-4.rst, and again on
-the frozen RTL. The top is routed with no overflow and no router markers on
+runs/signoff.csv) on the routed tile of runs/tile-route-4.rst, again on
+the frozen RTL, and again at 022f5d1 after the top's RTL change. The top is routed with no overflow and no router markers on
 that tile's views (top-route-6, runs/top_route_6.rst). `signoff run
 signoff/tcu_top.toml --record` on it, without its ECO stage, passes DRC,
 LVS, routing, grid, parasitics, placement, macros, the logic and function
@@ -21,9 +21,11 @@ checks and the timing constraints checks; slack (setup at SS, hold),
 electrical (slew), clocks (clock-pin slew at TT on one leaf) and IR drop
 stay open, each in signoff/pending with its figures. That whole run ended
 SIGNOFF FAIL: clocks, IR and levels failed before their rows were on the
-pending list (levels because the tile's sign-off record predates the
-collector's RTL change), and `signoff run --only clocks,ir` with the rows
-in place then ended SIGNOFF PARTIAL with both OPEN. The ECO stage's database was not signed off: its
+pending list (levels because the tile's sign-off record predated the
+collector's RTL change). `signoff run --only clocks,ir` with the rows in
+place then ended with both OPEN, the tile's whole run on the current RTL
+ended SIGNOFF PASS again, and `signoff run --only levels` on the top then
+passed. The ECO stage's database was not signed off: its
 reroute left 209 hold-buffer nets without wires (found by sign-off, fixed in
 the stage since). The RTL is frozen at 12bb759, with one change after the
 freeze, the collector's column registers at 6219f5c (doc/plan.rst, RTL
@@ -92,9 +94,6 @@ Open (each in signoff/pending):
   376 um; the coefficient and matrix buses to the far row); met at TT
   (+23.9 ps) and FF; hold -7.0 ps at FF; 330 pins over the slew limit, at
   repeaters on wires that routed longer than placement estimated.
-- The top's level check: the tile's sign-off record predates the
-  collector's RTL change, which the tile's configuration reads with the
-  rest of rtl/, so the tile's whole run must be repeated on the current RTL.
 - Clock-pin slew 76.1 ps at TT on four registers of one leaf just below
   bank 0 (sign-off's limit is 60), and static IR drop 2.29% on VDD and
   2.99% on VSS against 2.25% (1.98% and 1.82% on top-route-5): the column
