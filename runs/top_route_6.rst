@@ -120,9 +120,14 @@ detailed router counted no marker on them, and only sign-off found them
 IR drop 2.40% and 2.99%, 277 slew misses, and the clock-pin slew below. The
 stage now starts the incremental route before its repair, and fails when
 any net with two pins or more has no wires; the loop that it uses lists
-the 209 nets on that database. Run again so in a scratch folder
-(``build/tcu_top_eco3``), the stage had not finished when this record was
-written.
+the 209 nets on that database. Run again so on the same routed database in
+a scratch folder (``build/tcu_top_eco3``, 6 threads, 62 minutes), its
+repair read the same -78.7 ps and +6.3 ps, detailed routing ended with no
+markers, and no net was left without wires; its extraction read setup
+-112.3 ps at SS (TNS -6,949 ps) and hold -8.0 ps at FF. Rerouting the whole
+top loses what the repair gains three times now (``top-route-5`` and both
+runs here): the next ECO has to keep the old wires of the nets that it does
+not touch.
 
 Final stage and sign-off
 ------------------------

@@ -103,7 +103,9 @@ Open (each in signoff/pending):
   whole top that it needs to route clean read -108.1 ps and -10.4 ps, and
   it had left 209 hold-buffer nets without wires, which only sign-off found.
   The stage now starts its incremental route before the repair and fails on
-  any net without wires; that version has not run to its end yet.
+  any net without wires; run so, it left none and no marker, but read
+  -112.3 ps and -8.0 ps: rerouting the whole top loses what the repair
+  gains.
   `make final-top` goes through it; the signed-off GDS and views come from
   the final stage run by hand on the routed database (STEP_IN=5_2_route).
 - Flat timing across both levels (make flat-timing) on the routed top:
