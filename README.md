@@ -30,7 +30,7 @@ reroute left 209 hold-buffer nets without wires (found by sign-off, fixed in
 the stage since). The RTL is frozen at 12bb759, with one change after the
 freeze, the collector's column registers at 6219f5c (doc/plan.rst, RTL
 freeze). Figures below come from commit 6378f7e and later, from the runs
-named in runs/README.rst; the top's routed figures from 72702d5 and later.
+named in runs/README.rst; the top's routed figures from 4332f8c and later.
 
 ## Targets and results
 
