@@ -42,7 +42,10 @@ hang_on_register_leaves $bank_pins
 set ::clock_tree_built 1
 read_top_sdc
 set_propagated_clock [all_clocks]
-strengthen_clock_drivers 60
+# Placement estimates of the leaves' wires fall short of the extracted ones (a leaf below bank 0
+# read 85.5 ps at SS on the routes of top-route-6's ECO stage), so the leaves are sized here
+# against 50 ps, and again in the ECO stage against 60 ps on the extraction.
+strengthen_clock_drivers 50
 report_port_registers
 
 # TILE TREE
@@ -74,9 +77,11 @@ report_step "clock tree"
 # took 10,969, nearly all of them on the chains' SI pins. Timing repair keeps the repeaters that
 # placement set on long wires: removing one merged a scan input's two halves into a 292 um wire
 # to its tile, with 577 ps of slew at the tile's pin.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+# Setup is repaired with the margin that placement keeps for routing (see place.tcl), and once
+# more after hold repair with half of it.
+repair_timing -setup -setup_margin 40 -repair_tns 100 -skip_buffer_removal
 repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_percent 30
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal
 legalize
 check_placement -verbose
 global_connect

@@ -181,8 +181,20 @@ puts "floorplan: $removed row pieces removed between the columns"
 # a cell in that strip would draw its current along the M1 and M2 rails alone, from the strip's
 # ends: sign-off read a static drop of 17.5% on VDD and 20.3% on VSS at the record links placed
 # there. The rows are cut across each strip, and no cell or tap is placed in it.
+# The first M1 and M2 rail above a strip gets no via either: the straps start at the first rail
+# that a via fits on, 3.3 um (VSS) and 3.6 um (VDD) above the pins. On top-route-6 sign-off read its worst VDD drop
+# (2.29%) on that rail, at a record link above tile 7, so the cut reaches 3.3 um.
+# A bank's halo ends just above a VSS rail, and the grid sets no via on a rail that touches the
+# halo: sign-off read its worst VSS drop (2.99%) on that rail under bank 0, at a clock leaf
+# buffer. The row below each bank's halo is cut too.
+set bank_strips {}
+foreach inst $banks {
+    set box [$inst getBBox]
+    lappend bank_strips [list [expr {[$box xMin] - [dbu $macro_halo]}] [expr {[$box yMin] - [dbu [expr {$macro_halo + 0.1}]]}] \
+        [expr {[$box xMax] + [dbu $macro_halo]}] [$box yMin]]
+}
 set cut 0
-foreach strip [tile_pin_strips 3.0] {
+foreach strip [concat [tile_pin_strips 3.3] $bank_strips] {
     lassign $strip strip_low strip_bottom strip_high strip_top
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -202,7 +214,7 @@ foreach strip [tile_pin_strips 3.0] {
         incr cut
     }
 }
-puts "floorplan: $cut rows cut across the tiles' pin strips"
+puts "floorplan: $cut rows cut across the tiles' pin strips and below the banks"
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 

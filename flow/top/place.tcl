@@ -112,7 +112,11 @@ legalize
 estimate_parasitics -placement
 report_step "repair design"
 
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
+# Placement estimates miss what routing adds to the long top-level wires: on top-route-6 setup
+# read +8.7 ps here and -100.5 ps on the extracted detailed routes, where the tex_data paths from
+# the column registers (a NAND2x1 left on a long wire) and the tile scan inputs (weak repeaters)
+# had lost over 100 ps each. Timing is repaired here with a margin of 40 ps against that loss.
+repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 10000
 legalize
 optimize_mirroring
 check_placement -verbose
