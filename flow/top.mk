@@ -115,10 +115,14 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/route.tcl
 
 # The last violations are repaired on the routed database and its extraction, and only the
 # nets that the repair touched are routed again.
+# What the reroute loses on the long nets is then taken up by threshold voltage, without a wire.
 eco-top: $(TOP_BUILD)/5_3_eco.odb
 
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl
-	$(call top_stage,flow/top/eco.tcl,5_3_eco)
+$(TOP_BUILD)/5_3_1_repair.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/clock.tcl
+	$(call top_stage,flow/top/eco.tcl,5_3_1_repair,STEP_OUT=5_3_1_repair)
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_1_repair.odb flow/top/eco_vt.tcl
+	$(call top_stage,flow/top/eco_vt.tcl,5_3_eco)
 
 final-top: $(TOP_BUILD)/6_final.gds
 

@@ -374,9 +374,9 @@ proc report_port_registers {} {
 # CLOCK SLEW
 # Sign-off allows 60 ps of clock slew at TT, and read 61.7 ps on 8 registers whose leaf buffer
 # drove a wide cluster. A clock buffer whose loads see more than limit ps at SS takes the next
-# stronger size.
-proc strengthen_clock_drivers {limit} {
-    estimate_parasitics -placement
+# stronger size. On a routed layout whose extraction is loaded, estimate is 0.
+proc strengthen_clock_drivers {limit {estimate 1}} {
+    if {$estimate} { estimate_parasitics -placement }
     set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     set count 0
     foreach net [[ord::get_db_block] getNets] {

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/top/read.tcl
 source $::env(FLOW_DIR)/top/clock.tcl
 set step_in [expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "5_2_route"}]
-set step_out [expr {[info exists ::env(STEP_OUT)] ? $::env(STEP_OUT) : "5_3_eco"}]
+set step_out [expr {[info exists ::env(STEP_OUT)] ? $::env(STEP_OUT) : "5_3_1_repair"}]
 read_db $build/$step_in.odb
 set ::clock_tree_built 1
 read_top_sdc
@@ -50,23 +50,38 @@ global_route -allow_congestion -resistance_aware -congestion_iterations 30
 # marker, and sign-off found them open.
 global_route -start_incremental
 
+# CLOCK LEAVES
+# Sign-off allows 60 ps of clock-pin slew at TT. On the extraction of top-route-6 one leaf below
+# bank 0 gave its registers 76.1 ps at TT, where placement had estimated less: a
+# clock buffer whose loads see more than 60 ps at SS on the extracted wires takes the next size.
+strengthen_clock_drivers 60 0
+
 # The worst paths end in long wires to the tiles' pins: a column coefficient net with four tile
-# loads took 645.6 ps over 590 um, a scan input 372.6 ps over 375 um of M7. Wires are split as in
-# placement, and timing repair then sizes cells only: its buffering spent 20 minutes on one endpoint
-# without a gain.
-repair_design -max_wire_length $top_max_wire -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_buffering
-repair_hold_with_delay_cells -hold_margin 6 -allow_setup_violations -max_buffer_percent 5
+# loads took 645.6 ps over 590 um, a scan input 372.6 ps over 375 um of M7. Repair sizes cells and
+# mends slew and capacitance; it sets no repeater on a routed wire by its length alone. With
+# -max_wire_length 100 on top-route-6 it set 1,309 repeaters on 1,274 nets that had routed longer
+# than placement estimated, and routing their new nets gave back what the repair had gained.
+# Timing repair sizes cells only: its buffering spent 20 minutes on one endpoint without a gain.
+# The reroute moves what the repair was judged on, by up to 34 ps of setup and 14 ps of hold on
+# top-route-6, so setup is repaired with a margin of 15 ps and hold with one of 10 ps.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_buffering
+repair_hold_with_delay_cells -hold_margin 10 -allow_setup_violations -max_buffer_percent 5
 
 report_step "repaired"
 if {[info exists ::env(ECO_DRY)]} { exit }
 
-# Only new and resized cells move: the others are locked while the legalizer runs.
+# Only new and resized cells move: the others are locked while the legalizer runs. A cell that
+# only took another threshold voltage keeps its footprint, its pins and its wires.
+proc footprint {master} { regsub {_ASAP7_75t_(L|SL|R)$} $master {} }
 set changed {}
 set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name] && [footprint [dict get $before $name]] eq [footprint $master]} {
+        if {[dict get $before $name] ne $master} { incr swapped }
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -75,6 +90,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+puts "eco: $swapped cells took another threshold voltage in place"
 set removed 0
 dict for {name master} $before {
     if {[$block findInst $name] eq "NULL"} { incr removed }
@@ -114,9 +130,13 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/${step_out}_congestion.rpt
 
 # Routed around the old wires, 1,563 new or resized cells and 3,132 rerouted nets kept 2,136
-# markers (shorts mostly, on M2 to M4) from the 10th to the 21st iteration of the detailed router.
-# Every net therefore loses its wires and is routed again along the global routes, which the
-# incremental route has brought up to date; a whole detailed route took 28.6 minutes here.
+# markers (shorts mostly, on M2 to M4) from the 10th to the 21st iteration of the detailed router
+# (top-route-5). On top-route-6, with 509 new or resized cells and 859 rerouted nets, 893 markers
+# (shorts on M6 mostly, in the band) stayed from the third iteration on, and came back unchanged
+# when every net that they named had lost its wires and was routed again. Every net therefore
+# loses its wires and is routed again along the global routes, which the incremental route has
+# brought up to date; a whole detailed route took 28.6 minutes on top-route-5. What the reroute
+# changes on the long nets is taken up afterwards by threshold voltage alone (eco_vt.tcl).
 set cleared 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
