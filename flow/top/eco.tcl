@@ -17,6 +17,44 @@ proc report_step {name} {
         [llength [get_cells *]]]
 }
 
+# TILE LEAD AFTER ROUTING
+# The tree stage sets the tile pins' lead over the registers on placement estimates. Routed, the
+# register tree came out later and the tile tree earlier than estimated: on top-route-7 the lead
+# was 284.4 ps at SS against the tile's 235.2 ps of insertion, so that the tile scan inputs, whose
+# budgets follow the registers, missed setup by 68.0 ps while the tiles' outputs missed hold into
+# the column registers by 18.1 ps. The register side's delay chain (align_tile_tree) loses its
+# last stages, one a stage's delay of excess lead. Returns the nets whose wires are gone.
+proc remove_register_delay {count} {
+    set block [ord::get_db_block]
+    set opened {}
+    for {set i 0} {$i < $count} {incr i} {
+        set last ""
+        foreach inst [$block getInsts] {
+            if {![string match clk_delay_buffer_* [$inst getName]]} continue
+            set chained 0
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                if {[string match clk_delay_buffer_* [[$iterm getInst] getName]] || [string match clk_tile_* [[$iterm getInst] getName]]} { set chained 1 }
+            }
+            if {!$chained} { set last $inst }
+        }
+        if {$last eq ""} break
+        set input [[$last findITerm A] getNet]
+        set output [[$last findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $last} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        puts "clock: [$last getName] taken out of the register tree's delay chain"
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output
+        if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+        lappend opened [$input getName]
+    }
+    return $opened
+}
+
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
@@ -36,6 +74,24 @@ repeat_gate_outputs 90 60 BUFx12f_ASAP7_75t_L
 estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
 report_step "routed"
+
+# TILE LEAD
+# One stage of the register tree's delay chain takes 16.7 ps at SS (BUFx12f). The constraints are
+# read again afterwards, since the port budgets follow the registers' mean arrival.
+set stage_delay 16.7
+set lead [expr {[mean_arrival registers] - [mean_arrival tiles]}]
+set excess [expr {$lead - [tile_insertion ss]}]
+puts [format "clock: tile pins lead the registers by %.1f ps at SS, %.1f ps over the tile's insertion" $lead $excess]
+set count [expr {int(round($excess / $stage_delay))}]
+if {$count > 0} {
+    remove_register_delay $count
+    read_top_sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
+    puts [format "clock: tile pins lead the registers by %.1f ps at SS" [expr {[mean_arrival registers] - [mean_arrival tiles]}]]
+    report_step "realigned"
+}
 
 # The resizer's edits reach the global router through its database callbacks, which fail until
 # the router has a grid (a crash in addDirtyNet on the first cell swap), so the global route is
@@ -137,13 +193,29 @@ global_route -end_incremental -congestion_report_file $reports/${step_out}_conge
 # loses its wires and is routed again along the global routes, which the incremental route has
 # brought up to date; a whole detailed route took 28.6 minutes on top-route-5. What the reroute
 # changes on the long nets is taken up afterwards by threshold voltage alone (eco_vt.tcl).
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+# The clock nets that the ECO did not touch keep their wires: rerouted with the rest on
+# top-route-7, they moved the column registers' clock so that hold from the tiles went from
+# +10.0 ps after repair to -18.1 ps. If the router leaves markers around them, they lose their
+# wires too and the top is routed again whole.
+proc clear_wires {block keep} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[dict exists $keep [$net getName]]} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    return $cleared
 }
-puts "eco: wires taken off all $cleared routed nets"
+set kept_clocks {}
+if {![info exists ::env(ECO_KEEP_CLOCKS)] || $::env(ECO_KEEP_CLOCKS)} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
+            dict set kept_clocks [$net getName] 1
+        }
+    }
+}
+puts "eco: wires taken off [clear_wires $block $kept_clocks] routed nets, [dict size $kept_clocks] untouched clock nets keep theirs"
 
 # Detailed routing of a routed database stopped on the first try with DRT-1231 (no access point
 # for pix_data[451]'s SE pin), on a net that the repair had not touched. The net of each such pin
@@ -153,7 +225,17 @@ for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1} message]
     set log [utl::teeStringEnd]
-    if {!$failed} break
+    if {!$failed} {
+        set markers 0
+        foreach category [$block getMarkerCategories] {
+            foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
+            incr markers [llength [$category getMarkers]]
+        }
+        if {!$markers || ![dict size $kept_clocks]} break
+        puts "eco: $markers markers around the kept clock wires, wires taken off [clear_wires $block {}] nets"
+        set kept_clocks {}
+        continue
+    }
     set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
     if {$attempt >= 5 || ![llength $pins]} { error "eco: detailed route failed: $message" }
     foreach {line pin} $pins {
