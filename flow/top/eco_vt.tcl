@@ -17,6 +17,11 @@ set_top_dont_use
 set reports $build/reports
 estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
+# The port budgets follow the registers' mean clock arrival, which the constraints take when they
+# are read: read before the extraction, they took the unextracted tree, and the tex_data outputs
+# read 26 ps better here than at sign-off (top-route-7), so they are read again on it.
+read_top_sdc
+set_propagated_clock [all_clocks]
 
 proc report_step {name} {
     puts [format "%s: setup WNS at SS %.1f ps, TNS %.0f ps, hold WNS at FF %.1f ps" $name \
