@@ -50,6 +50,12 @@ top-route-6     global rt.  -53.6      -1,085    -2.4       0         n/a  56,24
 top-route-6     routing     -100.5     -5,280    -7.0       0         0    56,249   n/a          n/a
 top-route-6     ECO         -108.1     -6,336    -10.4      0         0    57,839   n/a          n/a
 top-route-6     sign-off    -98.6      -5,025    -7.0       0         0    56,249   n/a          n/a
+top-place-7     placement   +39.5      0.0       -83.8      n/a       n/a  52,582   n/a          n/a
+top-cts-8       clock tree  +23.8      0.0       +5.9       n/a       n/a  56,337   n/a          n/a
+top-route-7     global rt.  -23.9      -238      -0.2       0         n/a  56,337   n/a          n/a
+top-route-7     routing     -58.3      -3,737    -21.9      0         0    56,337   n/a          n/a
+top-route-7     ECO         -13.1      -23       -5.7       0         0    56,693   n/a          3.5%
+top-route-7     sign-off    -16.0      -23       -5.7       0         0    56,693   n/a          3.5%
 ==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -111,6 +117,15 @@ the extracted wires. DRC is the router's count of markers.
   was not signed off. The sign-off row is the whole run on ``top-route-6``
   without its ECO stage; its TNS is the sum over the 151 output pins and
   86 endpoints that miss.
+* ``top-place-7``, ``top-cts-8`` and ``top-route-7`` cut the rows whose rails
+  the grid cannot reach (above the tiles' pin strips, below the banks' halos),
+  keep 40 ps of setup margin in the repairs before routing, and run the ECO
+  stage with its whole reroute followed by threshold-voltage swaps
+  (``top_route_7.rst``). The ECO row is the threshold-voltage stage's
+  extraction with the constraints read on it (the second ECO run, which
+  realigns the tile lead and keeps the untouched clock nets' wires); the
+  sign-off row is the whole run on the final database, whose TNS sums the
+  one scan input and the one ``tex_data`` pin that miss.
 * ``top-route-1`` is the top's global route after eight overflow iterations
   (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the
