@@ -8,29 +8,28 @@ pixel's u, v, w and six derivatives to the texture address unit. The design
 is a control top (`tcu_top`) with two 64 x 256 coefficient banks over sixteen
 hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
-![Top level after detailed routing (top-route-6, 464.4 x 445.2 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, the record OR links and the wire repeaters sit in the channels above the tiles, and the collector's column registers at the band's foot](doc/images/top_route.png)
+![Top level after detailed routing (top-route-7, 464.4 x 445.2 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, the record OR links and the wire repeaters sit in the channels above the tiles, and the collector's column registers at the band's foot](doc/images/top_route.png)
 
-**Status: the tile is signed off, the top is routed but not signed off.**
+**Status: the tile is signed off; the top is routed, through its ECO, with
+IR drop and clocks passing and three timing items open.**
 The tile's sign-off run passes every check (SIGNOFF PASS, recorded in
 runs/signoff.csv) on the routed tile of runs/tile-route-4.rst, again on
-the frozen RTL, and again at 022f5d1 after the top's RTL change. The top is routed with no overflow and no router markers on
-that tile's views (top-route-6, runs/top_route_6.rst). `signoff run
-signoff/tcu_top.toml --record` on it, without its ECO stage, passes DRC,
-LVS, routing, grid, parasitics, placement, macros, the logic and function
-checks and the timing constraints checks; slack (setup at SS, hold),
-electrical (slew), clocks (clock-pin slew at TT on one leaf) and IR drop
-stay open, each in signoff/pending with its figures. That whole run ended
-SIGNOFF FAIL: clocks, IR and levels failed before their rows were on the
-pending list (levels because the tile's sign-off record predated the
-collector's RTL change). `signoff run --only clocks,ir` with the rows in
-place then ended with both OPEN, the tile's whole run on the current RTL
-ended SIGNOFF PASS again, and `signoff run --only levels` on the top then
-passed. The ECO stage's database was not signed off: its
-reroute left 209 hold-buffer nets without wires (found by sign-off, fixed in
-the stage since). The RTL is frozen at 12bb759, with one change after the
-freeze, the collector's column registers at 6219f5c (doc/plan.rst, RTL
-freeze). Figures below come from commit 6378f7e and later, from the runs
-named in runs/README.rst; the top's routed figures from 4332f8c and later.
+the frozen RTL, and again at 022f5d1 after the top's RTL change. The top
+(top-route-7, runs/top_route_7.rst) is routed with no overflow and no
+router markers on that tile's views, and its ECO stage and
+threshold-voltage stage run from make. `signoff run signoff/tcu_top.toml
+--record` on the final database passes DRC, LVS, routing, grid,
+parasitics, placement, macros, power, IR drop (1.70% VDD, 1.89% VSS against
+2.25%), clocks, the logic and function checks and the timing constraints
+checks. Open, each in signoff/pending with its figures: setup at SS on one
+tile scan input (-6.6 ps) and one tex_data pin (-16.0 ps), hold at FF on six
+pixel registers' scan inputs (-5.7 ps), and slew on 325 pins at SS, the
+record links' inputs in the top tile row, which the global router sends
+through the vertical channels on the lower layers. The RTL is frozen at
+12bb759, with one change after the freeze, the collector's column registers
+at 6219f5c (doc/plan.rst, RTL freeze). Figures below come from commit
+6378f7e and later, from the runs named in runs/README.rst; the top's routed
+figures from 639ab16 and later.
 
 ## Targets and results
 
@@ -38,17 +37,17 @@ named in runs/README.rst; the top's routed figures from 4332f8c and later.
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +30.5 ps (sign-off) | tile-route-4 |
 | Hold, tile | met at FF | +5.7 ps (sign-off) | tile-route-4 |
-| Core clock, top | 943 ps | setup -98.6 ps at SS, +23.9 ps at TT, +94.0 ps at FF; hold -7.0 ps at FF (sign-off, routed without its ECO) | top-route-6 |
+| Core clock, top | 943 ps | setup -6.6 ps at SS on one tile scan input, -16.0 ps at one tex_data pin, +95.8 ps at TT, +156.6 ps at FF; hold -5.7 ps at FF on six scan inputs, +1.7 ps at TT, +8.2 ps at SS (sign-off, after the ECO) | top-route-7 |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
 | Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,814 routed | tile-route-4 |
 | Top own logic | about 19,000 cells | 31,942 synthesized (28,486 in the top and 3,456 in the record OR links) | top synthesis at 6219f5c |
 | Whole unit | about 470,000 cells | 553,894 synthesized with 16 tiles | top and tile synthesis at 6219f5c |
-| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 741 to 742 and a ring chain of 579; all 136 chains of the routed top shift (scan-shift-top) | tile-route-4, top-route-6 |
-| SLVT share | at most 28% | tile 0.9% | tile-route-4 |
-| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 2.29% VDD, 2.99% VSS (sign-off; 1.98% and 1.82% on top-route-5) | tile sign-off, top-route-6 |
-| Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile 70.2 ps at SS; top 76.1 ps at TT on 4 register pins (sign-off), 118.6 ps at SS at a clock gate subtree's root (make clock-slew-top) | make clock-slew-tile, top-route-6 |
-| Port register skew, top | 5% of the period (47.15 ps) | 32.2 ps (sign-off; clock skew 55.9 ps, latency 610.8 ps) | top-route-6 |
+| Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 741 to 742 and a ring chain of 579; all 136 chains of the final top shift (scan-shift-top) | tile-route-4, top-route-7 |
+| SLVT share | at most 28% | tile 0.9%; top 3.5% of 46,937 cells (make check-vt-top) | tile-route-4, top-route-7 |
+| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 1.70% VDD, 1.89% VSS (sign-off; 2.29% and 2.99% on top-route-6) | tile sign-off, top-route-7 |
+| Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile 70.2 ps at SS; top 42.6 ps at the register clock pins (sign-off), and the own check reads 100.8 ps at SS at the register tree's root buffer (make clock-slew-top) | make clock-slew-tile, top-route-7 |
+| Port register skew, top | 5% of the period (47.15 ps) | 25.9 ps (sign-off; clock skew 56.2 ps, latency 585.4 ps) | top-route-7 |
 | Fanout | at most 16 loads per tile register | 16 | scripts/check_fanout.py |
 | Stage balance | no stage negative, none above 314 ps | passes, reciprocal stage 0 at 280.6 ps | make stage-balance on tile-route-4 |
 | Outline | within 1.2:1, channels at most 12 um | top 464.4 x 445.2 um (1.04:1), channels 11.8 to 11.9 um; tile 99.63 x 82.62 um | top floorplan |
@@ -69,52 +68,54 @@ Closed:
   timing (scripts/flat_timing.py) and clock-tree slew (scripts/clock_slew.py),
   each with a `test-` target that must see it fail on a bad input. Flat
   timing and its test ran on the routed top (runs/top_route_4.rst), and flat
-  timing again on top-route-5 and top-route-6 (runs/top_route_6.rst). The scan
+  timing again on top-route-5, top-route-6 and top-route-7 (runs/top_route_7.rst). The scan
   trace's pass through gates that shift mode holds open has a case of its
   own (tests/cases/scan_held_gate.v), which passes only through that gate and
   fails once the gate is blocked (`make test-scan-shift`).
 - `make signoff` (flow/signoff.mk): both levels to GDS, both sign-off runs and
   every own check, listing every failing step.
 
-- The top through detailed routing (no overflow, no markers), GDS and its
-  views (LEF, Liberty at SS, TT and FF, each in a session of its own). On
-  top-route-6 its sign-off run passes DRC, LVS, routing, grid, parasitics,
-  macros, placement, equivalence, gate simulation, crossings and the rest
-  of the logic and constraint checks (runs/top_route_6.rst).
+- The top through detailed routing (no overflow, no markers), its ECO and
+  threshold-voltage stages, GDS and views (LEF, Liberty at SS, TT and FF,
+  each in a session of its own), all from make (runs/top_route_7.rst). Its
+  sign-off run passes DRC, LVS, routing, grid, parasitics, macros,
+  placement, power, IR drop, clocks, equivalence, gate simulation,
+  crossings, mutants and the rest of the logic and constraint checks.
+- Static IR drop at the top: 1.70% on VDD and 1.89% on VSS. The worst points
+  of top-route-6 sat on single rails without vias (the first rail above
+  each tile pin strip, the rail touching each bank's halo); those rows are
+  cut from the floorplan.
 - The record links from the far rows no longer miss: the collector's
   register sits before the OR between columns, one a column at the foot of
   the band (the one RTL change after the freeze, doc/plan.rst).
+- On the final top: all 136 scan chains shift (make scan-shift-top), no
+  control output is unknown after reset (make four-state-top), and the
+  SLVT share is 3.5% (make check-vt-top).
 
 Open (each in signoff/pending):
-- The top's timing on the routed layout without its ECO
-  (runs/top_route_6.rst): setup -98.6 ps at SS in func, on the 151
-  tex_data pins that the column registers now drive across the band (a
-  NAND2x1 that joins two columns drives a long wire) and on 86 register
-  and tile endpoints (the tile scan inputs from the south edge, up to
-  376 um; the coefficient and matrix buses to the far row); met at TT
-  (+23.9 ps) and FF; hold -7.0 ps at FF; 330 pins over the slew limit, at
-  repeaters on wires that routed longer than placement estimated.
-- Clock-pin slew 76.1 ps at TT on four registers of one leaf just below
-  bank 0 (sign-off's limit is 60), and static IR drop 2.29% on VDD and
-  2.99% on VSS against 2.25% (1.98% and 1.82% on top-route-5): the column
-  registers crowd the band's foot, column 1's under bank 0.
-- The ECO stage (make eco-top) repairs the extracted timing (setup -78.7
-  ps, hold +6.3 ps before rerouting on top-route-6), but the reroute of the
-  whole top that it needs to route clean read -108.1 ps and -10.4 ps, and
-  it had left 209 hold-buffer nets without wires, which only sign-off found.
-  The stage now starts its incremental route before the repair and fails on
-  any net without wires; run so, it left none and no marker, but read
-  -112.3 ps and -8.0 ps: rerouting the whole top loses what the repair
-  gains.
-  `make final-top` goes through it; the signed-off GDS and views come from
-  the final stage run by hand on the routed database (STEP_IN=5_2_route).
-- Flat timing across both levels (make flat-timing) on the routed top:
-  setup -127.5 ps at SS in func (311 endpoints), +7.6 ps at TT; hold
-  -7.0 ps at FF (runs/top_route_6.rst).
-- The own clock-slew check (make clock-slew-top) on the signed-off
-  database: 118.6 ps at SS against the SDC's 90 ps at the root of the west
-  pixel clock gate's subtree. On the ECO stage's database, with its
-  repeaters on the two pixel gates' outputs, it passed at 85.5 ps.
+- The top's slack at sign-off (runs/top_route_7.rst): setup -6.6 ps at SS
+  on one tile scan input (scan_in[8], 376 um from the south edge through
+  SLVT repeaters) and -16.0 ps on one tex_data pin; hold -5.7 ps at FF on
+  six pixel registers' scan inputs, whose clock the ECO's repeater on the
+  pixel gate's output made later than its repair had read. The
+  threshold-voltage stage changes no shape and cannot reach them; a
+  repeater or a hold buffer needs another reroute.
+- Slew over the 320 ps limit on 325 pins at SS, mostly the record links'
+  inputs in the top tile row: the global router sends those 95 um hops
+  sideways into the vertical channels on M2 to M5 instead of over the tile
+  on M7 (up to 592.2 ps).
+- The ECO reroutes the whole top, since routing only the touched nets left
+  893 markers that did not clear; the clock nets that it does not touch keep
+  their wires. Its realignment of the tile lead takes whole delay stages,
+  and took 70.5 ps for 46.8 ps of excess (a stage costs about 23 ps on the
+  routed wires).
+- Flat timing across both levels (make flat-timing) on the final top:
+  setup -31.7 ps at SS in func (74 endpoints, the tex_data pins), +93.6 ps
+  at TT; hold -5.7 ps at FF in func and -2.2 ps in shift.
+- The own clock-slew check (make clock-slew-top) on the final top: 100.8 ps
+  at SS against the SDC's 90 ps at the register tree's root buffer, and
+  94.7 ps at the east coefficient gate's subtree root; sign-off's own
+  clock checks pass.
 - The mutation checks pass their thresholds with survivors that
   doc/verification.rst argues one by one. Tile mutant 104 (a tile's
   `res_valid`) shows at no top port; the four-state bench checks it instead.
@@ -136,7 +137,7 @@ Test command (the landing check): `make ci`
 | `make route-tile`, `make views-tile`, `make signoff-tile` | routed tile, its views and its sign-off run |
 | `make check-latency`, `make stage-balance`, `make check-vt`, `make check-fanout` | the project's own checks; each has a `test-` target that runs it on a bad input |
 | `make scan-shift-tile`, `make four-state-tile`, `make clock-slew-tile` (and `-top`), `make flat-timing` | netlist simulations and timing checks of the final databases |
-| `make route-top`, `make eco-top`, `make final-top`, `make views-top` | the top through detailed routing, its ECO on the routed database, GDS and views |
+| `make route-top`, `make eco-top`, `make final-top`, `make views-top` | the top through detailed routing, its ECO on the routed database (repair and whole reroute, then threshold-voltage swaps without a wire), GDS and views |
 | `make signoff` | everything above and both sign-off runs, outside CI |
 | `make ci` | model checks, sign-off of lock, design, bench and mutants, tile through global placement with its checks, early sign-off of both levels |
 
