@@ -175,6 +175,16 @@ at ``clkbuf_regs_0_clk/A``, the register tree's root buffer at the end of
 the root wire from the west edge, and 94.7 ps at the east coefficient
 gate's subtree root; the pixel gates' subtree roots pass.
 
+A third ECO run (``build/tcu_top_eco6``, 12 threads, 42 minutes, not
+committed) read the constraints again on the extraction before the repair
+and gave the 514 register clock pins behind the two repeated pixel gates
+16 ps more hold uncertainty for the repair. The repair set 834 hold
+buffers (323 before) and left hold +10.0 ps, setup -42.9 ps; the reroute
+ended with no markers, but its extraction read hold -15.7 ps at FF into the
+pixel registers (from ``u_matrix.copy_q`` and ``active``) and setup
+-50.1 ps. It was not taken further: the hold misses behind the repeated
+gates follow the repeaters, not a margin.
+
 Next
 ----
 
