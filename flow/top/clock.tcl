@@ -305,6 +305,48 @@ proc restitch_by_leaf {chains} {
     }
 }
 
+# SCAN LOADS ON FUNCTIONAL OUTPUTS
+# After restitching, a register's QN may drive its functional loads and the next flop's SI far
+# away. On top-route-7 u_collect.column_q[177] drove 17.5 fF so, with 172 ps of slew at SS, and its
+# tex_data path missed setup by 16.0 ps at sign-off. Where the SI pin lies over the given distance
+# from the register and the net has other loads, the SI pin gets a buffer of its own beside the
+# register; the shift path gains the buffer's delay for hold as well.
+proc isolate_scan_loads {distance master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        lassign [$output getAvgXY] found x0 y0
+        set far {}
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [$iterm getAvgXY] found x1 y1
+            if {[[$iterm getMTerm] getName] eq "SI" && (abs($x1 - $x0) + abs($y1 - $y0)) > $distance * $dbu} {
+                lappend far $iterm
+            } else {
+                incr others
+            }
+        }
+        if {![llength $far] || !$others} continue
+        set buffer [place_new $master scan_load_buffer_$added $x0 $y0]
+        set feed [odb::dbNet_create $block scan_load_$added]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $feed
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $feed
+        }
+        incr added
+    }
+    puts "scan: $added far SI loads buffered apart from their registers' functional loads"
+    return $added
+}
+
 # PORT REGISTERS
 # Sign-off holds the registers on port paths within 5% of the period of their mean arrival.
 

@@ -39,6 +39,16 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 25 \
     -distance_between_buffers 60 -apply_ndr none -repair_clock_nets
 hang_on_register_leaves $bank_pins
+
+# CLOCK GATE OUTPUTS
+# The wires from the pixel clock gates to their subtrees get repeaters (see repeat_gate_outputs).
+# Beyond 90 um that is the two pixel gates' (106 and 119 um on top-cts-6); the coefficient and
+# gradient gates' 63 to 75 um stay whole, since a repeater would clock the coefficient registers,
+# which start the column buses' longest paths, about 20 ps later. Set in the ECO stage on
+# top-route-7, the repeaters made the pixel registers' clocks later than routing and the ECO's hold
+# repair had seen them, and six of their scan inputs missed hold by 5.7 ps at sign-off; set here,
+# the tree's repair, routing and the ECO all see them.
+repeat_gate_outputs 90 60 BUFx12f_ASAP7_75t_L
 set ::clock_tree_built 1
 read_top_sdc
 set_propagated_clock [all_clocks]
@@ -60,6 +70,7 @@ set tile_root [build_tile_tree $tile_pins BUFx12f_ASAP7_75t_L $root_net]
 align_tile_tree $tile_root $root_net BUFx4_ASAP7_75t_L $insertion_ss 40
 estimate_parasitics -placement
 restitch_by_leaf {0 1 2 3 4 5 6 7}
+isolate_scan_loads 20 BUFx2_ASAP7_75t_L
 legalize
 write_db $build/4_1_tree.odb
 

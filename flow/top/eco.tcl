@@ -2,12 +2,12 @@ source $::env(FLOW_DIR)/top/read.tcl
 source $::env(FLOW_DIR)/top/clock.tcl
 set step_in [expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "5_2_route"}]
 set step_out [expr {[info exists ::env(STEP_OUT)] ? $::env(STEP_OUT) : "5_3_1_repair"}]
-read_db $build/$step_in.odb
-set ::clock_tree_built 1
-read_top_sdc
-set_propagated_clock [all_clocks]
-set_top_rc
-set_top_dont_use
+
+# ECO ON THE ROUTED DATABASE
+# Timing is read on the extraction of the routed layout. Repair then works on those wires, and
+# estimates only the nets that it builds or changes, from placement. The pixel clock gates' output
+# repeaters are set in the tree stage (cts.tcl), so that routing and this repair see them.
+open_routed $step_in
 set reports $build/reports
 set block [ord::get_db_block]
 
@@ -58,47 +58,41 @@ proc remove_register_delay {count} {
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
-# CLOCK GATE OUTPUTS
-# The wires from the pixel clock gates to their subtrees get repeaters (see repeat_gate_outputs).
-# Beyond 90 um that is the two pixel gates' (106 and 119 um on top-cts-6); the coefficient and
-# gradient gates' 63 to 75 um stay whole, since a repeater would clock the coefficient registers,
-# which start the column buses' longest paths, about 20 ps later. The repeaters go in before the
-# parasitics are read: set later, they left the estimator in a state that repair refused
-# (EST-0104). The gates' nets keep their extracted wires to the old loads, so the repair below
-# sees the pixel registers' clocks a few ps late, until the ECO's own extraction.
-repeat_gate_outputs 90 60 BUFx12f_ASAP7_75t_L
-
-# ECO ON THE ROUTED DATABASE
-# Timing is read on the extraction of the routed layout. Repair then works on those wires, and
-# estimates only the nets that it builds or changes, from placement.
-estimate_parasitics -placement
-foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
 report_step "routed"
 
 # TILE LEAD
-# One stage of the register tree's delay chain takes 16.7 ps at SS (BUFx12f). The constraints are
-# read again afterwards, since the port budgets follow the registers' mean arrival.
-set stage_delay 16.7
+# The register side's delay chain loses its last stage while the lead exceeds the tile's insertion
+# by more than half a stage. A stage was estimated at 16.7 ps at SS and took about 23 ps on the
+# routed wires of top-route-7, where three stages taken out on that estimate left the lead 23.7 ps
+# short of the insertion. So each stage goes alone, and the lead and the stage's delay are measured
+# again on the extraction; the constraints are read again each time, since the port budgets follow
+# the registers' mean arrival.
+set insertion [tile_insertion ss]
+set stage_delay 23.0
 set lead [expr {[mean_arrival registers] - [mean_arrival tiles]}]
-set excess [expr {$lead - [tile_insertion ss]}]
-puts [format "clock: tile pins lead the registers by %.1f ps at SS, %.1f ps over the tile's insertion" $lead $excess]
-set count [expr {int(round($excess / $stage_delay))}]
-if {$count > 0} {
-    remove_register_delay $count
+set removed 0
+while {1} {
+    puts [format "clock: tile pins lead the registers by %.1f ps at SS, %.1f ps over the tile's insertion" $lead [expr {$lead - $insertion}]]
+    if {$lead - $insertion < 0.5 * $stage_delay || $removed >= 6} break
+    if {![llength [remove_register_delay 1]]} break
+    incr removed
     read_top_sdc
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
     foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
-    puts [format "clock: tile pins lead the registers by %.1f ps at SS" [expr {[mean_arrival registers] - [mean_arrival tiles]}]]
-    report_step "realigned"
+    set measured [expr {[mean_arrival registers] - [mean_arrival tiles]}]
+    set stage_delay [expr {max($lead - $measured, 10.0)}]
+    puts [format "clock: that stage took %.1f ps" $stage_delay]
+    set lead $measured
 }
+if {$removed} { report_step "realigned" }
 
 # The resizer's edits reach the global router through its database callbacks, which fail until
 # the router has a grid (a crash in addDirtyNet on the first cell swap), so the global route is
 # run again first, as in its own stage. Without overflow iterations here, the incremental route
 # after the repair was still working on the whole design's overflow after 65 minutes.
 set_top_routing_resources
-global_route -allow_congestion -resistance_aware -congestion_iterations 30
+global_route_top -allow_congestion -resistance_aware -congestion_iterations 30
 
 # The router takes every net that the repair and the legalizer touch, and routes them again
 # incrementally. Started only after the repair, as first written, it missed the nets of the hold
@@ -183,7 +177,7 @@ puts "eco: wires taken off $emptied nets with fewer than two pins"
 puts [format "eco: %d cells new or resized, %d removed, %d nets to route again" [llength $changed] $removed [dict size $nets]]
 global_connect
 
-global_route -end_incremental -congestion_report_file $reports/${step_out}_congestion.rpt
+global_route_top -end_incremental -congestion_report_file $reports/${step_out}_congestion.rpt
 
 # Routed around the old wires, 1,563 new or resized cells and 3,132 rerouted nets kept 2,136
 # markers (shorts mostly, on M2 to M4) from the 10th to the 21st iteration of the detailed router

@@ -8,20 +8,8 @@ source $::env(FLOW_DIR)/top/read.tcl
 # flavour shortens hold paths too.
 set step_in [expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "5_3_1_repair"}]
 set step_out [expr {[info exists ::env(STEP_OUT)] ? $::env(STEP_OUT) : "5_3_eco"}]
-read_db $build/$step_in.odb
-set ::clock_tree_built 1
-read_top_sdc
-set_propagated_clock [all_clocks]
-set_top_rc
-set_top_dont_use
+open_routed $step_in
 set reports $build/reports
-estimate_parasitics -placement
-foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
-# The port budgets follow the registers' mean clock arrival, which the constraints take when they
-# are read: read before the extraction, they took the unextracted tree, and the tex_data outputs
-# read 26 ps better here than at sign-off (top-route-7), so they are read again on it.
-read_top_sdc
-set_propagated_clock [all_clocks]
 
 proc report_step {name} {
     puts [format "%s: setup WNS at SS %.1f ps, TNS %.0f ps, hold WNS at FF %.1f ps" $name \

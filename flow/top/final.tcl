@@ -57,6 +57,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner {ss ff} { read_spef -corner $corner $build/6_final.spef }
+# The port budgets follow the registers' mean clock arrival, so the constraints are read again on
+# the extraction (read before it, the figures printed here were 26 ps off sign-off's on
+# top-route-7).
+read_top_sdc
+set_propagated_clock [all_clocks]
 puts [format "final: setup WNS at SS %.1f ps, TNS %.0f ps, hold WNS at FF %.1f ps" \
     [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff]]
 sta::redirect_file_begin $reports/6_final_timing.rpt

@@ -106,8 +106,12 @@ if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "gpl"} {
 # Wires over 100 um get repeaters. Left whole, a column coefficient net ran 590 um past four
 # tiles and took 645.6 ps after routing, and its slew at the last tile's input buffer was 116 ps,
 # beyond what the tile's timing view allows for.
+# Slew is repaired with a margin of 25%: on top-route-7 sign-off found 70 pins over the limit
+# besides the record links, on band nets that routed up to twice their placement length behind
+# weak drivers (coef[99]: 127 um between its pins, 263 um routed from a NOR2x1, 476 ps of slew at
+# SS), where a margin of 10% had left them alone.
 buffer_ports
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $top_max_wire
+repair_design -slew_margin 25 -cap_margin 10 -max_wire_length $top_max_wire
 legalize
 estimate_parasitics -placement
 report_step "repair design"

@@ -143,9 +143,53 @@ proc tile_pin_strips {depth} {
 # (setup -776.9 ps on its routes) with the channels closed and 2,142 (-481.5 ps) with 60% of them
 # closed, against none and -72.4 ps open, and 1.93 and 1.87 M um of wire against 1.57.
 proc set_top_routing_resources {} {
-    set_routing_layers -signal M2-M9 -clock M4-M7
+    set_routing_layers -signal M2-M9 -clock M6-M7
     set_global_routing_layer_adjustment M2 0.3
     set_global_routing_layer_adjustment M3-M6 0.1
     set_global_routing_layer_adjustment M7 0.0
     set_global_routing_layer_adjustment M8-M9 1.0
+}
+
+# RECORD LINKS ON M6 AND M7
+# A record link runs 95 um from its OR cell in one channel to the next one north, over a tile where
+# only M7 is free. On top-route-7 the global router sent 716 of the 3,456 links sideways through the
+# vertical channels with over 50 um on M2 to M5 (column_record[3894]: 267 um, 151 of them on M3),
+# and sign-off found 255 of its 325 slew misses at their loads (592.2 ps against 320 ps at SS).
+# The router keeps a layer range of its own only for a clock net that drives no register clock
+# pin, so the links are marked as clock nets while it routes them, and as signals again after it:
+# with the clock range at M6 to M7 a detour runs on the two lowest-resistance layers (a third of
+# M3's resistance). The tree's own trunks take the same range, which also suits them.
+proc record_links {} {
+    set links {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match column_record* [$net getName]] && [$net getSigType] eq "SIGNAL"} { lappend links $net }
+    }
+    return $links
+}
+
+proc global_route_top {args} {
+    set links [record_links]
+    foreach net $links { $net setSigType CLOCK }
+    set failed [catch {global_route {*}$args} message options]
+    foreach net $links { $net setSigType SIGNAL }
+    if {$failed} { return -options $options $message }
+    puts "global route: [llength $links] record links on the clock layer range"
+}
+
+# ROUTED DATABASE
+# The ECO and threshold-voltage stages open a routed database alike: its extraction at both
+# corners, and the constraints read again on it, since the port budgets follow the registers' mean
+# clock arrival (read before the extraction, they took the unextracted tree, and tex_data read
+# 26 ps better than at sign-off on top-route-7).
+proc open_routed {step_in} {
+    read_db $::build/$step_in.odb
+    set ::clock_tree_built 1
+    read_top_sdc
+    set_propagated_clock [all_clocks]
+    set_top_rc
+    set_top_dont_use
+    estimate_parasitics -placement
+    foreach corner {ss ff} { read_spef -corner $corner $::build/$step_in.spef }
+    read_top_sdc
+    set_propagated_clock [all_clocks]
 }
