@@ -91,8 +91,17 @@ if {$removed} { report_step "realigned" }
 # the router has a grid (a crash in addDirtyNet on the first cell swap), so the global route is
 # run again first, as in its own stage. Without overflow iterations here, the incremental route
 # after the repair was still working on the whole design's overflow after 65 minutes.
+# The global router takes a routed net's guides from its wires. The nets across the tiles lose
+# theirs first, so that it routes them again on the clock layer range (see global_route_top): kept,
+# the column buses' detours of top-route-8 came back unchanged through the whole reroute
+# (net1874: 513 um, 283 of them on M3, before and after).
 set_top_routing_resources
-global_route_top -allow_congestion -resistance_aware -congestion_iterations 30
+set crossing [tile_crossing_nets]
+foreach net $crossing {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: wires taken off [llength $crossing] nets across the tiles"
+global_route_top $crossing -allow_congestion -resistance_aware -congestion_iterations 30
 
 # The router takes every net that the repair and the legalizer touch, and routes them again
 # incrementally. Started only after the repair, as first written, it missed the nets of the hold
@@ -177,7 +186,7 @@ puts "eco: wires taken off $emptied nets with fewer than two pins"
 puts [format "eco: %d cells new or resized, %d removed, %d nets to route again" [llength $changed] $removed [dict size $nets]]
 global_connect
 
-global_route_top -end_incremental -congestion_report_file $reports/${step_out}_congestion.rpt
+global_route_top [tile_crossing_nets] -end_incremental -congestion_report_file $reports/${step_out}_congestion.rpt
 
 # Routed around the old wires, 1,563 new or resized cells and 3,132 rerouted nets kept 2,136
 # markers (shorts mostly, on M2 to M4) from the 10th to the 21st iteration of the detailed router

@@ -150,15 +150,21 @@ proc set_top_routing_resources {} {
     set_global_routing_layer_adjustment M8-M9 1.0
 }
 
-# RECORD LINKS ON M6 AND M7
+# NETS ACROSS THE TILES ON M6 AND M7
 # A record link runs 95 um from its OR cell in one channel to the next one north, over a tile where
 # only M7 is free. On top-route-7 the global router sent 716 of the 3,456 links sideways through the
 # vertical channels with over 50 um on M2 to M5 (column_record[3894]: 267 um, 151 of them on M3),
 # and sign-off found 255 of its 325 slew misses at their loads (592.2 ps against 320 ps at SS).
 # The router keeps a layer range of its own only for a clock net that drives no register clock
-# pin, so the links are marked as clock nets while it routes them, and as signals again after it:
+# pin, so such nets are marked as clock nets while it routes them, and as signals again after it:
 # with the clock range at M6 to M7 a detour runs on the two lowest-resistance layers (a third of
 # M3's resistance). The tree's own trunks take the same range, which also suits them.
+# On top-route-8 the links alone took that range at global route: none of them detoured, but the
+# column buses' repeater hops, which cross the same tiles, went into the vertical channels in
+# their place (net1874: 94 um between its pins, 513 um routed, 284 of them on M3), and setup fell
+# to -131.6 ps after routing. The router fills about 7 M7 tracks a micron over a tile (15.6 are
+# drawn), whichever nets it gives them, so every net whose pins lie on both sides of a tile takes
+# the range (tile_crossing_nets).
 proc record_links {} {
     set links {}
     foreach net [[ord::get_db_block] getNets] {
@@ -167,13 +173,50 @@ proc record_links {} {
     return $links
 }
 
-proc global_route_top {args} {
-    set links [record_links]
-    foreach net $links { $net setSigType CLOCK }
+# Signal nets with pins both north and south of a tile, within its x range
+proc tile_crossing_nets {} {
+    set block [ord::get_db_block]
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "tcu_tile"} { lappend tiles [$inst getBBox] }
+    }
+    set crossing {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < 2} continue
+        set x_low [tcl::mathfunc::min {*}$xs]
+        set x_high [tcl::mathfunc::max {*}$xs]
+        set y_low [tcl::mathfunc::min {*}$ys]
+        set y_high [tcl::mathfunc::max {*}$ys]
+        foreach box $tiles {
+            if {$y_low <= [$box yMin] && $y_high >= [$box yMax] && $x_high >= [$box xMin] && $x_low <= [$box xMax]} {
+                lappend crossing $net
+                break
+            }
+        }
+    }
+    return $crossing
+}
+
+# Global route with the given nets on the clock layer range
+proc global_route_top {nets args} {
+    foreach net $nets { $net setSigType CLOCK }
     set failed [catch {global_route {*}$args} message options]
-    foreach net $links { $net setSigType SIGNAL }
+    foreach net $nets { $net setSigType SIGNAL }
     if {$failed} { return -options $options $message }
-    puts "global route: [llength $links] record links on the clock layer range"
+    puts "global route: [llength $nets] nets on the clock layer range"
 }
 
 # ROUTED DATABASE
