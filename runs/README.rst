@@ -56,6 +56,12 @@ top-route-7     global rt.  -23.9      -238      -0.2       0         n/a  56,33
 top-route-7     routing     -58.3      -3,737    -21.9      0         0    56,337   n/a          n/a
 top-route-7     ECO         -13.1      -23       -5.7       0         0    56,693   n/a          3.5%
 top-route-7     sign-off    -16.0      -23       -5.7       0         0    56,693   n/a          3.5%
+top-place-8     placement   +39.5      0.0       -83.8      n/a       n/a  53,134   n/a          n/a
+top-cts-9       clock tree  +20.7      0.0       +6.1       n/a       n/a  57,260   n/a          n/a
+top-route-8     global rt.  -60.9      -606      -1.3       0         n/a  57,260   n/a          n/a
+top-route-8     routing     -131.6     -2,793    -13.3      0         0    57,260   n/a          n/a
+top-route-8     ECO         +4.6       0.0       -8.5       0         0    58,402   n/a          2.4%
+top-route-8     sign-off    +4.2       0.0       -8.4       0         0    58,402   n/a          2.4%
 ==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -126,6 +132,14 @@ the extracted wires. DRC is the router's count of markers.
   realigns the tile lead and keeps the untouched clock nets' wires); the
   sign-off row is the whole run on the final database, whose TNS sums the
   one scan input and the one ``tex_data`` pin that miss.
+* ``top-place-8``, ``top-cts-9`` and ``top-route-8`` route the record links on
+  M6 and M7, set the pixel gates' repeaters in the tree stage, buffer far
+  scan loads and realign the tile lead one measured stage at a time
+  (``top_route_8.rst``, flow at 7e2ea3f). The ECO row is the second ECO
+  run (flow at 7eccee5), which routes every net across a tile afresh on M6
+  and M7, followed by the threshold-voltage stage; the sign-off row is the
+  whole run on that final database, where only hold (six endpoints) and
+  slew (27 pins) stay open.
 * ``top-route-1`` is the top's global route after eight overflow iterations
   (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the

@@ -162,9 +162,11 @@ proc set_top_routing_resources {} {
 # On top-route-8 the links alone took that range at global route: none of them detoured, but the
 # column buses' repeater hops, which cross the same tiles, went into the vertical channels in
 # their place (net1874: 94 um between its pins, 513 um routed, 284 of them on M3), and setup fell
-# to -131.6 ps after routing. The router fills about 7 M7 tracks a micron over a tile (15.6 are
-# drawn), whichever nets it gives them, so every net whose pins lie on both sides of a tile takes
-# the range (tile_crossing_nets).
+# to -131.6 ps after routing. The ECO stage therefore routes every net whose pins lie on both
+# sides of a tile (tile_crossing_nets, 6,862 nets) again on the range, which took setup at the end
+# of the flow from -58.4 ps to +4.6 ps at SS on the same routed database. With the range at global
+# route as well, on the same tree, that route ended with no overflow, 1.44 M um of wire against
+# 1.59 M, M7 at 36.9% and M3 at 9.1%, and setup -20.5 ps on its routes against -60.9 ps.
 proc record_links {} {
     set links {}
     foreach net [[ord::get_db_block] getNets] {

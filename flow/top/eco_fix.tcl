@@ -1,0 +1,153 @@
+source $::env(FLOW_DIR)/top/read.tcl
+# LAST VIOLATIONS ON THE ROUTED ECO
+# After the ECO and threshold-voltage stages of top-route-8, sign-off found 27 pins over the slew
+# limit at SS, all in the band (weak drivers such as AND3x1 and AO21x2 on 200 to 270 um routes
+# whose placement estimates had passed), and six hold endpoints at FF missing by up to 8.4 ps
+# (three ring registers behind ring_in_data, three scan or data hops in the band). The ECO's
+# repair had not seen the slew misses, since it estimates the wires of the nets that it examines.
+# Here the extraction's own figures are taken: each net with a load over the slew limit at SS
+# gets a strong buffer beside its driver that takes every load, and hold is repaired with delay
+# cells. Only the new cells move; the nets that they touch are routed again incrementally, and
+# every other wire stays.
+set step_in [expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "5_3_eco"}]
+set step_out [expr {[info exists ::env(STEP_OUT)] ? $::env(STEP_OUT) : "5_4_fix"}]
+open_routed $step_in
+set reports $build/reports
+set block [ord::get_db_block]
+
+proc report_step {name} {
+    puts [format "%s: setup WNS at SS %.1f ps, TNS %.0f ps, hold WNS at FF %.1f ps, %d slew misses at SS" $name \
+        [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff] \
+        [slew_misses]]
+}
+
+# Load pins over the slew limit at SS, from the checker's own report
+proc slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -corner ss -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+proc slew_misses {} { return [llength [slew_pins]] }
+
+report_step "routed"
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+
+# SLEW
+# The buffers go in before the global route, which then routes their nets afresh, and before the
+# parasitics are read again (set after, edits left the estimator in a state that repair refused,
+# EST-0104, in the ECO stage).
+set buffered {}
+foreach pin [slew_pins] {
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]]
+    if {$net eq "NULL"} { error "fix: no net for $pin" }
+    if {[$net getSigType] ne "SIGNAL" || [dict exists $buffered [$net getName]]} continue
+    if {[$net getFirstOutput] eq "NULL"} { error "fix: no driver on [$net getName] for $pin" }
+    dict set buffered [$net getName] $net
+}
+set added 0
+dict for {name net} $buffered {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] slew_buffer_$added]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed [odb::dbNet_create $block slew_buffered_$added]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $feed
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $feed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $feed
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr added
+}
+puts "fix: $added nets with slew misses buffered at their drivers"
+estimate_parasitics -placement
+foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
+report_step "buffered"
+
+# The resizer's edits reach the global router through its callbacks, which need its grid (see
+# eco.tcl): the global route takes the routed nets' guides from their wires and routes the
+# buffers' nets afresh, and the incremental route takes what the hold repair and the legalizer
+# change.
+set_top_routing_resources
+global_route_top {} -allow_congestion -resistance_aware -congestion_iterations 30
+global_route -start_incremental
+
+# HOLD
+repair_hold_with_delay_cells -hold_margin 8 -allow_setup_violations -max_buffer_percent 1
+report_step "repaired"
+
+# PLACEMENT OF THE NEW CELLS
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } elseif {[[$inst getMaster] getType] eq "CORE"} {
+        lappend changed $inst
+    }
+}
+legalize
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# INCREMENTAL ROUTING
+# The nets on the new cells lose their wires; every other net keeps its wires.
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+}
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts [format "fix: %d new cells, %d nets to route again" [llength $changed] [dict size $nets]]
+global_connect
+global_route_top {} -end_incremental
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1
+check_antennas -report_file $reports/${step_out}.antenna.rpt
+
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+if {[llength $unrouted]} { error "fix: [llength $unrouted] nets have no wires: [lrange $unrouted 0 9]" }
+set markers 0
+foreach category [$block getMarkerCategories] {
+    foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
+    incr markers [llength [$category getMarkers]]
+}
+puts "fix: $markers markers after detailed route"
+if {$markers} { error "fix: detailed route left $markers markers" }
+
+write_db $build/$step_out.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$step_out.spef
+foreach corner {ss ff} { read_spef -corner $corner $build/$step_out.spef }
+read_top_sdc
+set_propagated_clock [all_clocks]
+report_step "fixed"
+sta::redirect_file_begin $reports/${step_out}_timing.rpt
+report_checks -corner ss -path_delay max -group_path_count 5 -digits 1
+report_checks -corner ff -path_delay min -group_path_count 5 -digits 1
+report_check_types -max_slew -max_capacitance -violators
+sta::redirect_file_end
