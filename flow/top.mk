@@ -124,9 +124,17 @@ $(TOP_BUILD)/5_3_1_repair.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_1_repair.odb flow/top/eco_vt.tcl
 	$(call top_stage,flow/top/eco_vt.tcl,5_3_eco)
 
+# The last slew and hold misses on the extraction: buffers and delay cells, routed incrementally.
+$(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_3_eco.odb flow/top/eco_fix.tcl
+	$(call top_stage,flow/top/eco_fix.tcl,5_4_fix)
+
+# The hold cells cost setup on a few paths; the threshold-voltage stage takes that up again.
+$(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_4_fix.odb flow/top/eco_vt.tcl
+	$(call top_stage,flow/top/eco_vt.tcl,5_4_vt,STEP_IN=5_4_fix STEP_OUT=5_4_vt)
+
 final-top: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_3_eco.odb flow/top/final.tcl
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_4_vt.odb flow/top/final.tcl
 	$(call top_stage,flow/top/final.tcl,6_final)
 
 # The tile's own layout is merged in under its cell name.

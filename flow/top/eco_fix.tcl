@@ -85,7 +85,13 @@ global_route_top {} -allow_congestion -resistance_aware -congestion_iterations 3
 global_route -start_incremental
 
 # HOLD
-repair_hold_with_delay_cells -hold_margin 8 -allow_setup_violations -max_buffer_percent 1
+# The global route leaves its own route estimates on the nets: on top-route-8 the first run of
+# this stage then read setup +101.3 ps and hold +8.0 ps after the repair, where the extraction
+# read +4.5 ps and -8.1 ps. The extraction is read again for the repair; the buffered nets keep
+# the estimates of their new wires.
+foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
+report_step "extraction"
+repair_hold_with_delay_cells -hold_margin 10 -allow_setup_violations -max_buffer_percent 1
 report_step "repaired"
 
 # PLACEMENT OF THE NEW CELLS

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/top/read.tcl
-# The ECO stage's database, or another stage's given as STEP_IN (the routed database when the ECO
+# The database of the threshold-voltage pass after the last-violation stage, or another stage's given as STEP_IN (the routed database when the ECO
 # stage has not routed clean)
-read_db $build/[expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "5_3_eco"}].odb
+read_db $build/[expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "5_4_vt"}].odb
 set reports $build/reports
 
 # CELLS
