@@ -62,6 +62,8 @@ top-route-8     global rt.  -60.9      -606      -1.3       0         n/a  57,26
 top-route-8     routing     -131.6     -2,793    -13.3      0         0    57,260   n/a          n/a
 top-route-8     ECO         +4.6       0.0       -8.5       0         0    58,402   n/a          2.4%
 top-route-8     sign-off    +4.2       0.0       -8.4       0         0    58,402   n/a          2.4%
+top-route-8     last fix    +4.5       0.0       +10.1      0         0    58,480   n/a          2.5%
+top-route-8     sign-off    +4.0       0.0       +10.1      0         0    58,480   n/a          2.5%
 ==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -138,8 +140,10 @@ the extracted wires. DRC is the router's count of markers.
   (``top_route_8.rst``, flow at 7e2ea3f). The ECO row is the second ECO
   run (flow at 7eccee5), which routes every net across a tile afresh on M6
   and M7, followed by the threshold-voltage stage; the sign-off row is the
-  whole run on that final database, where only hold (six endpoints) and
-  slew (27 pins) stay open.
+  whole run on that database, where only hold (six endpoints) and slew (27
+  pins) stayed open. The last-fix row is the last-violation stage and its
+  threshold-voltage pass (flow at 203d976), and the second sign-off row the
+  whole run on that final database.
 * ``top-route-1`` is the top's global route after eight overflow iterations
   (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the

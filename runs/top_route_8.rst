@@ -7,8 +7,10 @@ the ECO's pixel gate repeaters and a tex_data path loaded by a far scan
 wire. Same netlist and tile views as ``top-route-7``. The flow is as
 committed at 7e2ea3f (``make final-top`` with ``TOP_THREADS`` 12, floorplan
 to final stage), and the ECO again at 7eccee5 (8 threads, from the routed
-database of 7e2ea3f); see each section. The final top of this record is
-the second ECO run's (``build/tcu_top_e2``, copied to ``build/tcu_top``).
+database of 7e2ea3f), then the last-violation stage at 203d976 (10
+threads); see each section. The final top of this record is the
+last-violation stage's, on the second ECO run's database
+(``build/tcu_top_e2``, copied to ``build/tcu_top``).
 
 What changed and why
 --------------------
@@ -104,11 +106,11 @@ With the same marking in the global-route stage, on the same tree
 on its routes against -60.9 ps. Its detailed route was stopped to free the
 machine for the sign-off of the ECO's result.
 
-Sign-off
---------
+Sign-off of the second ECO run's database
+-----------------------------------------
 
-``signoff run signoff/tcu_top.toml -j 8 --record`` (``build/signoff/tcu_top``)
-judged the final database of the second ECO run. SIGNOFF OPEN, 27 checks
+``signoff run signoff/tcu_top.toml -j 8 --record`` judged the final
+database of the second ECO run, before the last-violation stage existed. SIGNOFF OPEN, 27 checks
 passed, among them DRC (51 minutes), LVS, routing, grid, parasitics,
 placement, macros, power, IR drop, clocks, equivalence, RTL, gate
 simulation, structure, crossings, bench, coverage, mutants, SDC,
@@ -138,9 +140,12 @@ behind ``AND3x1``, ``OA211x2`` and ``AO21x2`` drivers (worst 445.6 ps at
 Own checks on the final database: ``make check-vt-top`` passed (SLVT 2.4%
 of 48,646 cells), ``make four-state-top`` passed, ``make clock-slew-top``
 failed at 91.5 ps at SS against the SDC's 90 ps at the east coefficient
-gate's subtree root (74.1 ps at TT and FF). ``make flat-timing`` had
-finished its first run, func at SS (setup -40.4 ps, hold -15.2 ps), when
-this record was written; ``make scan-shift-top`` had not run.
+gate's subtree root (74.1 ps at TT and FF). ``make flat-timing`` read
+setup -40.4 ps at SS in func (184 endpoints, TNS -3,950.7 ps, the
+``tex_data`` pins from the column registers), +67.6 ps at TT, +128.3 ps at
+FF; hold -15.2 ps at SS, -15.9 ps at TT and -18.0 ps at FF in func (15
+endpoints at FF: ``scan_in[6]`` to ``u_dispatch.tag_last_q[23]``,
+``in_data`` to ``beat_data``), -11.5 to -13.5 ps in shift.
 
 Last violations, first try (not in make yet)
 --------------------------------------------
@@ -158,13 +163,40 @@ after the stage's global route, whose route estimates replaced the
 extraction (setup read +101.3 ps there). The stage is not yet in the make
 chain and its database was not signed off.
 
+Last violations, second run (in make)
+-------------------------------------
+
+The stage now reads the extraction again after its global route and
+repairs hold against 10 ps, and a second threshold-voltage pass follows
+it (``make final-top``: ``5_4_fix``, ``5_4_vt``, then the final stage).
+Run from the same database (10 threads, 31 minutes): 14 nets buffered at
+their drivers, 64 hold cells, 156 nets routed again with no markers; on
+its extraction setup -1.7 ps at SS (TNS -2 ps), hold +10.1 ps at FF and no
+slew miss. The threshold-voltage pass took 27 cells to SLVT: setup +4.5 ps,
+hold +10.1 ps. The final stage counted 47,852 standard cells of
+7,394.6 um2 before fill and read the same.
+
+A whole sign-off run on the final database with the two top pending rows
+still standing found nothing failing under either (setup, hold and slew
+met) and failed only on the rows; it was stopped during DRC, the rows
+were removed (c72c1e8), and ``signoff run signoff/tcu_top.toml -j 10
+--record`` ran again (``build/signoff/tcu_top``): SIGNOFF PASS, all 29 checks passed (DRC, LVS, routing, grid, parasitics, placement, macros, power, IR drop, clocks, slack, electrical, corners, equivalence, RTL, gate simulation, structure, crossings, bench, coverage, mutants, SDC, constraints, exceptions and the rest). Setup
++4.0 ps at SS, +97.6 ps at TT, +150.3 ps at FF in func; hold +10.1 ps at FF,
++16.9 ps at TT, +18.1 ps at SS; no pin over the slew limit; static drop
+1.69% on VDD and 1.89% on VSS. ``make check-vt-top`` passed on it (SLVT 2.5%
+of 48,724 cells). ``make scan-shift-top`` passed (136 chains), ``make four-state-top``
+passed, and ``make clock-slew-top`` failed at 91.5 ps at SS at the east
+coefficient gate's subtree root, as before the stage (74.1 ps at TT, 74.0 ps at
+FF).
+
 Next
 ----
 
-* Repair hold in the last-violation stage on the extraction (read it again
-  after the global route), put the stage in the make chain and sign off its
-  database.
 * Give the M6 to M7 range to every net across a tile at global route too
   (run once: no overflow, setup -20.5 ps on its routes) and take it
   through routing.
 * The east coefficient gate's subtree root (91.5 ps of clock slew at SS).
+* Flat timing on the final database (stopped for sign-off): the tex_data
+  outputs (-40.4 ps at SS) and the hold paths that it reads worse than the
+  tiles' views do.
+* The top's views (LEF and Liberty) written again from the final database.

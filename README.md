@@ -10,25 +10,27 @@ hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
 ![Top level after detailed routing (top-route-8, 464.4 x 445.2 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, the record OR links and the wire repeaters sit in the channels above the tiles, and the collector's column registers at the band's foot](doc/images/top_route.png)
 
-**Status: the tile is signed off; the top meets setup at every corner at
-sign-off, with hold, slew and clock-tree slew items open.**
+**Status: the tile and the top are signed off (SIGNOFF PASS at both
+levels); the own flat-timing and clock-tree slew checks stay open.**
 The tile's sign-off run passes every check (SIGNOFF PASS, recorded in
 runs/signoff.csv) on the routed tile of runs/tile-route-4.rst, again on
 the frozen RTL, and again at 022f5d1 after the top's RTL change. The top
 (top-route-8, runs/top_route_8.rst) is routed with no overflow and no
-router markers on that tile's views. `signoff run signoff/tcu_top.toml
---record` on its final database passes setup at SS, TT and FF in both modes
-(+4.2 ps at SS), LVS, routing, grid, parasitics, placement, macros, power,
-IR drop, clocks, the logic and function checks and the constraint checks.
-Open, each in signoff/pending with its figures: hold at FF on six
-endpoints (-8.4 ps), slew on 27 band pins at SS (325 on top-route-7, whose
-record links no longer miss), and the own clock-tree slew check (91.5 ps
-against 90 ps at one gate subtree's root). The RTL is frozen at 12bb759,
-with one change after the freeze, the collector's column registers at
-6219f5c (doc/plan.rst, RTL freeze). Figures below come from commit 6378f7e
-and later, from the runs named in runs/README.rst; the top's routed figures
-from top-route-8, made by the flow at 7e2ea3f (floorplan to routing) and
-7eccee5 (ECO and later stages).
+router markers on that tile's views, through its ECO, threshold-voltage and
+last-violation stages, all from make. `signoff run signoff/tcu_top.toml
+--record` on its final database passes every check: setup +4.0 ps at SS
+(+97.6 ps at TT, +150.3 ps at FF), hold +10.1 ps at FF, no slew miss, DRC,
+LVS and IR drop (1.69% VDD, 1.89% VSS) among them. Open, each in
+signoff/pending: flat timing across both levels, which reads the tex_data
+outputs and a few input and scan paths worse than the tiles' views do, and
+the own clock-tree slew check (91.5 ps against 90 ps at one gate subtree's
+root). The RTL is frozen at 12bb759, with one change after the freeze, the
+collector's column registers at 6219f5c (doc/plan.rst, RTL freeze).
+Figures below come from commit 6378f7e and later, from the runs named in
+runs/README.rst; the top's routed figures from top-route-8, made by the
+flow at 7e2ea3f (floorplan to routing), 7eccee5 (ECO and its
+threshold-voltage stage) and 203d976 (last-violation stage and the final
+stage).
 
 ## Targets and results
 
@@ -36,16 +38,16 @@ from top-route-8, made by the flow at 7e2ea3f (floorplan to routing) and
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +30.5 ps (sign-off) | tile-route-4 |
 | Hold, tile | met at FF | +5.7 ps (sign-off) | tile-route-4 |
-| Core clock, top | 943 ps | setup +4.2 ps at SS, +97.7 ps at TT, +150.5 ps at FF; hold -8.4 ps at FF on six endpoints, +7.9 ps at TT, +14.1 ps at SS (sign-off, after the ECO) | top-route-8 |
+| Core clock, top | 943 ps | setup +4.0 ps at SS, +97.6 ps at TT, +150.3 ps at FF; hold +10.1 ps at FF, +16.9 ps at TT, +18.1 ps at SS (sign-off, final database) | top-route-8 |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
 | Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,814 routed | tile-route-4 |
 | Top own logic | about 19,000 cells | 31,942 synthesized (28,486 in the top and 3,456 in the record OR links) | top synthesis at 6219f5c |
 | Whole unit | about 470,000 cells | 553,894 synthesized with 16 tiles | top and tile synthesis at 6219f5c |
 | Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514, all shift (scan-shift-tile); top 7 of 741 to 742 and a ring chain of 579; all 136 chains of the final top shift (scan-shift-top) | tile-route-4, top-route-7 |
-| SLVT share | at most 28% | tile 0.9%; top 2.4% of 48,646 cells (make check-vt-top) | tile-route-4, top-route-8 |
+| SLVT share | at most 28% | tile 0.9%; top 2.5% of 48,724 cells (make check-vt-top) | tile-route-4, top-route-8 |
 | Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 1.69% VDD, 1.89% VSS (sign-off; 2.29% and 2.99% on top-route-6) | tile sign-off, top-route-8 |
-| Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile 70.2 ps at SS; top: sign-off's clock-pin check passes, and the own check reads 91.5 ps at SS at one gate subtree's root (make clock-slew-top) | make clock-slew-tile, top-route-8 |
+| Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile 70.2 ps at SS; top: sign-off's clock-pin check passes, and the own check reads 91.5 ps at SS at one gate subtree's root (make clock-slew-top, final database) | make clock-slew-tile, top-route-8 |
 | Port register skew, top | 5% of the period (47.15 ps) | 25.9 ps (sign-off; clock skew 56.2 ps, latency 585.4 ps) | top-route-7 |
 | Fanout | at most 16 loads per tile register | 16 | scripts/check_fanout.py |
 | Stage balance | no stage negative, none above 314 ps | passes, reciprocal stage 0 at 280.6 ps | make stage-balance on tile-route-4 |
@@ -67,19 +69,18 @@ Closed:
   timing (scripts/flat_timing.py) and clock-tree slew (scripts/clock_slew.py),
   each with a `test-` target that must see it fail on a bad input. Flat
   timing and its test ran on the routed top (runs/top_route_4.rst), and flat
-  timing again on top-route-5, top-route-6 and top-route-7 (runs/top_route_7.rst). The scan
+  timing again on top-route-5 to top-route-8 (runs/top_route_8.rst). The scan
   trace's pass through gates that shift mode holds open has a case of its
   own (tests/cases/scan_held_gate.v), which passes only through that gate and
   fails once the gate is blocked (`make test-scan-shift`).
 - `make signoff` (flow/signoff.mk): both levels to GDS, both sign-off runs and
   every own check, listing every failing step.
 
-- The top through detailed routing (no overflow, no markers), its ECO and
-  threshold-voltage stages, GDS and views (LEF, Liberty at SS, TT and FF,
-  each in a session of its own), all from make (runs/top_route_7.rst). Its
-  sign-off run passes DRC, LVS, routing, grid, parasitics, macros,
-  placement, power, IR drop, clocks, equivalence, gate simulation,
-  crossings, mutants and the rest of the logic and constraint checks.
+- The top through detailed routing (no overflow, no markers), its ECO,
+  threshold-voltage and last-violation stages and GDS, all from make
+  (runs/top_route_8.rst). Its views (LEF, Liberty at SS, TT and FF, each in
+  a session of its own) were written by make on top-route-7's final
+  database and not yet again on top-route-8's.
 - Static IR drop at the top: 1.69% on VDD and 1.89% on VSS (top-route-8). The worst points
   of top-route-6 sat on single rails without vias (the first rail above
   each tile pin strip, the rail touching each bank's halo); those rows are
@@ -89,18 +90,15 @@ Closed:
   the band (the one RTL change after the freeze, doc/plan.rst).
 - On the final top: all 136 scan chains shift (make scan-shift-top), no
   control output is unknown after reset (make four-state-top), and the
-  SLVT share is 3.5% (make check-vt-top).
+  SLVT share is 2.5% (make check-vt-top), on top-route-8's final database.
+
+- The top's sign-off (SIGNOFF PASS, runs/top_route_8.rst): setup, hold
+  and slew met at every corner in both modes after the last-violation stage
+  (buffers at the drivers of 14 band nets with slew misses, 64 hold cells,
+  routed incrementally). The record links and every other net across a
+  tile run on M6 and M7 (flow/top/read.tcl, nets across the tiles).
 
 Open (each in signoff/pending):
-- The top's hold at sign-off (runs/top_route_8.rst): -8.4 ps at FF on six
-  endpoints, three ring registers behind ring_in_data and three hops in
-  the band; setup is met at every corner. The threshold-voltage stage
-  changes no shape and cannot add delay.
-- Slew over the 320 ps limit on 27 band pins at SS (325 on top-route-7): long
-  band nets behind weak drivers into the coefficient registers, whose
-  placement estimates passed. The record links no longer miss: every net
-  across a tile is routed on M6 and M7 (flow/top/read.tcl, nets across the
-  tiles).
 - The global-route stage gives the M6 to M7 range to the record links
   alone; the ECO reroutes every net across a tile on it. The range at
   global route for all of them was run once on the same tree (no
@@ -109,12 +107,14 @@ Open (each in signoff/pending):
 - The ECO reroutes the whole top, since routing only the touched nets left
   893 markers on top-route-6 that did not clear; the clock nets that it
   does not touch keep their wires.
-- Flat timing across both levels (make flat-timing) on the final top:
-  setup -40.4 ps and hold -15.2 ps at SS in func on top-route-8;
-  the other corners and modes had not finished at this commit.
+- Flat timing across both levels (make flat-timing), run on top-route-8's
+  database before its last-violation stage: setup -40.4 ps at SS in func
+  (184 endpoints, the tex_data pins), +67.6 ps at TT; hold -18.0 ps at FF
+  in func (15 endpoints) and -11.5 to -15.9 ps at the other corners. Its run
+  on the final database was stopped to free the machine for sign-off.
 - The own clock-slew check (make clock-slew-top) on the final top: 91.5 ps
   at SS against the SDC's 90 ps at the east coefficient gate's subtree
-  root; 74.1 ps at TT and FF; sign-off's own clock checks pass.
+  root; 74.1 ps at TT and 74.0 ps at FF; sign-off's own clock checks pass.
 - The mutation checks pass their thresholds with survivors that
   doc/verification.rst argues one by one. Tile mutant 104 (a tile's
   `res_valid`) shows at no top port; the four-state bench checks it instead.
