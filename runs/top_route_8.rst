@@ -187,7 +187,8 @@ were removed (c72c1e8), and ``signoff run signoff/tcu_top.toml -j 10
 of 48,724 cells). ``make scan-shift-top`` passed (136 chains), ``make four-state-top``
 passed, and ``make clock-slew-top`` failed at 91.5 ps at SS at the east
 coefficient gate's subtree root, as before the stage (74.1 ps at TT, 74.0 ps at
-FF).
+FF). The top's views (LEF, Liberty at SS, TT and FF, a session each) were
+written on it with the commands of ``make views-top``.
 
 Next
 ----
@@ -199,4 +200,3 @@ Next
 * Flat timing on the final database (stopped for sign-off): the tex_data
   outputs (-40.4 ps at SS) and the hold paths that it reads worse than the
   tiles' views do.
-* The top's views (LEF and Liberty) written again from the final database.

@@ -79,8 +79,9 @@ Closed:
 - The top through detailed routing (no overflow, no markers), its ECO,
   threshold-voltage and last-violation stages and GDS, all from make
   (runs/top_route_8.rst). Its views (LEF, Liberty at SS, TT and FF, each in
-  a session of its own) were written by make on top-route-7's final
-  database and not yet again on top-route-8's.
+  a session of its own, from the constraints without the clock ports'
+  driving cell) were written again on top-route-8's final database with the
+  commands of `make views-top`.
 - Static IR drop at the top: 1.69% on VDD and 1.89% on VSS (top-route-8). The worst points
   of top-route-6 sat on single rails without vias (the first rail above
   each tile pin strip, the rail touching each bank's halo); those rows are
