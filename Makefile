@@ -1,7 +1,10 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
-THREADS ?= 6
+# Thread counts are pinned, since the placer, the router and the repairs give the same result
+# again only at the same count. The tile's stages take THREADS, the top's TOP_THREADS.
+THREADS ?= 8
+SIGNOFF_JOBS ?= 10
 RTL := $(sort $(wildcard rtl/*.sv))
 COMMON := $(wildcard flow/common/*.tcl)
 

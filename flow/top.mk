@@ -3,7 +3,7 @@
 TOP_BUILD ?= build/tcu_top
 TILE_STUB ?= build/tile_stub
 TILES ?= 16
-TOP_THREADS ?= 6
+TOP_THREADS ?= 12
 TOP_VTS ?= LVT SLVT
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC ?= constraints/tcu_top.func.sdc

@@ -4,9 +4,12 @@ set macros {}
 # FLOORPLAN
 set utilization 0.58
 set core_margin 1.08
-# The top stacks four tiles under a 57 um band and a 10 um channel, so a tile
-# 16.75 um wider than tall gives a square die.
-set width_over_height 16.75
+# The core is this many um wider than tall. The specification holds every
+# hardened outline within 1.2:1: a core 14.6 um wider than tall gives a tile of
+# about 98.3 x 83.7 um (1.17:1) at the starting utilization, whose pin edge
+# still takes the 97 um pin span, and the top's four columns and four rows
+# under the band still give a die within 1.03:1.
+set width_over_height 14.6
 
 # PINS
 set pin_span 97.0

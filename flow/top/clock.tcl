@@ -417,15 +417,21 @@ proc report_port_registers {} {
 # Sign-off allows 60 ps of clock slew at TT, and read 61.7 ps on 8 registers whose leaf buffer
 # drove a wide cluster. A clock buffer whose loads see more than limit ps at SS takes the next
 # stronger size. On a routed layout whose extraction is loaded, estimate is 0.
+# A clock gate counts as a driver too: on top-route-8 the east coefficient gate (ICGx5) drove the
+# root of its subtree, a BUFx16f about 60 um away, with 91.5 ps at SS at the root's input on the
+# extraction, against the SDC's 90 ps. The gates take the next size up to ICGx8DC, the library's
+# strongest gate with the same pins and function.
 proc strengthen_clock_drivers {limit {estimate 1}} {
     if {$estimate} { estimate_parasitics -placement }
-    set sizes {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set buffers {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
     set count 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
+        set sizes [expr {[string match ICG* [[$inst getMaster] getName]] ? $gates : $buffers}]
         set index [lsearch $sizes [[$inst getMaster] getName]]
         if {$index < 0 || $index == [llength $sizes] - 1} continue
         set worst 0.0
@@ -439,7 +445,7 @@ proc strengthen_clock_drivers {limit {estimate 1}} {
             incr count
         }
     }
-    puts "clock: $count clock buffers sized up for slew over $limit ps at SS"
+    puts "clock: $count clock buffers and gates sized up for slew over $limit ps at SS"
 }
 
 # The tree builder repairs long wires inside each tree, but not the wire from a clock gate to the

@@ -54,7 +54,9 @@ read_top_sdc
 set_propagated_clock [all_clocks]
 # Placement estimates of the leaves' wires fall short of the extracted ones (a leaf below bank 0
 # read 85.5 ps at SS on the routes of top-route-6's ECO stage), so the leaves are sized here
-# against 50 ps, and again in the ECO stage against 60 ps on the extraction.
+# against 50 ps, and again in the ECO stage against 60 ps on the extraction. A second pass takes
+# the clock gates whose subtree roots the first pass made larger.
+strengthen_clock_drivers 50
 strengthen_clock_drivers 50
 report_port_registers
 

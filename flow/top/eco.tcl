@@ -89,24 +89,13 @@ if {$removed} { report_step "realigned" }
 
 # The resizer's edits reach the global router through its database callbacks, which fail until
 # the router has a grid (a crash in addDirtyNet on the first cell swap), so the global route is
-# run again first, as in its own stage. Without overflow iterations here, the incremental route
-# after the repair was still working on the whole design's overflow after 65 minutes.
-# The global router takes a routed net's guides from its wires. The nets across the tiles lose
-# theirs first, so that it routes them again on the clock layer range (see global_route_top): kept,
-# the column buses' detours of top-route-8 came back unchanged through the whole reroute
-# (net1874: 513 um, 283 of them on M3, before and after).
+# run again first, as in its own stage. It takes each routed net's guides from its wires, so the
+# nets across the tiles keep the M6 to M7 routes that the global-route stage gave them (see
+# global_route_top); without overflow iterations here, the incremental route after the repair was
+# still working on the whole design's overflow after 65 minutes (top-route-5).
 set_top_routing_resources
 set crossing [tile_crossing_nets]
-foreach net $crossing {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco: wires taken off [llength $crossing] nets across the tiles"
 global_route_top $crossing -allow_congestion -resistance_aware -congestion_iterations 30
-
-# The router takes every net that the repair and the legalizer touch, and routes them again
-# incrementally. Started only after the repair, as first written, it missed the nets of the hold
-# buffers: on top-route-6 209 of them had no guide and no wire, detailed routing reported no
-# marker, and sign-off found them open.
 global_route -start_incremental
 
 # CLOCK LEAVES
@@ -186,20 +175,28 @@ puts "eco: wires taken off $emptied nets with fewer than two pins"
 puts [format "eco: %d cells new or resized, %d removed, %d nets to route again" [llength $changed] $removed [dict size $nets]]
 global_connect
 
-global_route_top [tile_crossing_nets] -end_incremental -congestion_report_file $reports/${step_out}_congestion.rpt
+global_route_top $crossing -end_incremental -congestion_report_file $reports/${step_out}_congestion.rpt
 
-# Routed around the old wires, 1,563 new or resized cells and 3,132 rerouted nets kept 2,136
-# markers (shorts mostly, on M2 to M4) from the 10th to the 21st iteration of the detailed router
-# (top-route-5). On top-route-6, with 509 new or resized cells and 859 rerouted nets, 893 markers
-# (shorts on M6 mostly, in the band) stayed from the third iteration on, and came back unchanged
-# when every net that they named had lost its wires and was routed again. Every net therefore
-# loses its wires and is routed again along the global routes, which the incremental route has
-# brought up to date; a whole detailed route took 28.6 minutes on top-route-5. What the reroute
-# changes on the long nets is taken up afterwards by threshold voltage alone (eco_vt.tcl).
-# The clock nets that the ECO did not touch keep their wires: rerouted with the rest on
-# top-route-7, they moved the column registers' clock so that hold from the tiles went from
-# +10.0 ps after repair to -18.1 ps. If the router leaves markers around them, they lose their
-# wires too and the top is routed again whole.
+# DETAILED ROUTE OF THE CHANGED NETS
+# Only the nets that lost their wires above are routed again; every other net keeps its wires.
+# Up to top-route-8 this stage took the wires off every net and routed the top again whole, since
+# the nets across the tiles had their detours from the global-route stage (top-route-8: setup at
+# the end of the flow -58.4 ps with those kept, +4.6 ps with all 6,862 rerouted), and since
+# top-route-6's incremental route, with 509 new or resized cells, kept 893 markers. The global-route
+# stage now routes those nets on M6 to M7 itself.
+# Two cases stop or spoil an incremental route on nets that the ECO did not touch, and each is
+# mended and recorded in the log: a pin without an access point (DRT-1231, seen on pix_data[451]'s
+# SE pin) takes its net's wires off; markers left after the route take the wires off every net that
+# they name, and the router runs again. Should markers stay after three such rounds, every wire but
+# the untouched clock nets' is taken off and the top is routed again whole, as before.
+proc count_markers {block} {
+    set markers 0
+    foreach category [$block getMarkerCategories] {
+        foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
+        incr markers [llength [$category getMarkers]]
+    }
+    return $markers
+}
 proc clear_wires {block keep} {
     set cleared 0
     foreach net [$block getNets] {
@@ -210,45 +207,61 @@ proc clear_wires {block keep} {
     }
     return $cleared
 }
-set kept_clocks {}
-if {![info exists ::env(ECO_KEEP_CLOCKS)] || $::env(ECO_KEEP_CLOCKS)} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && ![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
-            dict set kept_clocks [$net getName] 1
+# Nets named by the detailed router's marker report
+proc marker_nets {block report} {
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $name $net }
         }
     }
+    close $file
+    return $nets
 }
-puts "eco: wires taken off [clear_wires $block $kept_clocks] routed nets, [dict size $kept_clocks] untouched clock nets keep theirs"
-
-# Detailed routing of a routed database stopped on the first try with DRT-1231 (no access point
-# for pix_data[451]'s SE pin), on a net that the repair had not touched. The net of each such pin
-# loses its wires too, and the router starts again.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set rounds 0
+set whole 0
 for {set attempt 1} {1} {incr attempt} {
+    if {$attempt > 12} { error "eco: detailed route did not settle in 12 attempts" }
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1} message]
     set log [utl::teeStringEnd]
-    if {!$failed} {
-        set markers 0
-        foreach category [$block getMarkerCategories] {
-            foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
-            incr markers [llength [$category getMarkers]]
+    if {$failed} {
+        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+        if {![llength $pins]} { error "eco: detailed route failed: $message" }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "eco: $pin had no access point, wires taken off [$net getName]"
         }
-        if {!$markers || ![dict size $kept_clocks]} break
-        puts "eco: $markers markers around the kept clock wires, wires taken off [clear_wires $block {}] nets"
-        set kept_clocks {}
         continue
     }
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 5 || ![llength $pins]} { error "eco: detailed route failed: $message" }
-    foreach {line pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        puts "eco: $pin had no access point, wires taken off [$net getName]"
+    set markers [count_markers $block]
+    if {!$markers} break
+    if {$whole} { error "eco: $markers markers after routing the top again whole" }
+    if {$rounds < 3} {
+        incr rounds
+        set named [marker_nets $block $reports/${step_out}.drc.rpt]
+        dict for {name net} $named {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "eco: $markers markers, round $rounds: wires taken off the [dict size $named] nets that they name"
+        continue
     }
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
+            dict set kept [$net getName] 1
+        }
+    }
+    puts "eco: $markers markers after $rounds rounds, wires taken off [clear_wires $block $kept] nets, the top is routed again whole"
+    set whole 1
 }
 check_antennas -report_file $reports/${step_out}.antenna.rpt
 

@@ -16,7 +16,13 @@ set_top_routing_resources
 # coefficient net took 740.6 ps to its last tile and setup read -320.1 ps at SS after detailed
 # routing. Resistance-aware routing keeps long nets on the upper layers: on the same tree, setup on
 # global routes went to -118.9 ps before repair, and the wire demand fell from 2.93 to 2.52 M.
-global_route_top [record_links] -congestion_report_file $reports/${step_out}_congestion.rpt -allow_congestion -verbose \
+# Every net with pins on both sides of a tile, the record links among them, takes the M6 to M7
+# range (see global_route_top in read.tcl).
+set crossing [tile_crossing_nets]
+foreach net [record_links] {
+    if {$net ni $crossing} { lappend crossing $net }
+}
+global_route_top $crossing -congestion_report_file $reports/${step_out}_congestion.rpt -allow_congestion -verbose \
     -resistance_aware -congestion_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
 
 # No timing repair here. On global-route parasitics every repeater that repair sets has the router

@@ -166,7 +166,13 @@ proc set_top_routing_resources {} {
 # sides of a tile (tile_crossing_nets, 6,862 nets) again on the range, which took setup at the end
 # of the flow from -58.4 ps to +4.6 ps at SS on the same routed database. With the range at global
 # route as well, on the same tree, that route ended with no overflow, 1.44 M um of wire against
-# 1.59 M, M7 at 36.9% and M3 at 9.1%, and setup -20.5 ps on its routes against -60.9 ps.
+# 1.59 M, M7 at 36.9% and M3 at 9.1%, and setup -20.5 ps on its routes against -60.9 ps. So the
+# global-route stage gives the range to every net across a tile, and the ECO stage keeps their
+# wires and routes again only the nets that it changes.
+# Why as clock nets: FastRoute's set_routing_layers has one range for signals and one for clocks,
+# and no per-net range; a net keeps the clock range only while its type is CLOCK, and it counts as
+# a clock net for nothing else in the global route. Their type is set back to SIGNAL before any
+# timing, repair or detailed routing, which therefore see them as the signal nets that they are.
 proc record_links {} {
     set links {}
     foreach net [[ord::get_db_block] getNets] {
