@@ -265,3 +265,4 @@ include flow/four_state.mk
 include flow/scan_shift.mk
 include flow/flat.mk
 include flow/signoff.mk
+include flow/handoff.mk

@@ -1,75 +1,337 @@
 Integration notes
 =================
 
-These notes are for the shader-engine integration of ``tcu_top``. The block
-is hardened as one macro with sixteen ``tcu_tile`` instances and two
-``fakeram7_64x256`` banks inside, and it is placed 48 times, once per
-texture pipe.
+``tcu_top`` is hardened as one macro that holds sixteen ``tcu_tile``
+instances, two ``fakeram7_64x256`` coefficient banks and the control band.
+The shader engine places it 48 times, once per texture pipe.
+
+Every figure names the run that made it. The top's come from top-route-8 and
+its sign-off run, the tile's from tile-route-4 and the tile's sign-off run on
+that database. The clean build for release 1.0 changes both outlines (tile
+98.388 x 83.700 um, top 460.08 x 449.55 um), so the figures marked
+top-route-8 or tile-route-4 below are replaced by the clean build's once it
+is signed off.
+
+Outline and pins
+----------------
+
+==========  ==========  ==========  =============  ============  ==============================
+Level       Width       Height      Area           Run           Clean build
+==========  ==========  ==========  =============  ============  ==============================
+tcu_top     464.400 um  445.230 um  206,764.8 um2  top-route-8   460.08 x 449.55 um
+tcu_tile    99.630 um   82.620 um   8,231.4 um2    tile-route-4  98.388 x 83.700 um
+==========  ==========  ==========  =============  ============  ==============================
+
+Signal pins are 0.4 um deep at the die edge, one shape each, at the width
+of their layer's wire. On the west and east edges the pins alternate
+between M4 and M6 in the order below, from south to north. The positions
+are those of the top-route-8 abstract, measured from the die's south-west
+corner.
+
+=====  ======  ===========================================================  =====================
+Edge   Layers  Ports, in order along the edge                               Span (top-route-8)
+=====  ======  ===========================================================  =====================
+west   M4, M6  ``in_data[0]`` to ``in_data[255]``, ``in_last``,             y 389.100 to 444.156
+               ``in_first``, ``in_ready``, ``in_valid``, ``rst_n``,
+               ``clk``, ``ring_in_data[0]`` to ``[43]``,
+               ``ring_in_valid``, ``ring_rst_n``, ``ring_clk``
+east   M4, M6  ``tex_data[0]`` to ``tex_data[479]``, ``tex_valid``,         y 366.300 to 404.172
+               ``tex_credit``, ``ring_out_data[0]`` to ``[43]``,
+               ``ring_out_valid``
+north  M5      ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``,          x 22.860 to 411.372
+               west of the keep-out
+south  M5      ``scan_in[135:8]`` and ``scan_out[135:8]``, each tile's      x 16.860 to 447.372
+               eight chains under its own column
+=====  ======  ===========================================================  =====================
+
+``VDD`` and ``VSS`` are the M9 straps (see Power grid). The tile is not
+placed by the engine, but its views are handed off for hierarchical timing.
+Its 564 signal pins, ``clk`` among them, lie on its north edge on M5 over the western 97 um, with
+``clk`` at x = 49.836 um, and its supply pins are 15 M6 straps per net
+(tile-route-4).
+
+Clocks
+------
+
+=============  =====  ==========  ==================  =================
+Clock          Mode   Period      Setup uncertainty   Hold uncertainty
+=============  =====  ==========  ==================  =================
+``clk``        func   943 ps      28 ps               8 ps
+``ring_clk``   func   4,000 ps    100 ps              100 ps
+both           shift  10,000 ps   as in func          as in func
+=============  =====  ==========  ==================  =================
+
+The clock-tree transition limit is 90 ps at every clock pin in both modes.
+
+The table below gives the insertion delay at each corner. The mean arrival
+and the skew are those of the unit's port registers in the top-route-8
+sign-off, with the SDC's ``BUFx4_ASAP7_75t_L`` driving the clock port. The
+Liberty figures are the views' ``min_clock_tree_path`` and
+``max_clock_tree_path`` for a rising edge, which the views write without a
+driving cell on the clock ports.
+
+======  ============  ==========  =================  ============  =================
+Corner  ``clk`` mean  Port skew   ``clk`` Liberty    ``ring_clk``  ``ring_clk``
+        arrival                   min / max          mean arrival  Liberty min / max
+======  ============  ==========  =================  ============  =================
+SS      604.3 ps      28.9 ps     315.5 / 640.6 ps   182.6 ps      132.5 / 160.6 ps
+TT      459.8 ps      21.4 ps     245.9 / 484.0 ps   134.7 ps      102.6 / 123.0 ps
+FF      378.8 ps      22.8 ps     207.3 / 403.6 ps   108.1 ps      85.4 / 101.0 ps
+======  ============  ==========  =================  ============  =================
+
+The views are written at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+(0.77 V, 0 C). The engine should balance its own tree so that its registers
+on the unit's interfaces see ``clk`` at the mean arrival above. The port
+budgets below count from that arrival.
+
+``clk`` and ``ring_clk`` are asynchronous and must be declared so in the
+engine's constraints. No port path is timed between them, because the ring
+ports, ``scan_in[7]`` and ``scan_out[7]`` are on ``ring_clk`` and every other
+timed port is on ``clk``. Inside the unit four signals cross between the clocks
+(both resets into their own domain, the commit request into ``clk`` and the
+acknowledgement into ``ring_clk``), each through a two-flop synchronizer. The
+shadow matrix is read by the core only while the synchronized request is
+high. Each crossing is bounded to 943 ps with clock latency ignored and has
+no hold check.
+
+Resets
+------
+
+Both resets are active low, asynchronous at the pins and synchronized
+inside. Each reset pin is bounded to 943 ps to its synchronizer's first
+stage. They may be asserted and released at any time against the clocks,
+with the minimum lengths of the interface note (Cofferdam-TCU interface,
+Resets):
+
+==================  ======================  ============================
+Reset               Minimum length          Clocks that must run
+==================  ======================  ============================
+``rst_n``           8 ``clk`` cycles        ``clk``
+``ring_rst_n``      8 ``ring_clk`` cycles   ``ring_clk`` and ``clk``
+both                8 cycles of each clock  both, in any order
+==================  ======================  ============================
+
+The texture address unit must be reset with ``rst_n``, because the credit
+count returns to 64 only then. The ring master must be reset with
+``ring_rst_n``, because ring beats near the ring reset are dropped.
+
+Port budgets
+------------
+
+Every budget is an input or output delay against the mean clock arrival at
+the unit's port registers, not against the clock pin. An input delay of
+380 ps lets the engine's launching register and wires take 380 ps after the
+edge as the unit's port registers see it. An output delay of 425 ps leaves
+the engine 425 ps to its capturing register. The minimum delays are 0 ps throughout.
+
+===========================================  ============  ============  ==============
+Ports                                        Clock         func          shift
+===========================================  ============  ============  ==============
+``in_valid``, ``in_first``, ``in_last``,      ``clk``       380 ps        4,000 ps
+``in_data`` (in), ``in_ready`` (out)
+``tex_credit`` (in), ``tex_valid``,          ``clk``       425 ps        4,000 ps
+``tex_data`` (out)
+``ring_in_*`` (in), ``ring_out_*`` (out)     ``ring_clk``  2,000 ps      4,000 ps
+``scan_en``, ``scan_in``, ``scan_out``       ``clk``       377.2 ps      4,000 ps
+other than bit 7
+``scan_in[7]``, ``scan_out[7]``              ``ring_clk``  1,600 ps      4,000 ps
+``rst_n``, ``ring_rst_n``                    own clock     943 ps bound  943 ps bound
+===========================================  ============  ============  ==============
+
+The scan budgets and all of shift mode are 40% of the clock's period. Every
+input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. Every
+output is driven by a register and every input is captured by one. The
+credit rule, the texture address unit's 64 beats and the latency of 40
+cycles are those of the Cofferdam-TCU interface note (Credits, Quad
+timing). The SDCs
+take the reference from the sign-off package's ``at_mean_arrival``
+(``source /opt/signoff/sdc.tcl``). An engine flow without that package must
+give each delay the same reference with its own procedure or with the mean
+arrivals of the clocks table.
+
+Keep-out
+--------
+
+A 40 x 40 um keep-out at the northeast corner is left for the shader
+engine's thermal sensor. On top-route-8 it runs from (424.400, 405.230) um to
+the die's corner. In the top-route-8 GDS it holds no cell and no shape on
+M1 to M7 or their vias. Only the M8 and M9 supply straps and the V8 cuts
+between them cross it. No pin lies in it, as the east pins end at
+y = 404.172 um and the north pins at x = 411.372 um. The GDS also carries
+the keep-out's placement blockage as one 40 x 40 um shape on layer 31/0,
+which is no layer of the kit's map.
+
+The LEF obstructs the whole outline on M1 to M9, keep-out included, as the
+rest of the die is routed on M1 to M7 and carries the grid on M8 and M9.
+A tool reading the LEF will therefore place nothing in the keep-out (see
+Known limitations).
+
+Power grid
+----------
+
+==========  ==========  ==========  ===========================================
+Layer       Width       Pitch       Extent
+==========  ==========  ==========  ===========================================
+M1, M2      rails       0.54 um     band and channels, on the cell rows
+M5          0.12 um     5.4 um      band and channels
+M6          0.288 um    5.4 um      band and channels
+M7          0.544 um    10.8 um     whole die except the keep-out, over tiles
+M8          1.6 um      10.8 um     whole die, horizontal
+M9          1.6 um      10.8 um     whole die, vertical
+==========  ==========  ==========  ===========================================
+
+The supply pins are the M9 straps, 43 per net over the full die height, with
+``VDD`` centred at x = 8.64 + 10.8k um and ``VSS`` at x = 3.24 + 10.8k um
+(top-route-8). The tiles take their supply from M7 onto their M6 straps and
+the banks from M5 onto their M4 straps.
+
+The unit is fed from bumps on a 50 um grid with 16 um pads, ``VDD`` at
+(25 + 50i, 25 + 50j) um and ``VSS`` at (50 + 50i, 50 + 50j) um. Every M9
+strap of the bump's net that passes under its pad takes a feed point at the
+pad's centre line. On the top-route-8 floorplan that gives 126 points on
+``VDD`` and 112 on ``VSS``. ``make bumps-top`` writes them again for another
+floorplan.
+
+The static drop limit of 3% of the supply is shared, 0.75% inside a tile and
+2.25% at the top, because the two drops add.
+
+=========  ==========  ==================  ==================  ====================================
+Level      Budget      ``VDD``             ``VSS``             Run
+=========  ==========  ==================  ==================  ====================================
+tcu_tile   0.75%       0.28% (1.97 mV)     0.31% (2.15 mV)     tile sign-off on tile-route-4
+tcu_top    2.25%       1.69% (11.9 mV)     1.89% (13.2 mV)     top-route-8 sign-off
+=========  ==========  ==================  ==================  ====================================
+
+Both are static analyses with ideal supplies at the feed points (the tile at
+its 15 M6 straps per net). The sum of the two worst drops, 2.20% on ``VSS``,
+stays within the 3%.
+
+Scan
+----
+
+There are 136 chains with their own ``scan_in`` and ``scan_out`` bits. Shift
+runs with ``scan_en`` high and both clocks at 10 ns. ``scan_en`` is also the
+test enable of every clock gate. It is a static mode signal, held low in
+functional mode and high during shift, and the SDCs hold it at 0 and 1.
+The tiles' chain outputs (``scan_out[135:8]``) are held low while
+``scan_en`` is low.
+
+==============  ====================  ============  ======  =======
+Bits            Chains                Clock         Flops   Inverts
+==============  ====================  ============  ======  =======
+0, 1, 3, 5      top core chains       ``clk``       741     yes
+2, 4, 6         top core chains       ``clk``       742     no
+7               ring node             ``ring_clk``  579     yes
+8 + 8k + j      chain j of tile k     ``clk``       514     no
+==============  ====================  ============  ======  =======
+
+ASAP7 scan flops have only an inverted output, so a chain with an odd number
+of inversions returns the complement of what was shifted in. The lengths and
+polarities are those of ``make scan-shift-top`` on the top-route-8 final
+netlist, which shifted a pattern through all 136 chains.
+
+Coefficient banks
+-----------------
+
+The banks are ``fakeram7_64x256`` from the kit, which has a typical Liberty
+view only and no layout. We take that view at every corner with a 10%
+derate (0.90 early, 1.10 late) in the SDCs, and sign-off counts each bank as
+4 mW. Every figure that rests on the banks is therefore an estimate: the
+top's slack on the bank paths at SS and FF, and the banks' part of the
+power. In the top's GDS each bank is an empty cell of that name,
+placed R0 and MY, which must be filled with the real memory's layout at
+integration.
+
+Power
+-----
+
+Power on the bench workload (3,505.1 ns, ``func``, TT), from the
+top-route-8 sign-off. Activity comes from a simulation without cell delays,
+so glitch power is left out.
+
+=========================================  ============  =============
+Part                                       One unit      48 units
+=========================================  ============  =============
+Total                                      241.0 mW      11.57 W
+Tiles and banks (banks at 4 mW each)       211.4 mW      10.15 W
+Top's own cells                            29.6 mW       1.42 W
+of which clock network                     5.2 mW        0.25 W
+of which registers                         6.0 mW        0.29 W
+of which combinational cells               18.5 mW       0.89 W
+=========================================  ============  =============
+
+The tile alone draws 12.34 mW on the same workload at TT in its own sign-off
+run on tile-route-4.
 
 Hand-off views
 --------------
 
-=====================================  ===============================================
-View                                   Built by
-=====================================  ===============================================
-GDS of the top, tiles merged           ``make final-top``
-LEF of the top and of the tile         ``make views-top``, ``make views-tile``
-Liberty at SS, TT and FF               ``make views-top``, ``make views-tile``, each
-                                       corner written in a session of its own
-Netlists (top and tile)                ``make views-top``, ``make views-tile``
-SPEF by corner                         the sign-off run, under ``build/signoff``
-SDC by mode                            ``constraints/tcu_top.func.sdc``,
-                                       ``constraints/tcu_top.shift.sdc``
-=====================================  ===============================================
+``make handoff`` collects the views of both levels into ``build/handoff``
+from the final databases and the views targets' files, checks them and
+writes ``MANIFEST.txt``. The manifest lists every file with its level,
+corner or mode, the run and commit that made it and its sha256. The target
+fails on any missing input and needs the run names and commits of both
+builds:
 
-Until the top is routed, only the tile's views are built. The README says
-which views the current commit gives.
+``make handoff HANDOFF_TILE_RUN=... HANDOFF_TILE_COMMIT=... HANDOFF_TOP_RUN=... HANDOFF_TOP_COMMIT=...``
 
-Clocks and resets
+==================================  =====================================  ===================================
+Files                               Content                                Made by
+==================================  =====================================  ===================================
+``gds/tcu_top.gds``                 top, tiles merged, banks empty         ``make final-top``
+``gds/tcu_tile.gds``                tile                                   ``make final-tile``
+``lef/tcu_top.lef``, ``tcu_tile``   abstracts                              ``make views-top``, ``views-tile``
+``lib/<level>_SS``, ``_TT``,        Liberty, a session for each corner     ``make views-top``, ``views-tile``
+``_FF.lib``
+``verilog/<level>.v``               netlist without supply pins or         ``make final-top``, ``views-tile``
+                                    physical cells
+``verilog/<level>.pg.v``            netlist with supply pins and every     ``make handoff``
+                                    cell, as LVS takes it
+``spef/<level>_SS``, ``_TT``,       parasitics                             ``make final-top``,
+``_FF.spef``                                                               ``make final-tile``, then
+                                                                           ``make handoff``
+``constraints/<level>.func.sdc``,   constraints by mode                    the repository
+``.shift.sdc``
+==================================  =====================================  ===================================
+
+The kit has one extraction rule set, so each level has one extraction,
+written by its final stage, and the SS, TT and FF files are the same. Their
+``*DIVIDER`` is set to ``|``, because the top's flat names include a ``/``
+(``g_tile[1].u_record/net32705``) that a reader would take for hierarchy.
+
+Before the manifest is written the target checks that:
+
+* every signal pin of the LEF is that of the final DEF and lies on the edge
+  and layer of the pin table above, that each supply pin carries straps across
+  the die and that the keep-out is obstructed on M1 to M7
+  (``scripts/check_handoff_lef.py``);
+* every Liberty view has the LEF's pins, the top's GDS holds sixteen tiles
+  with the tile's own layout and two bank cells, and each SPEF carries its
+  level's name;
+* each level's sign-off report passed on the same final database, and the
+  top's read the tile's handed-off LEF, Liberty and GDS.
+
+``make test-handoff`` shows each check failing on the bad inputs in
+``tests/cases``. ``make views-commit`` copies both levels' LEF and Liberty
+into ``views/`` for the repository.
+
+Known limitations
 -----------------
 
-* ``clk`` (943 ps) and ``ring_clk`` (4 ns) are asynchronous. Both enter on
-  the west edge.
-* ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins and are
-  synchronized inside. ``rst_n`` must be held low for at least 8 ``clk``
-  cycles, and ``ring_rst_n`` for at least 8 ``ring_clk`` cycles with ``clk``
-  running.
-* The texture address unit must be reset with ``rst_n``, because the credit
-  count returns to 64 only then. The ring master must be reset with
-  ``ring_rst_n``, because beats near the ring reset are dropped.
-
-Interfaces
-----------
-
-=====================  ==========  ===========================================
-Interface              Edge        Budget in ``func``
-=====================  ==========  ===========================================
-``in_*``               west        380 ps input and output delay
-``tex_*``              east        425 ps input and output delay
-``ring_*``             west, east  2.0 ns input and output delay
-``scan_*``             south       40% of the clock's period
-=====================  ==========  ===========================================
-
-Budgets count from the mean clock arrival at the block's port registers.
-Every output is driven by a register and every input is captured by one.
-The texture address unit returns one credit in each cycle of ``tex_credit``
-and must hold 64 beats. A quad's two output beats leave in consecutive
-cycles, 40 cycles after its first input beat.
-
-Physical
---------
-
-* A 40 x 40 um keep-out at the northeast corner is left free of cells and
-  of routing up to M7 for the shader engine's thermal sensor. M8 and M9 power
-  may cross it.
-* The block routes signals on M1 to M7 and takes power on M8 and M9. The
-  grid is fed at points along the M9 straps under each bump pad, with the
-  pattern given in the specification's floorplan section.
-* Scan: eight chains at the top (bit 7 on ``ring_clk``) and eight per tile,
-  on ``scan_in`` and ``scan_out``. ASAP7 scan flops have only an inverted
-  output, so a chain may invert. The tiles' chains (``scan_out[135:8]``) are
-  held low while ``scan_en`` is low, so they are quiet in functional mode.
-  ``make scan-shift-top`` shifts a pattern through every chain of the final
-  netlist and gives each chain's length and inversion.
-* The clock-tree transition limit is 90 ps at every clock pin, in both modes
-  and at every corner (``make clock-slew-top``).
+* The outline, pin, clock, drop and power figures are those of top-route-8
+  and tile-route-4, until the clean build is signed off.
+* The banks have a typical view only and no layout (Coefficient banks).
+* The SPEF has no RC corners, because the kit has one rule set.
+* Flat timing across both levels is open. On top-route-8 before its
+  last-violation stage it read setup -40.4 ps at SS in ``func`` (184
+  endpoints, the ``tex_data`` pins) and hold -18.0 ps at FF, where sign-off
+  on the tiles' views meets both. It has not been run on the final database.
+* The own clock-slew check reads 91.5 ps at SS against the SDCs' 90 ps at
+  one clock gate's subtree root on top-route-8 (74.1 ps at TT, 74.0 ps at
+  FF). Sign-off's clock-pin limit of 60 ps at TT is met with 46.75 ps.
+* The SDCs need the sign-off package's ``at_mean_arrival`` (Port budgets).
+* The LEF obstructs the keep-out on M1 to M7 like the rest of the outline, so
+  the sensor can only be placed there if the engine's flow allows it to
+  overlap the unit.
+* The M8 straps appear in the supply pins only where they meet the die's
+  edge, and the engine connects on M9.
