@@ -8,8 +8,9 @@ TOP_VTS ?= LVT SLVT
 TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
 TOP_SDC ?= constraints/tcu_top.func.sdc
 TOP_FENCES ?= 1
-# Channels stay under the 12 um limit after the tile pitch is rounded up to its grid.
-TOP_CHANNEL ?= 11.8
+# Channels stay under the 12 um limit after the tile pitch is rounded up to its grid: with the
+# tile of 98.388 x 83.700 um, 11.8 um came out at 12.204 um between the columns.
+TOP_CHANNEL ?= 11.7
 # With the column fences and the tile's pins over 97 um the placer diverged at its default phi
 # (GPL-0307).
 TOP_GPL_ARGS ?= -max_phi_coef 1.03

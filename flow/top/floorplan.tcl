@@ -16,9 +16,7 @@ set tiles $::env(TILES)
 set channel [expr {[info exists ::env(TOP_CHANNEL)] ? $::env(TOP_CHANNEL) : 10.0}]
 set band_height 57.0
 set west_margin 15.0
-# The east margin is 14.5 um, so that the die stays within the 207,000 um2 of the RTL freeze
-# with the tile of 98.388 x 83.700 um (460.08 x 449.55 um, 206,829 um2).
-set east_margin 14.5
+set east_margin 15.0
 set south_margin 10.0
 set core_margin 0.54
 set keepout 40.0
