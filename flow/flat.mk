@@ -1,12 +1,16 @@
 # FLAT TIMING
 # The top's final netlist with the tile's own netlist under its 16 instances,
 # one session for each corner and mode. The inputs are read as they stand and
-# are never made from here. {corner} in a SPEF path is replaced by SS, TT or FF.
+# are never made from here. {corner} in a SPEF or Liberty path is replaced by
+# SS, TT or FF. The tile's LEF and Liberty serve only the session that sets
+# the port budgets at the top.
 FLAT_OUT ?= build/flat_timing
 FLAT_TOP_NETLIST ?= build/tcu_top/6_final.v
 FLAT_TOP_SPEF ?= build/tcu_top/6_final.spef
 FLAT_TILE_NETLIST ?= build/tcu_tile/tcu_tile.v
 FLAT_TILE_SPEF ?= build/tcu_tile/6_final.spef
+FLAT_TILE_LIB ?= build/tcu_tile/tcu_tile_{corner}.lib
+FLAT_TILE_LEF ?= build/tcu_tile/tcu_tile.lef
 FLAT_CORNERS ?= SS TT FF
 FLAT_MODES ?= func shift
 FLAT_FAIL_ON_NEGATIVE ?= 1
@@ -21,10 +25,10 @@ FLAT_SCRATCH ?= build/flat_timing_dev
 
 FLAT_TIMING = python3 scripts/flat_timing.py --threads $(FLAT_THREADS) \
 	--top-netlist $(FLAT_TOP_NETLIST) --top-spef '$(FLAT_TOP_SPEF)' --tile-netlist $(FLAT_TILE_NETLIST) \
-	--unannotated-limit $(FLAT_UNANNOTATED_LIMIT) \
+	--tile-views '$(FLAT_TILE_LIB)' --tile-lef $(FLAT_TILE_LEF) --unannotated-limit $(FLAT_UNANNOTATED_LIMIT) \
 	$(if $(FLAT_ESTIMATE_ODB),--estimate-top $(FLAT_ESTIMATE_ODB) --tile-lib $(FLAT_ESTIMATE_TILE_LIB) --scratch $(FLAT_SCRATCH))
 
-.PHONY: flat-timing test-flat-timing clock-slew-tile clock-slew-top test-clock-slew
+.PHONY: flat-timing test-flat-timing test-flat-budgets clock-slew-tile clock-slew-top test-clock-slew
 
 flat-timing:
 	$(FLAT_TIMING) --tile-spef '$(FLAT_TILE_SPEF)' --corners $(FLAT_CORNERS) --modes $(FLAT_MODES) --out $(FLAT_OUT) \
@@ -46,6 +50,43 @@ test-flat-timing:
 	    echo "flat timing failed with tile SPEF $$spef for another reason"; tail -5 $(FLAT_TEST_OUT)/case.log; exit 1; \
 	  fi; \
 	  echo "flat timing fails with tile SPEF $$spef: $$(grep -m1 '^FAIL' $(FLAT_TEST_OUT)/case.log | cut -c1-120)"; \
+	done
+
+# The budgets case has two port registers late on a delay chain and two small
+# tiles early on the root. Read in the flat session, its SDC counts the budgets
+# from a tile's register, and the top session counts them from a port
+# register. A budget that counts from a tile's clock pin or from the ideal
+# edge must fail the load.
+BUDGET_CASE := tests/cases/flat_budgets
+BUDGET_OUT := $(FLAT_OUT)/test_budgets
+BUDGET_TIMING = python3 scripts/flat_timing.py --threads 1 --tiles 2 --corners FF --modes func --allow-negative \
+	--top-netlist $(BUDGET_CASE)/tcu_top.v --top-spef $(BUDGET_CASE)/tcu_top.spef --tile-netlist $(BUDGET_CASE)/tcu_tile.v \
+	--tile-spef tests/cases/tcu_tile.unannotated.spef --tile-views '$(BUDGET_CASE)/tcu_tile_{corner}.lib' \
+	--tile-lef $(BUDGET_CASE)/tcu_tile.lef --unannotated-limit 100
+
+test-flat-budgets:
+	@mkdir -p $(BUDGET_OUT)
+	@CASE=$(BUDGET_CASE) SDC=$(BUDGET_CASE)/tcu_top.func.sdc sta -no_init -no_splash -exit $(BUDGET_CASE)/ports.tcl \
+	  > $(BUDGET_OUT)/direct.log 2>&1 || { echo "direct session failed"; tail -5 $(BUDGET_OUT)/direct.log; exit 1; }
+	@grep -q '^ports: budgets of clk count from g_tile_0/stage_0/CLK$$' $(BUDGET_OUT)/direct.log || \
+	  { echo "the direct session did not count from a tile's register"; grep '^ports' $(BUDGET_OUT)/direct.log; exit 1; }
+	@$(BUDGET_TIMING) --sdc '$(BUDGET_CASE)/tcu_top.{mode}.sdc' --out $(BUDGET_OUT)/top > $(BUDGET_OUT)/top.log 2>&1 || \
+	  { echo "flat timing failed on the budgets case"; tail -8 $(BUDGET_OUT)/top.log; exit 1; }
+	@grep -q '^port budgets of clk count from beat_q/CLK$$' $(BUDGET_OUT)/top/func_FF.rpt || \
+	  { echo "flat timing did not count from the port register"; grep '^port budgets' $(BUDGET_OUT)/top/func_FF.rpt; exit 1; }
+	@CASE=$(BUDGET_CASE) SDC=$(BUDGET_OUT)/top/func_FF.budgets.sdc sta -no_init -no_splash -exit $(BUDGET_CASE)/ports.tcl \
+	  > $(BUDGET_OUT)/top_ports.log 2>&1 || { echo "port slacks failed"; tail -5 $(BUDGET_OUT)/top_ports.log; exit 1; }
+	@echo "SDC read in the flat session: $$(grep '^ports: budgets' $(BUDGET_OUT)/direct.log | cut -c8-), $$(grep '^ports: tex' $(BUDGET_OUT)/direct.log | cut -c8-)"
+	@echo "budgets set at the top:       $$(grep '^port budgets' $(BUDGET_OUT)/top/func_FF.rpt), $$(grep '^ports: tex' $(BUDGET_OUT)/top_ports.log | cut -c8-)"
+	@for case in "tile_pin:which is not a register clock pin of the top" "ideal_edge:port delay without a reference pin"; do \
+	  sdc=$${case%%:*}; \
+	  if $(BUDGET_TIMING) --sdc "$(BUDGET_CASE)/$$sdc.{mode}.sdc" --out $(BUDGET_OUT)/$$sdc > $(BUDGET_OUT)/case.log 2>&1; then \
+	    echo "flat timing passed with budgets from $$sdc"; exit 1; \
+	  fi; \
+	  if ! grep -qF "$${case#*:}" $(BUDGET_OUT)/case.log; then \
+	    echo "flat timing failed with budgets from $$sdc for another reason"; tail -5 $(BUDGET_OUT)/case.log; exit 1; \
+	  fi; \
+	  echo "flat timing fails with budgets from $$sdc: $$(grep -m1 -o 'Error: .*' $(BUDGET_OUT)/case.log | cut -c1-120)"; \
 	done
 
 # CLOCK SLEW

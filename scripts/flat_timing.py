@@ -23,6 +23,9 @@ parser.add_argument("--top-spef", default="build/tcu_top/6_final.{corner}.spef",
                     help="{corner} is replaced by SS, TT or FF")
 parser.add_argument("--tile-spef", default="build/tcu_tile/6_final.spef")
 parser.add_argument("--sdc", default="constraints/tcu_top.{mode}.sdc")
+parser.add_argument("--tile-views", default="build/tcu_tile/tcu_tile_{corner}.lib",
+                    help="the tile's Liberty for the budgets session, {corner} is replaced")
+parser.add_argument("--tile-lef", default="build/tcu_tile/tcu_tile.lef")
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--tiles", type=int, default=16)
@@ -97,17 +100,35 @@ for corner in args.corners:
             "TOP_SPEF": args.top_spef.format(corner=corner),
             "TILE_SPEF": args.tile_spef.format(corner=corner),
             "SDC": args.sdc.format(mode=mode),
+            "TILE_LIB": args.tile_views.format(corner=corner),
+            "TILE_LEF": args.tile_lef,
         }
         missing = [f"{key} {path}" for key, path in inputs.items() if not Path(path).is_file()]
         if missing:
             failures.append(f"{name}: missing {', '.join(missing)}")
             results.append({"corner": corner, "mode": mode, "state": "missing input"})
             continue
+        budgets = out / f"{name}.budgets.sdc"
+        budgets.unlink(missing_ok=True)
         environment = {**inputs, "CORNER": corner, "MODE": mode, "TILES": str(args.tiles),
-                       "TOP_PARASITICS": top_kind, "REPORT": str(out / f"{name}.rpt")}
+                       "TOP_PARASITICS": top_kind, "REPORT": str(out / f"{name}.rpt"), "BUDGETS": str(budgets)}
+
+        # port budgets, set at the top alone
+        log = out / f"{name}.budgets.log"
+        command = ["openroad", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+                   str(SCRIPTS / "flat_timing.tcl")]
+        code, seconds, memory = run(command, {**environment, "SESSION": "budgets"}, log)
+        if code or not budgets.is_file():
+            failures.append(f"{name}: budgets session exited {code} and wrote {'' if budgets.is_file() else 'no '}"
+                            f"constraints, see {log}\n{tail(log)}")
+            results.append({"corner": corner, "mode": mode, "state": "no budgets"})
+            continue
+        budget_seconds = seconds
+
         log = out / f"{name}.log"
         command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(SCRIPTS / "flat_timing.tcl")]
-        code, seconds, memory = run(command, environment, log)
+        code, seconds, memory = run(command, {**environment, "SESSION": "flat"}, log)
+        seconds += budget_seconds
         lines = [match for line in log.read_text(errors="replace").splitlines() if (match := SUMMARY.match(line))]
         if code or len(lines) != 1:
             failures.append(f"{name}: session exited {code} with {len(lines)} summary lines, see {log}\n{tail(log)}")

@@ -7,6 +7,34 @@ set started [clock milliseconds]
 
 proc elapsed {} { return [format %.0f [expr {([clock milliseconds] - $::started) / 1000.0}]] }
 
+# PORT BUDGETS AT THE TOP
+# The SDC counts its port budgets from the mean clock arrival at the registers that the session
+# sees, and the sign-off sees the top with its tiles and banks as macros. Read in the flat session,
+# the mean takes in the tiles' registers and moves every budget. So the budgets are set in an
+# openroad session of the top alone, which leaves out macros as the sign-off does, and written
+# out resolved for the flat session. The mean is measured on the propagated tree, so the SDC is
+# read after the parasitics.
+if {$::env(SESSION) eq "budgets"} {
+  source $platform_dir/liberty_suppressions.tcl
+  foreach lib [concat [corner_libs $corner {LVT SLVT}] [macro_lib fakeram7_64x256] $::env(TILE_LIB)] { read_liberty $lib }
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs $::env(TILE_LEF)] { read_lef $lef }
+  read_verilog $::env(TOP_NETLIST)
+  link_design tcu_top
+  read_spef $::env(TOP_SPEF)
+
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  foreach name [lsort [array names ::clock_arrival::chosen]] {
+    lassign [split $name ,] clock pin
+    puts "budgets: $clock counts from $pin"
+  }
+  write_sdc -no_timestamp -digits 6 $::env(BUDGETS)
+  puts "budgets: written to $::env(BUDGETS) at [elapsed] s"
+  exit
+}
+
 # LIBRARIES
 # One corner in the session, because clock latencies of several corners mix.
 suppress_msg 1212
@@ -73,10 +101,36 @@ close $channel
 if {$section ne "partial"} { error "annotation report is incomplete" }
 
 # CONSTRAINTS
-# The SDC measures its port budgets on the propagated tree, so it is read
-# after the parasitics.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+# Every port delay must count from a register of the top's own. One without a reference pin
+# would count from the ideal edge.
+set channel [open $::env(BUDGETS)]
+set text [string map [list "\\\n" " "] [read $channel]]
+close $channel
+set references {}
+foreach line [split $text \n] {
+  if {![regexp {^set_(input|output)_delay } $line]} continue
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock name]} {
+    error "port delay without a reference pin: $line"
+  }
+  dict set references $clock $name 1
+}
+if {![dict size $references]} { error "no port delay in $::env(BUDGETS)" }
+
+set registers {}
+foreach pin [all_registers -clock_pins] { dict set registers [get_full_name $pin] 1 }
+dict for {clock names} $references {
+  foreach name [dict keys $names] {
+    set inside 0
+    foreach tile $tiles {
+      if {[string first "[get_full_name $tile]/" $name] == 0} { set inside 1 }
+    }
+    if {$inside || ![dict exists $registers $name]} {
+      error "port budgets of $clock count from $name, which is not a register clock pin of the top"
+    }
+  }
+}
+
+read_sdc $::env(BUDGETS)
 set_propagated_clock [all_clocks]
 puts "flat: constraints read at [elapsed] s"
 
@@ -102,10 +156,9 @@ if {$::env(TOP_PARASITICS) ne "signoff"} {
   puts $channel "           ESTIMATED FROM PLACEMENT, NOT SIGN-OFF PARASITICS"
 }
 puts $channel "tile SPEF $::env(TILE_SPEF) on [llength $tiles] instances"
-puts $channel "SDC       $::env(SDC)"
-foreach name [lsort [array names ::clock_arrival::chosen]] {
-  lassign [split $name ,] clock pin
-  puts $channel "port budgets of $clock count from $pin"
+puts $channel "SDC       $::env(SDC), budgets set at the top in $::env(BUDGETS)"
+dict for {clock names} $references {
+  foreach name [dict keys $names] { puts $channel "port budgets of $clock count from $name" }
 }
 puts $channel ""
 puts $channel [format "%-34s %8d" "leaf cells" $cells]
