@@ -174,6 +174,66 @@ register, loaded in the same cycle as the column registers. The tiles'
 ``res_valid`` is high in the same cycle by the tile contract and is not
 read by the top.
 
+Tile contract
+-------------
+
+The tile timing contract of the specification holds at every tile's own
+pins, and the top's benches cannot see those pins, so the tile has a bench of
+its own. Here a pixel with ``pix_valid`` high in cycle n is in tile cycle t
+in cycle n + t, as long as the tile's ``rst_n`` is high in cycles n to
+n + t - 1. A pixel that meets a cycle with ``rst_n`` low leaves the tile
+without a result. No port of the tile takes a transfer while the tile is in
+reset.
+
+=========================================  =========================================================================
+Port                                       Rule
+=========================================  =========================================================================
+``res_valid``                              high in exactly the cycles in which a pixel is in tile cycle 36, once
+                                           ``rst_n`` has been low
+``res_data``                               the pixel's record while ``res_valid`` is high, and zero while it is low,
+                                           except in the cycle after the first cycle of a reset, which can still
+                                           carry the record whose ``res_valid`` the reset cancelled
+``mat_we``                                 high in cycle m with ``rst_n`` high in m writes ``mat_data`` into element
+                                           ``mat_index`` of bank ``mat_bank`` at the end of cycle m + 1. With
+                                           ``rst_n`` low in m it writes nothing
+``mat_bank``, ``mat_index``, ``mat_data``  ignored while ``mat_we`` is low, so they may hold any value then
+``pix_data``, ``pix_epoch``                sampled in tile cycle 0 only
+``coef_data``                              sampled in tile cycle 25 only
+=========================================  =========================================================================
+
+Clock gates
+~~~~~~~~~~~
+
+Every register group of the tile except the fused two-term unit and the adder
+sits behind a clock gate. With ``scan_en`` low, each gate's enable is high in
+exactly the cycles in which a pixel is in one of the tile cycles below, and
+low in every other cycle, so no group loads while no pixel is in its unit.
+The cycles follow from the tile schedule and the unit latencies of the
+specification. The first half of a row leaves the multiply-add one cycle
+before the adder issue that takes it, so the first-half register loads in
+cycles 6, 8, 10 and 12.
+
+====================================================  ==============  ===================================
+Gate                                                  Tile cycles     Register group
+====================================================  ==============  ===================================
+``u_pixel_gate``                                      0               pixel and epoch
+``u_transform.u_operand_gate``                        1 to 8          operands of issues 2 to 9
+``u_transform.u_low_gate``                            6, 8, 10, 12    first half of a row
+``u_reciprocal.u_capture_gate``                       10              q'
+``u_reciprocal.u_run_gate``                           14 to 17        reciprocal pipeline
+``u_reciprocal.u_load_gate``                          18              1/q'
+``u_project.g_row[0..2].u_gate``                      12, 14, 16      s', t', r'
+``u_project.u_run_gate``                              19 to 23        multiplier pipeline
+``u_project.g_coord[0..2].u_coord_gate``              22, 23, 24      u, v, w and their F20 copies
+``u_coef_gate``, ``u_reciprocal.u_narrow_gate``       25              coefficients, F20 copy of 1/q'
+``u_derivative.u_operand_gate``                       26 to 28        lane operands of issues 27 to 29
+``u_derivative.g_lane[a].g_hold[0..1].u_gate``        33, 34          first two results of each lane
+====================================================  ==============  ===================================
+
+The gate of element e in bank b is open in cycle m + 1 exactly when
+``mat_we`` is high in cycle m with ``rst_n`` high, ``mat_bank`` = b and
+``mat_index`` = e.
+
 Slots and banks
 ---------------
 
@@ -294,6 +354,10 @@ Handshakes during and after a reset:
   register rises, to at least m + 3. Beats accepted in cycles k to k + 2 are
   dropped with every quad in flight. No beat is accepted while the core is
   in reset.
+* ``mat_we`` is low at every tile from cycle k + 4 to m + 3. It can still be
+  high in cycle k + 3, when the tiles' ``rst_n`` is already low, and the
+  tiles drop that write (Tile contract, above). A load that the reset cuts
+  therefore writes no element for a ``mat_we`` after cycle k + 2.
 * ``tex_valid`` and ``tex_data`` are 0 from cycle k + 4 until the first quad
   accepted after the reset leaves. Output beats of cycles k to k + 3 belong
   to quads that the reset drops. A half-sent quad is not completed. The

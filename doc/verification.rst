@@ -84,10 +84,10 @@ credit count and the slots, and judges the ports against it in every cycle.
      - ``watchdog: run ... still going``
 
 The top never reads a tile's ``res_valid``, and sign-off counts a bench that
-reaches inside the design as a fault, so the tile's own timing contract is
-checked at the tile's ports by the four-state bench (``make four-state-tile``),
-which requires ``res_valid`` exactly 36 cycles after each ``pix_valid`` on the
-tile netlist.
+reaches inside the design as a fault. The tile's own contract is therefore
+checked at the tile's pins by the tile bench below, and on the tile netlist by
+the four-state bench (``make four-state-tile``), which requires ``res_valid``
+exactly 36 cycles after each ``pix_valid``.
 
 Case pool
 ---------
@@ -151,6 +151,101 @@ The generator checks the window position and the tie against the exact
 arithmetic. The window case holds under the identity only. The infinite slope
 holds under matrices 0, 1 and 2, and matrix 3 halves dq/dy to a finite value.
 
+Tile bench
+----------
+
+The tile bench ``tcu_tile_tb`` drives one ``tcu_tile`` at its pins by the
+tile contract of the interface note. The tile's sign-off runs it beside the
+top's bench, so it counts for the tile's coverage and mutants but not at the
+top.
+
+The bench keeps a model of both matrix banks and of the pixels in flight. A
+pixel is a random half of a random pool beat, and its epoch names a bank that
+holds a whole pool matrix and is not written while the pixel reads it.
+``coef_data`` carries the pool coefficient bus of the pixel's entry and
+matrix in tile cycle 25. In every other cycle ``coef_data``, ``pix_data`` and
+``pix_epoch`` carry random values, and so do ``mat_bank``, ``mat_index`` and
+``mat_data`` in every cycle with ``mat_we`` low. A matrix load writes the
+spare bank in a random element order with random gaps, and new pixels take
+that bank once its last element has landed. A write that the tile should
+have refused changes a bank that later pixels read, so it shows as a wrong
+record.
+
+==========  ===========================================================================
+Run         Traffic
+==========  ===========================================================================
+``stream``  30,000 cycles, a pixel in 90 % of the cycles that the eight-cycle spacing
+            allows, 400 idle cycles between loads on average, no reset after power-up
+``resets``  as ``stream``, with a reset of 8 to 12 cycles every 300 cycles on average
+            and ``mat_we`` raised with random values in half of the reset cycles
+``matrix``  12 idle cycles between loads on average, a pixel in 60 % of the free
+            cycles, and a reset every 2,000 cycles
+==========  ===========================================================================
+
+The three runs take 0.6 s of simulation together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Message on failure
+   * - ``res_valid`` is high in exactly the cycles 36 cycles after a pixel
+       that no reset cancelled
+     - ``res_valid 0 in cycle N, expected high for the pixel of cycle M``,
+       ``res_valid 1 in cycle N with no pixel due``
+   * - ``res_data`` equals the pool record under the matrix of the pixel's
+       bank
+     - ``pixel of cycle M (pool entry J beat B pixel A, matrix K): u expected
+       X seen Y``
+   * - ``res_data`` is zero while ``res_valid`` is low, but in the cycle after
+       the first cycle of a reset
+     - ``res_data X while res_valid is low``
+   * - Every pixel sent outside reset has come back
+     - ``N pixels still expected at the end``, ``no pixel was checked``
+   * - Watchdog (50,000 cycles)
+     - ``watchdog: run ... still going``
+
+Tile monitor
+------------
+
+The clock-gate enables of a tile, and ``mat_we`` at the tile pins during a
+core reset, show at no port of either level. The monitor
+``tcu_tile_monitor`` in ``tests/monitor`` is bound into every ``tcu_tile`` and
+checks them in every cycle, together with ``res_valid`` and ``res_data``,
+against the tile contract and the gate table of the interface note. It reaches
+inside the design, so it is not a sign-off bench and its catches do not count
+in the sign-off draws.
+
+* ``make -C tests/monitor check`` runs the twelve runs of the top's bench and
+  the three of the tile bench with the monitor bound in, on the RTL. Every run
+  must end in ``BENCH PASS`` with no ``MONITOR ERROR``.
+* ``make -C tests/monitor test`` applies each case ``tests/cases/mutant_*.sed``
+  to a copy of the RTL and runs the bench of the level in the case's name
+  with the monitor. At least one run must fail. Cases of the top's draw edit
+  ``tcu_tile`` for all sixteen tiles, where the draw changed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Message on failure
+   * - ``res_valid`` and ``res_data`` as in the tile bench
+     - ``res_valid 0, expected 1``, ``res_data X while res_valid is low``
+   * - ``mat_we`` is low in every cycle after a cycle with the tile's
+       ``rst_n`` low (top's bench only, because the tile bench raises
+       ``mat_we`` in reset on purpose)
+     - ``mat_we high in the cycle after a cycle with the tile's rst_n low``
+   * - Each gate of the interface note's gate table is open in exactly its
+       tile cycles
+     - ``transform operand gate enable 1, expected 0 (open in tile cycles 1 to
+       8 only)``
+   * - Each element gate is open exactly in the cycle after a ``mat_we`` to
+       its element with ``rst_n`` high
+     - ``bank 0 element 0 gate enable 1 (mat_we 1, rst_n 0, bank 0, index 0
+       in the cycle before)``
+
 Mutants and coverage
 --------------------
 
@@ -171,8 +266,8 @@ Mutant  Change                                                    Caught by (fir
                                                                   expected 314f6 seen 314f7
 29      tile 7 ``tcu_fma2`` reverse leading-zero count off by     ``pairs``: pool entry 24, pixel B u
         one for a leading one at bit 24                           expected b495dc41 seen b4380e4d
-100     tile 8: ``low_half`` always high                          survives, see below
-108     ``u_matrix.mat_we`` high during reset                     survives, see below
+100     tile 8: ``low_half`` always high                          survives the draw, see below
+108     ``u_matrix.mat_we`` high during reset                     survives the draw, see below
 ======  ========================================================  ==========================================
 
 Run on their own, mutants 9, 22 and 29 fail ten or more of the twelve runs,
@@ -193,28 +288,109 @@ One mutant of the first draw is proved equivalent and one is set aside, and in
 the control draw two are proved equivalent and four set aside. The sign-off
 bars are 85 % and 70 %.
 
+Draws on this RTL
+~~~~~~~~~~~~~~~~~
+
+We ran both draws again with the tile bench in the tile's sign-off
+(``signoff run signoff/tcu_top.toml --only lock,design,bench,mutants -j 2``
+and the same for ``signoff/tcu_tile.toml`` with ``-j 3``). The top's bench did
+not change, and both draws picked the same mutants as the last sign-off runs
+on this RTL, which give the Before column.
+
+================================  ==========  ==========
+Figure                            Before      After
+================================  ==========  ==========
+Top mutants caught, all RTL       30 of 30    30 of 30
+Top mutants caught, control       15 of 20    15 of 20
+Tile mutants caught, all RTL      28 of 30    28 of 30
+Tile mutants caught, control      18 of 20    19 of 20
+Top ``bench`` check               362 s       195 s
+Top ``mutants`` check             1,584 s     2,166 s
+Tile ``bench`` check              409 s       124 s
+Tile ``mutants`` check            874 s       293 s
+================================  ==========  ==========
+
+The check times depend on the job count and on the load of the machine, which
+ran a long build during the After runs, so they compare poorly across
+columns. The tile bench itself adds three runs of 0.6 s together and one
+build of its model to the tile's draw. At a release only the design's own
+bench counts, and sign-off then gives the tile 18 of 20 in control logic, as
+before.
+
+The survivors of these draws, and the checks outside sign-off that catch
+them, are listed below. Cases of the top's draw edit ``tcu_tile`` in all
+sixteen tiles, where the draw changed one tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Own check (first message)
+   * - top 101
+     - tile 8: ``frame[8]`` term of ``low_half`` stuck at 1
+     - monitor, all twelve runs: ``first-half hold gate enable 1, expected 0
+       (open in tile cycles 6, 8, 10 and 12 only)``
+   * - top 103
+     - tile 6: ``load_we`` without its reset
+     - monitor, ``resets`` (1, 2): ``bank 0 element 0 gate enable 1 (mat_we
+       1, rst_n 0, bank 0, index 0 in the cycle before)``
+   * - top 106
+     - tile 9: ``frame[6] | frame[8] | frame[10]`` of ``low_half`` stuck at 1
+     - monitor, all twelve runs, as top 101
+   * - top 109
+     - tile 13: ``load_we`` stuck at 1
+     - monitor, all twelve runs: ``bank 0 element 0 gate enable 1 (mat_we 0,
+       rst_n 0, bank 0, index 0 in the cycle before)``
+   * - top 111
+     - ``u_matrix.mat_we`` bit 0 set during reset
+     - monitor, all twelve runs: ``mat_we high in the cycle after a cycle
+       with the tile's rst_n low``
+   * - tile 4
+     - transform ``tcu_fma2`` trailing-zero leaf of window bit 36 inverted
+     - none, changes no port (Known weaknesses)
+   * - tile 30
+     - lane 1 ``tcu_f20_fms`` underflow compare, bit 9 of the exponent stuck
+       at 0
+     - none, changes no port (Known weaknesses)
+   * - tile 101
+     - transform operand clock gate always open
+     - monitor, all three tile runs: ``transform operand gate enable 1,
+       expected 0 (open in tile cycles 1 to 8 only)``
+
+Tile mutant 104 is now caught by the tile bench in its ``stream`` run
+(``res_valid 0 in cycle 76, expected high for the pixel of cycle 40``) and
+fails all three of its runs. Tile mutant 13 was proved equivalent in this
+draw. When its proof does not finish it survives, and the monitor catches it
+in all three tile runs with ``derivative operand gate enable 1, expected 0
+(open in tile cycles 26 to 28 only)``. Earlier top mutants 100 and 108 are
+caught by the monitor as top 106 and top 111.
+
 Tile mutants
 ~~~~~~~~~~~~
 
-The tile is signed off with the same bench and runs. Its mutants are made in
-the ``tcu_tile`` module, so every copy of the tile carries the mutant. The
-first draw left six survivors. The derivative primitives now catch two of
-them, and we argue below that three others change no port of the tile.
-Mutant 104 changes a tile port that the top never reads.
+The tile is signed off with the same bench and runs, and with the tile bench.
+Its mutants are made in the ``tcu_tile`` module, so every copy of the tile
+carries the mutant. The first draw left six survivors. The derivative
+primitives catch two of them, the tile bench catches mutant 104 at the tile's
+``res_valid``, and we argue below that three others change no port of the
+tile.
 
 ======  ========================================================  ==========================================
 Mutant  Change                                                    Caught by (first message)
 ======  ========================================================  ==========================================
 4       transform ``tcu_fma2`` trailing-zero count: the leaf of   survives, see below
         window bit 36 inverted
-13      derivative operand clock gate always open                 survives, see below
+13      derivative operand clock gate always open                 proved equivalent or survives, see below
 25      lane 0 ``tcu_f20_fms`` trailing-zero count: bit 1         ``framing``: pool entry 16 beat 4, pixel A
         inverted for a lowest set bit at window bits 16 to 19     du/dx expected 3df40 seen 3df41
 28      lane 1 ``tcu_f20_fms``: a NaN slope taken as infinite     ``framing``: pool entry 16 beat 4, pixel A
         and an infinite slope as finite                           du/dy expected 7f800 seen 7c260
 101     transform operand clock gate always open                  survives, see below
-104     ``res_valid`` loaded from ``frame[35]`` only during       survives, see below
-        reset
+104     ``res_valid`` loaded from ``frame[35]`` only during       tile bench ``stream``: ``res_valid 0 in
+        reset                                                     cycle 76, expected high for the pixel of
+                                                                  cycle 40``
 ======  ========================================================  ==========================================
 
 Run on their own, mutant 28 fails all runs but ``pairs`` and mutant 25 all
@@ -235,42 +411,57 @@ own proof finishes in time. Mutant 30 changes no port either.
 Known weaknesses
 ----------------
 
-* ``low_half`` stuck high in a tile (mutant 100) changes only power. The low
-  half register is read by the row adder in tile cycles 7, 9, 11 and 13 of a
-  pixel, and the cycle before each of them is a load cycle of the same pixel
-  in the correct design. A register loaded in every cycle therefore holds the
-  same value whenever it is read, under any input sequence.
-* ``mat_we`` high during a core reset (mutant 108) repeats the last bank write.
-  The bank, index and data registers load only while a matrix is loaded, so
-  they hold the last write of that load, and writing it again changes nothing.
-  When the reset cuts that last write, the spurious write goes into the spare
-  bank, and every bank is written in full by a complete load before a swap
-  lets any pixel read it. At power-up the write lands in a bank that is read
-  only after such a load. No port shows the difference.
-* Two mutants of the tile's matrix port register survive the top's control
-  draw: ``load_we`` without its reset in one tile (mutant 103) and
-  ``load_we`` stuck high in another (mutant 109). Both only repeat bank
-  writes. The top's ``mat_bank``, ``mat_index`` and ``mat_data`` registers
-  change only during a load, together with ``mat_we``, so between loads a
-  repeated write puts the last element of the last load back where it
-  already is. During a load each element is written in its own cycle, and a
-  repeat writes the same element with the same value. A write in the first
-  cycle after power-up lands in a bank that a complete load rewrites before
-  any pixel reads it, as for mutant 108. No port shows the difference. The
-  top's draw on the current RTL catches 30 of 30 over all RTL and 16 of 20 in
-  control logic. The other two control survivors repeat earlier ones: 101
-  holds a frame term of ``low_half`` high, as mutant 100 did, and 111 raises
-  ``mat_we`` during a core reset, as mutant 108 did. The sign-off run on the
-  routed top (``runs/top_route_4.rst``) set mutants 90, 96 and 101 aside by
-  its own rule and drew others; its control survivors were 103, 106, 109 and
-  111, and 106 holds another frame term of ``low_half`` high
-  (``frame[6] | frame[8] | frame[10]``), as mutants 100 and 101 did. That it
-  changes no port is argued from mutant 100's case and was not simulated
-  apart. On the RTL with the collector's column registers (6219f5c),
-  ``signoff run --only mutants,size`` set mutants 27, 90 and 96 aside by
-  rule and caught 30 of 30 over all RTL and 15 of 20 in control logic
-  (75%, against 70%); the control survivors were 101, 103, 106, 109 and
-  111, each one of the cases above.
+* The monitor reaches inside the design, so it is not a sign-off bench, and
+  the five control survivors of the top's draw (101, 103, 106, 109 and 111)
+  still count as survivors there. The top's control figure stays at 15 of 20
+  (75 %, against a bar of 70 %). Each of them changes no port of
+  ``tcu_top``, for the reasons below, and sign-off's own proof did not show
+  any of them equivalent.
+* Extra loads of the first-half register (top mutants 101 and 106, and 100 of
+  an earlier draw) change only power. The register is read by the row adder in
+  tile cycles 7, 9, 11 and 13 of a pixel, and the cycle before each of them is
+  a load cycle of the same pixel in the correct design, so a register loaded
+  in more cycles holds the same value whenever it is read. The monitor
+  catches all three in every run through the first-half gate.
+* ``mat_we`` high during a core reset (top mutant 111, and 108 of an earlier
+  draw) repeats the last bank write. The bank, index and data registers load
+  only while a matrix is loaded, so they hold the last write of that load.
+  When the reset cuts that load, the write goes into the spare bank, which a
+  complete load rewrites before a swap lets any pixel read it. The interface
+  note now requires ``mat_we`` low from cycle k + 4 to m + 3, and the monitor
+  checks it at every tile in every run of the top's bench.
+* ``load_we`` without its reset (top mutant 103) and stuck high (top mutant
+  109) only repeat bank writes at the top, because the top's ``mat_bank``,
+  ``mat_index`` and ``mat_data`` change only during a load, together with
+  ``mat_we``. The monitor's element gates catch both. Mutant 103 shows only
+  when a core reset cuts a load, which only the two ``resets`` runs do. The
+  tile bench drives those ports freely, as the tile contract allows, and
+  catches the same two changes when they are made in the tile. This was run
+  by hand, without the monitor, on copies of the RTL with the edits of the
+  two cases: the edit of 103 fails the ``resets`` and ``matrix`` runs (``pixel
+  of cycle 480 (pool entry 38 beat 6 pixel A, matrix 0): u expected 3e060d84
+  seen fd5d0aa1``), and the edit of 109 fails all three runs.
+* Tile mutants 13 and 101 hold the operand clock gate of the derivative lanes
+  and of the transform open in every cycle. The operand registers then also
+  load in cycles in which the selects give zeros (and s and t in the
+  transform), but every value read from them is read in the cycle after a
+  load. The ``tcu_fma2``, ``tcu_fadd``, ``tcu_f20_fms`` and ``tcu_f20_mul``
+  pipelines have no enable, so a result depends only on the operands of its
+  own issue. No port of the tile shows the difference. Mutant 101 survives
+  the tile's draw, and mutant 13 survives whenever its proof does not finish
+  in time. The monitor catches both in cycle 2 of every run.
+* At a release only the design's own bench counts, so there the tile's
+  control figure stays at 18 of 20 and mutant 104 is a survivor.
+* The tile bench drives one tile with pool values only, ``scan_en`` low, and
+  resets of 8 to 12 cycles. The monitor judges the clock gates only with
+  ``scan_en`` low. The cases of the top's draw edit all sixteen tiles, and we
+  did not simulate the single-tile mutants of the draw apart. Every tile of a
+  column sees the same ``mat_we`` and reset cycles, so the single-tile change
+  is met by the same runs.
+* A tile's ``res_data`` may carry a record with ``res_valid`` low in the
+  first cycle of the tile's reset. The tile contract of the interface note
+  allows it, and the top's column registers are in reset then and clear
+  ``tex_data``.
 * The gradient unit's sticky corner is met only under matrices 2 and 3, and
   the transform's sticky and cancel corners only under matrices 0, 2 and 3.
   The ``framing`` run, which uses the identity, reaches only the tie corner
@@ -284,19 +475,6 @@ Known weaknesses
   only counts up to 27 matter. The inverted leaf of window bit 36 changes the
   count only when window bits 35 to 0 are all zero, and then both the true
   count and the changed one are 36 or more.
-* Tile mutants 13 and 101 hold the operand clock gate of the derivative lanes
-  and of the transform open in every cycle. The operand registers then also
-  load in cycles in which the selects give zeros (and s and t in the transform),
-  but every value read from them is read in the cycle after a load. The
-  ``tcu_fma2``, ``tcu_fadd``, ``tcu_f20_fms`` and ``tcu_f20_mul`` pipelines
-  have no enable, so a result depends only on the operands of its own issue.
-  The transform's results are taken only in tile cycles 6 to 16 (low half, q'
-  for the reciprocal, s', t' and r' for the projection), from issues in cycles
-  2 to 9 whose operands were loaded in cycles 1 to 8 with ``read`` high. The
-  lane results are taken only in cycles 33 to 35 (the two holds and the output
-  register), from issues in cycles 27 to 29 loaded in cycles 26 to 28 with
-  ``load`` high. After a reset the frame is clear, and nothing is taken before
-  a new pixel's own loads. With ``scan_en`` high the gate is open anyway.
 * Tile mutant 30 (bit 9 of the exponent stuck at 0 in the underflow compare
   of lane 1's ``tcu_f20_fms`` rounding) changes no port. That exponent lies
   between -153 and 399 (reference exponent -127 to 383, plus 16, less a count
@@ -306,13 +484,3 @@ Known weaknesses
 * The window case of the derivative primitives reaches the ports under the
   identity only, so a miscount of a lane's trailing zeros shows in the runs
   that use matrix 1 (all but ``credits`` and ``pairs``).
-* Tile mutant 104 keeps a tile's ``res_valid`` low after reset. The top
-  never reads ``res_valid``, so no port of ``tcu_top`` shows it, and the
-  sign-off bench does not catch it. A bench monitor bound into the tiles
-  caught it in all twelve runs, but sign-off counts a bench that reaches
-  inside the design as a fault, so it was taken out. The four-state bench
-  checks the 36-cycle ``res_valid`` on the tile's own ports instead, outside
-  the mutation count.
-* A tile's ``res_data`` may carry a record with ``res_valid`` low in the
-  first cycle of the tile's reset. The top's column registers are in reset
-  then and clear ``tex_data``.

@@ -40,3 +40,14 @@ test-fanout:
 	  echo "fanout check passed with a limit of 2"; exit 1; \
 	fi
 	@echo "fanout check fails with a limit of 2"
+
+# MONITOR
+# The tile monitor judges what no port shows: clock-gate enables against the tile schedule and
+# mat_we during reset. Bound into every tile, both benches must pass on the RTL, and each mutant
+# case in tests/cases must make them fail.
+.PHONY: monitor test-monitor
+monitor:
+	$(MAKE) -C tests/monitor -j 3 check BUILD=$(CURDIR)/build/monitor
+
+test-monitor:
+	$(MAKE) -C tests/monitor -j 3 test BUILD=$(CURDIR)/build/monitor

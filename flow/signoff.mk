@@ -10,7 +10,7 @@ SIGNOFF_STEPS_TILE := signoff-run-tile stage-balance clock-slew-tile \
 	scan-shift-tile four-state-tile check-fanout-routed check-vt-tile
 SIGNOFF_STEPS_TOP := signoff-run-top check-latency flat-timing clock-slew-top \
 	scan-shift-top four-state-top check-vt-top
-SIGNOFF_TESTS := test-stage-balance test-latency test-vt test-fanout test-clock-slew test-flat-timing test-flat-budgets \
+SIGNOFF_TESTS := test-stage-balance test-latency test-vt test-fanout test-clock-slew test-flat-timing test-flat-budgets monitor test-monitor \
 	test-scan-shift test-four-state
 
 .PHONY: signoff signoff-run-tile signoff-run-top check-fanout-routed check-vt-tile check-vt-top

@@ -37,3 +37,10 @@ input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# The tile's own bench judges res_valid, res_data and the matrix port at the tile's pins, which
+# the top's bench cannot reach.
+[[extra_bench]]
+top = "tcu_tile_tb"
+files = ["tb/tcu_tile_tb.sv"]
+plusargs = ["+test=stream", "+test=resets", "+test=matrix"]

@@ -1,0 +1,1 @@
+s/\.enable     (|read),/.enable     (1'b1),/

@@ -1,0 +1,1 @@
+s/\.enable     (|load),/.enable     (1'b1),/
