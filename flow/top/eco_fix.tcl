@@ -38,6 +38,61 @@ report_step "routed"
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 
+# TILE INPUT SLEW
+# The tile's views take each input arc at the slew of a BUFx4 driver (13 ps), so a slow edge at a
+# tile pin costs delay that only flat timing sees. On top-route-8 a scan input reached tile 11 with
+# 278 ps at SS, its input buffer inside the tile took 67.5 ps longer than the view says, and flat
+# timing missed setup there by 54.1 ps where sign-off read +19.7 ps. A tile input over 120 ps at SS
+# that is its net's only load gets a repeater halfway along an L from its driver. The column buses'
+# slow pins lie beside their drivers, on nets with several tiles, where a repeater would only add
+# its own delay.
+set tile_pin_limit 120
+set dbu [$block getDbUnitsPerMicron]
+set repeated 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tcu_tile"] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF" || $slew <= $tile_pin_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads 0
+    foreach other [$net getITerms] { if {[$other isInputSignal]} { incr loads } }
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { incr loads } }
+    if {$loads != 1} continue
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found x0 y0
+    } elseif {[llength [$net getBTerms]]} {
+        lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x0 y0
+    } else {
+        error "fix: no driver on [$net getName] for [get_full_name $pin]"
+    }
+    lassign [$iterm getAvgXY] found x1 y1
+    set run [expr {abs($x1 - $x0)}]
+    set half [expr {($run + abs($y1 - $y0)) / 2.0}]
+    if {$half <= $run} {
+        set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * $half)}]
+        set y $y0
+    } else {
+        set x $x1
+        set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * ($half - $run))}]
+    }
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] tile_pin_repeater_$repeated]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set feed [odb::dbNet_create $block tile_pin_repeated_$repeated]
+    $iterm disconnect
+    $iterm connect $feed
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $feed
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts [format "fix: %s %.1f ps at SS, repeater %.1f um along %s" [get_full_name $pin] $slew [expr {$half / $dbu}] [$net getName]]
+    incr repeated
+}
+puts "fix: $repeated tile inputs over $tile_pin_limit ps at SS repeated"
+estimate_parasitics -placement
+foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
+
 # SLEW
 # The buffers go in before the global route, which then routes their nets afresh, and before the
 # parasitics are read again (set after, edits left the estimator in a state that repair refused,
@@ -81,7 +136,7 @@ report_step "buffered"
 # buffers' nets afresh, and the incremental route takes what the hold repair and the legalizer
 # change.
 set_top_routing_resources
-global_route_top {} -allow_congestion -resistance_aware -congestion_iterations 30
+global_route_top [tile_crossing_nets] -allow_congestion -resistance_aware -congestion_iterations 30
 global_route -start_incremental
 
 # HOLD
@@ -124,7 +179,7 @@ dict for {name net} $nets {
 }
 puts [format "fix: %d new cells, %d nets to route again" [llength $changed] [dict size $nets]]
 global_connect
-global_route_top {} -end_incremental
+global_route_top [tile_crossing_nets] -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1
 check_antennas -report_file $reports/${step_out}.antenna.rpt
