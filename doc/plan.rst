@@ -458,9 +458,8 @@ The trial synthesis (flat, LVT at SS, tiles as black boxes at the top) gave
 the counts below. The tile came out at 32,426 cells against the 28,000
 planned, so the planned tile size is corrected to about 32,400 cells. Most of
 the difference is the second F20 derivative lane (about 2,500 cells), which
-the tile timing contract needs. The top's own logic holds 28,547 cells
-against 19,000 planned, including the gradient unit's fused two-term unit and
-adder (about 8,700 cells).
+the tile timing contract needs. The top's own logic held 28,547 cells
+against 19,000 planned, and its planned size is corrected below.
 
 =======  ===============  ================  ===================
 TILES    Cells in all     Off 470,000       Quads per 8 cycles
@@ -476,6 +475,44 @@ specification's throughput of one quad per two input beats (1000 per 1000).
 We keep ``TILES`` at 16, which meets the throughput at 547,363 cells, and
 neither pad nor cut the design to move the count.
 
+Top logic size
+~~~~~~~~~~~~~~
+
+The top synthesis of the RTL after the freeze, with the collector change
+listed under "RTL freeze", gives 31,942 cells for the top's own logic: 28,486
+in ``tcu_top`` and 3,456 in the sixteen record links (``tcu_record_or``). This
+is the netlist that ``top-route-6`` synthesized and ``top-route-8`` placed
+again. The planned size of the top's own logic is corrected to about 32,000
+cells. The gradient unit takes more than half of them, most of those in its
+fused two-term unit with its two Booth arrays. With the tile at 32,622 cells
+(``tile-route-4``), sixteen tiles and the top come to 553,894 cells, 17.8%
+over the planned 470,000.
+
+The cells of that netlist were split by unit as follows. A register counts
+with the unit in its instance name (``u_gradient``, ``u_dispatch``,
+``u_collect``, ``u_ring``, ``u_matrix``) or with the unit whose gated clock it
+takes. Synthesis names some registers after the top-level wire they drive
+(``pix_data``, ``shadow``), and these count with the unit that drives that
+wire. A gate counts with the unit of the registers, macro pins and ports that
+its output reaches through other gates, and with the unit that takes most of
+them where they differ. A synthesis of ``tcu_gradient`` alone with the same
+script gives 16,816 cells and 1,273 flops, within 0.6% of its row.
+
+=================================================  ======  =====
+Unit                                               Cells   Flops
+=================================================  ======  =====
+Gradient unit (``u_gradient``)                     16,782  1,266
+Within it, the fused two-term unit (``u_fma2``)    11,658  412
+Within it, the adder (``u_fadd``)                  1,979   140
+Dispatch buses and tag delay line                  3,473   1,277
+Collector's column registers                       2,778   991
+Record links (``tcu_record_or``)                   3,456   0
+Matrix (``u_matrix``)                              3,049   1,080
+Ring node (``u_ring``)                             833     577
+Input, credit, slots, fetch, resets, scan outputs  1,571   578
+Total                                              31,942  5,769
+=================================================  ======  =====
+
 Floorplan
 ---------
 
@@ -489,28 +526,42 @@ tile array stays regular.
 Tile size
 ~~~~~~~~~
 
-The first synthesis gave 32,426 cells for the tile, against 28,000 planned,
-mostly from the second derivative lane. With scan flops the cell area is
-4,379 um2, and at the starting utilization of 58% the core needs about
-7,550 um2. The tile is made wider than tall so that the die comes out square:
-four tile widths and three channels must match four tile heights, three
-channels and the band. That gives a core of 96.98 x 80.46 um and a tile of
-99.144 x 82.620 um. The tile's signal pins lie on its north edge within the
-western 97 um on M5 (563 pins, about 0.17 um apart on M5 tracks), and its
-clock pin is in the middle of that edge. M5 runs across the edge, so the
-top's router reaches each pin along its own layer. Pins on M4 and M6, which
-run along the edge, had no access point from the top. The global router gives
-a tile about 7 M7 tracks per um, so a column's 546 trunk wires need some
-80 um of the edge: over 60 um the top's global route overflowed inside the
-tiles.
+The tile synthesis gives 32,622 cells (``tile-route-4``), against 28,000
+planned, mostly from the second derivative lane. With scan flops the cell area
+is 4,550 um2 (``make floorplan-tile``), and at the starting utilization of 58%
+the core needs about 7,844 um2. The tile is made wider than tall, so that its
+north edge holds the 97 um pin span and four tile widths come near four tile
+heights and the band. The specification holds every hardened outline within
+1.2:1, which at this area allows a tile of at most about 99.4 um across. The
+core is set 14.6 um wider than tall (``width_over_height`` in the tile's flow
+settings), which gives a core of 96.228 x 81.540 um and, with the 1.08 um
+margin, a tile of 98.388 x 83.700 um (1.18:1).
+
+The die follows from the tile. Tile pitches are a tile and an 11.7 um channel
+rounded up to the 0.432 x 0.192 um placement grid, 110.160 um across and
+95.424 um up. Across the die, the west margin of 15 um (15.120 um on the
+grid), four columns and the east margin of 15 um give 459.216 um. Up the die,
+the south margin of 10 um (10.176 um on the grid), four rows, the channel
+under the band and the 57 um band give 449.010 um after rounding up to rows.
+The die is 1.02:1 and 206,193 um2, within the top's die-area goal of 207,000
+um2, and the tile's 8,235 um2 is within its goal of 8,240 um2.
+
+The tile's signal pins lie on its north edge within the western 97 um on M5
+(563 pins, about 0.17 um apart on M5 tracks), and its clock pin is in the
+middle of that edge. M5 runs across the edge, so the top's router reaches each
+pin along its own layer. Pins on M4 and M6, which run along the edge, had no
+access point from the top. The global router gives a tile about 7 M7 tracks
+per um, so a column's 546 trunk wires need some 80 um of the edge: over 60 um
+the top's global route overflowed inside the tiles.
 
 Array and band
 ~~~~~~~~~~~~~~
 
 * Column 0 holds the even tiles of pairs 0 to 3 from north to south, column 1
   their odd tiles, and columns 2 and 3 the same for pairs 4 to 7.
-* Channels between tiles, and between the band and the array, are about
-  10 um, within the 12 um limit.
+* Channels are asked at 11.7 um. Rounding the pitches up to the grid makes
+  them 11.772 um between columns and 11.724 um between rows, within the 12 um
+  limit, and the channel under the band stays at 11.7 um.
 * The band is 57 um tall, and 17 um of it lie below the keep-out for the
   east-west wiring to the collector and the east pins.
 * The banks are not turned. One is placed R0 and one MY, so that their M4
@@ -613,7 +664,7 @@ The RTL is frozen at commit 12bb759, after the last changes that the layout
 runs called for: the column record OR links, the tile's matrix port
 register and the tiles' scan outputs held low outside shift mode. From here
 an RTL change needs a reason from a report, a review or a failing test, and
-its record names it. The floorplans give these outlines.
+its record names it.
 
 Changes after the freeze:
 
@@ -626,9 +677,15 @@ Changes after the freeze:
   latency stays 40 cycles; the bench, its coverage and the design check
   passed on the changed RTL (``signoff run --only design,bench,coverage``).
 
+The outlines below are those of the current flow. The tile's comes from its
+floorplan stage (``make floorplan-tile``). The top's comes from the arithmetic
+of its floorplan script on that tile, as derived under "Tile size", and not
+yet from a floorplan run. The floorplan check (``make check-floorplan-tile``)
+fails an outline over 1.2:1.
+
 ==========  ==========  ==========  ===============  ======
 Level       Width       Height      Area             Aspect
 ==========  ==========  ==========  ===============  ======
-tcu_top     464.400 um  445.230 um  206,764.8 um2    1.04:1
-tcu_tile    99.630 um   82.620 um   8,231.4 um2      1.21:1
+tcu_top     459.216 um  449.010 um  206,192.6 um2    1.02:1
+tcu_tile    98.388 um   83.700 um   8,235.1 um2      1.18:1
 ==========  ==========  ==========  ===============  ======

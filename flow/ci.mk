@@ -1,13 +1,17 @@
 # LANDING CHECK
-# The README's test command. It runs in this order so that the cheap checks
-# fail first: the model and the unit vectors, the sign-off of the function,
-# the tile through global placement with its gate and floorplan check, and
-# the early sign-off of both levels.
+# The README's test command. The model and the unit vectors run first, so that
+# the cheap checks fail first. The sign-off of the function then runs beside
+# the builds: the tile through global placement with its gate, floorplan check
+# and early sign-off, and the top's synthesis with its early sign-off.
 CI_OUT := build/signoff
 
-.PHONY: ci ci-model ci-function ci-tile ci-early-tile ci-early-top
+.PHONY: ci ci-model ci-function ci-build ci-tile ci-early-tile ci-early-top
 
-ci: ci-model ci-function ci-tile ci-early-tile ci-early-top
+# The function's run is mostly mutant simulation and outlasts all the builds
+# together, so the builds run beside it, one at a time. Output is held per
+# target, so that the two logs do not interleave.
+ci: ci-model
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-build
 
 ci-model:
 	python3 model/tcu_arith.py --self-test
@@ -16,7 +20,9 @@ ci-model:
 	$(MAKE) -C tests/unit all
 
 ci-function:
-	signoff run signoff/tcu_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/ci_function
+	signoff run signoff/tcu_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_function
+
+ci-build: ci-tile ci-early-tile ci-early-top
 
 ci-tile: check-place-gate test-place-gate check-floorplan-tile test-floorplan-tile
 

@@ -1,4 +1,5 @@
 import argparse
+import math
 import re
 import sys
 
@@ -8,6 +9,7 @@ import odb
 TILE = {
     "utilization": 0.58,
     "utilization_tolerance": 0.01,
+    "aspect_max": 1.2,
     "pin_edge": "north",
     "pin_span_um": 97.0,
     "chains": 8,
@@ -17,6 +19,7 @@ TILE = {
     "supply_layer": "M6",
 }
 TOP = {
+    "aspect_max": 1.2,
     "keepout_um": 40.0,
     "keepout_top_layer": "M7",
     "chains": 8,
@@ -75,6 +78,12 @@ def cell_utilization(block):
             area += master.getWidth() * master.getHeight()
     core = block.getCoreArea()
     return area / (core.dx() * core.dy())
+
+
+def check_outline(checker, name, width, height, targets):
+    ratio = max(width, height) / min(width, height)
+    checker.item(name, ratio <= targets["aspect_max"],
+                 f"{width:.3f} x {height:.3f} um, {ratio:.3f}:1, limit {targets['aspect_max']}:1")
 
 
 def overlaps(box, rect):
@@ -207,6 +216,20 @@ def check_tile(checker, db, block, start_block, settings):
                  f"{100 * start:.1f}% before placement, target {100 * targets['utilization']:.0f}%")
     print(f"INFO placed utilization: {100 * cell_utilization(block):.1f}%")
 
+    # OUTLINE
+    check_outline(checker, "outline", microns(block, die.dx()), microns(block, die.dy()), targets)
+    missing = [key for key in ("width_over_height", "core_margin") if key not in settings]
+    if missing:
+        checker.item("outline setting", False, f"no {' or '.join(missing)} in the settings")
+    else:
+        # Sized as the floorplan stage does it, a core of this area and width_over_height um wider than tall.
+        core = start_block.getCoreArea()
+        area = microns(start_block, core.dx()) * microns(start_block, core.dy())
+        difference = float(settings["width_over_height"])
+        margin = float(settings["core_margin"])
+        height = (-difference + math.sqrt(difference ** 2 + 4 * area)) / 2
+        check_outline(checker, "outline setting", height + difference + 2 * margin, height + 2 * margin, targets)
+
     # KEEP-OUT AND MACROS
     macros = [inst.getName() for inst in block.getInsts() if inst.getMaster().isBlock()]
     checker.item("macros", not macros, f"{len(macros)} in the tile, which holds none")
@@ -254,6 +277,9 @@ def check_top(checker, db, block, start_block, settings):
     side = int(targets["keepout_um"] * dbu)
     keepout = odb.Rect(die.xMax() - side, die.yMax() - side, die.xMax(), die.yMax())
     limit = layer_level(db, targets["keepout_top_layer"])
+
+    # OUTLINE
+    check_outline(checker, "outline", microns(block, die.dx()), microns(block, die.dy()), targets)
 
     # KEEP-OUT
     inside = [inst.getName() for inst in block.getInsts()

@@ -56,7 +56,7 @@ reason = "the shadow is locked while the request is high, and the core copies it
 
 # BUMPS
 # Feed points under each bump's pad, written by flow/top/bumps.tcl (make bumps-top) for the
-# 464.4 x 445.2 um floorplan: a bump every 50 um a rail on 16 um pads. Rewrite after a floorplan change.
+# 459.216 x 449.010 um floorplan: a bump every 50 um a rail on 16 um pads. Rewrite after a floorplan change.
 [power.sources]
 VDD = [
     ["M9", 30.240, 25.000],

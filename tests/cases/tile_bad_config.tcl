@@ -1,7 +1,10 @@
-# Tile settings that break three targets: chains over 800 flops, a routing
-# layer above M6 and the wrong starting utilization. The floorplan check must
-# fail on each.
+# Tile settings that break four targets: chains over 800 flops, a routing
+# layer above M6, the wrong starting utilization and a core 25 um wider than
+# tall, which gives an outline of about 1.32:1. The floorplan check must fail
+# on each.
 set utilization 0.62
+set core_margin 1.08
+set width_over_height 25.0
 set pin_layers {M5}
 set clock_port clk
 set scan_chains {{clk 0 1 2 3 4 5 6 7}}
