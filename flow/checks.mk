@@ -51,3 +51,25 @@ monitor:
 
 test-monitor:
 	$(MAKE) -C tests/monitor -j 3 test BUILD=$(CURDIR)/build/monitor
+
+# TOP FLOORPLAN
+# Outline, channels, keep-out, pin sides, bank orientation and scan targets on the placed top.
+.PHONY: check-floorplan-top test-floorplan-top
+check-floorplan-top: $(TOP_BUILD)/3_place.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py --level top --odb $< \
+		--start-odb $(TOP_BUILD)/2_floorplan.odb --config flow/top/config.tcl
+
+test-floorplan-top: $(TOP_BUILD)/3_place.odb
+	@mkdir -p $(TOP_BUILD)/logs
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --level top --odb $< --start-odb $(TOP_BUILD)/2_floorplan.odb \
+	    --config tests/cases/top_bad_config.tcl > $(TOP_BUILD)/logs/floorplan_case.log 2>&1; then \
+	  echo "top floorplan check passed on tests/cases/top_bad_config.tcl"; exit 1; \
+	fi
+	@grep '^FAIL' $(TOP_BUILD)/logs/floorplan_case.log
+	@$(OPENROAD_PYTHON) tests/cases/top_wide_channel.py $< $(TOP_BUILD)/floorplan_case.odb > /dev/null
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py --level top --odb $(TOP_BUILD)/floorplan_case.odb \
+	    --start-odb $(TOP_BUILD)/2_floorplan.odb --config flow/top/config.tcl > $(TOP_BUILD)/logs/floorplan_case.log 2>&1; then \
+	  echo "top floorplan check passed with a tile moved 1 um west"; exit 1; \
+	fi
+	@grep '^FAIL' $(TOP_BUILD)/logs/floorplan_case.log
+	@rm $(TOP_BUILD)/floorplan_case.odb

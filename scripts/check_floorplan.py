@@ -22,6 +22,7 @@ TOP = {
     "aspect_max": 1.2,
     "keepout_um": 40.0,
     "keepout_top_layer": "M7",
+    "channel_max_um": 12.0,
     "chains": 8,
     "chain_max": 800,
     "min_layer": "M1",
@@ -280,6 +281,20 @@ def check_top(checker, db, block, start_block, settings):
 
     # OUTLINE
     check_outline(checker, "outline", microns(block, die.dx()), microns(block, die.dy()), targets)
+
+    # CHANNELS
+    tiles = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().getName() == "tcu_tile"]
+    gaps = []
+    for box in tiles:
+        east = [other.xMin() - box.xMax() for other in tiles
+                if other.xMin() >= box.xMax() and other.yMin() < box.yMax() and other.yMax() > box.yMin()]
+        north = [other.yMin() - box.yMax() for other in tiles
+                 if other.yMin() >= box.yMax() and other.xMin() < box.xMax() and other.xMax() > box.xMin()]
+        gaps += [min(east)] if east else []
+        gaps += [min(north)] if north else []
+    widest = microns(block, max(gaps)) if gaps else float("inf")
+    checker.item("channels", bool(gaps) and widest <= targets["channel_max_um"],
+                 f"{len(tiles)} tiles, widest channel between tiles {widest:.3f} um, limit {targets['channel_max_um']:.0f} um")
 
     # KEEP-OUT
     inside = [inst.getName() for inst in block.getInsts()
