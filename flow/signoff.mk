@@ -6,11 +6,12 @@ SIGNOFF_OUT := build/signoff
 # Both levels are built first, so that the top's long stages start as soon as the tile's views
 # are written; the sign-off runs and the checks follow. RECORD=1 adds --record to the runs.
 SIGNOFF_BUILD := final-tile views-tile final-top views-top
-SIGNOFF_STEPS_TILE := signoff-run-tile stage-balance clock-slew-tile \
+SIGNOFF_STEPS_TILE := signoff-run-tile check-floorplan-tile stage-balance clock-slew-tile \
 	scan-shift-tile four-state-tile check-fanout-routed check-vt-tile
-SIGNOFF_STEPS_TOP := signoff-run-top check-latency flat-timing clock-slew-top \
+SIGNOFF_STEPS_TOP := signoff-run-top check-floorplan-top check-latency flat-timing clock-slew-top \
 	scan-shift-top four-state-top check-vt-top
 SIGNOFF_TESTS := test-stage-balance test-latency test-vt test-fanout test-clock-slew test-flat-timing test-flat-budgets monitor test-monitor \
+	test-floorplan-tile test-floorplan-top \
 	test-scan-shift test-four-state
 
 .PHONY: signoff signoff-run-tile signoff-run-top check-fanout-routed check-vt-tile check-vt-top
