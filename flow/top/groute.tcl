@@ -16,13 +16,12 @@ set_top_routing_resources
 # coefficient net took 740.6 ps to its last tile and setup read -320.1 ps at SS after detailed
 # routing. Resistance-aware routing keeps long nets on the upper layers: on the same tree, setup on
 # global routes went to -118.9 ps before repair, and the wire demand fell from 2.93 to 2.52 M.
-# Every net with pins on both sides of a tile, the record links among them, takes the M6 to M7
-# range (see global_route_top in read.tcl).
-set crossing [tile_crossing_nets]
-foreach net [record_links] {
-    if {$net ni $crossing} { lappend crossing $net }
-}
-global_route_top $crossing -congestion_report_file $reports/${step_out}_congestion.rpt -allow_congestion -verbose \
+# Every net with pins on both sides of a tile takes the M6 to M7 range (see global_route_top in
+# read.tcl). The 864 record links from the top row's channels to the column registers cross no
+# tile and route freely: with them on the range as well, the first clean build's global route
+# ended its 30 iterations with an overflow of 884,101 (M6 demand 749,421 against 189,548 on
+# top-route-8's tree without them) and setup -150.5 ps on its routes.
+global_route_top [tile_crossing_nets] -congestion_report_file $reports/${step_out}_congestion.rpt -allow_congestion -verbose \
     -resistance_aware -congestion_iterations [expr {[info exists ::env(GRT_ITERATIONS)] ? $::env(GRT_ITERATIONS) : 30}]
 
 # No timing repair here. On global-route parasitics every repeater that repair sets has the router
