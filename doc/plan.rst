@@ -588,7 +588,10 @@ Edge        Ports                                                  Layers
 west        clocks, resets, ``in_*``, ``ring_in_*``                M4, M6
 east        ``tex_*``, ``ring_out_*``, below the keep-out and      M4, M6
             beside the first tile row
-south       ``scan_en``, ``scan_in``, ``scan_out``                 M5
+north       ``scan_en``, the top's chains (``scan_in`` and         M5
+            ``scan_out`` 0 to 7), west of the keep-out
+south       the tiles' chains (``scan_in`` and ``scan_out``        M5
+            8 to 135), each tile's eight under its own column
 ==========  =====================================================  ===========
 
 Power
