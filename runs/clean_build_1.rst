@@ -1,0 +1,117 @@
+clean_build_1
+=============
+
+The first attempt at one clean build of both levels from a fresh clone, with
+``build/`` empty at the start and ``make signoff RECORD=1`` at the pinned
+thread counts (``THREADS`` 8 for the tile, ``TOP_THREADS`` 12, sign-off at 10
+jobs). It started at 543ad93 in a clone of its own. Commits that touched
+stages not yet run were pulled into the clone before make reached them,
+which content stamps and file dates both allow. The tile was built and
+signed off. The top stopped at global routing, which ended with overflow on
+the reshaped floorplan, so no top of this build reached detailed routing.
+
+What changed and why
+--------------------
+
+* Tile outline. The tile was 99.63 x 82.62 um (1.21:1), over the
+  specification's 1.2:1. At the same core area and starting utilization the
+  core is now 14.6 um wider than tall, which gives 98.388 x 83.700 um
+  (1.175:1, 8,235.1 um2 against the goal of 8,240 um2). The pin edge and the
+  97 um pin span stay.
+* Top channels. The top's floorplan follows the tile by query. With 11.8 um
+  asked, the tile pitch rounded up to the 0.432 um grid gave 12.204 um
+  between the columns, over the 12 um limit, so the first floorplan of this
+  build was stopped and the channel set to 11.7 um (7af033c). The die is
+  459.216 x 449.010 um (206,193 um2 against the goal of 207,000 um2), with
+  channels of 11.772 um between the columns and 11.724 um between the rows.
+* Global route gives M6 and M7 to every net across a tile, and the ECO
+  routes again only the nets that it changes (see below).
+* Clock gates are sized like clock buffers in the tree stage, in two
+  passes, for the east coefficient gate's subtree root (91.5 ps at SS on
+  ``top-route-8``): 17 drivers were sized in the first pass and 3 in the
+  second.
+
+Tile (tile-route-5)
+-------------------
+
+==============================  ==============  ==============
+Figure                          tile-route-4    tile-route-5
+==============================  ==============  ==============
+Outline                         99.63 x 82.62   98.388 x 83.700
+Setup WNS at SS (sign-off)      +30.5 ps        +28.0 ps
+Hold WNS at FF (sign-off)       +5.7 ps         +5.7 ps
+Standard cells                  35,814          35,659
+Router markers                  0               0
+Wire length                     148,160 um      143,510 um
+Power on the workload at TT     12.34 mW        12.30 mW
+==============================  ==============  ==============
+
+The whole tile took 36 minutes from synthesis to views at 8 threads, 21 of them in detailed routing, beside other work. A
+sign-off run without ``--record`` passed every check but ``record`` (the
+wire length differs by 3.1% from the figure recorded for tile-route-4); the
+run with ``--record`` is in runs/signoff.csv.
+
+Top
+---
+
+==============================  ==============  ==============
+Figure                          top-place-9     top-cts-10
+==============================  ==============  ==============
+Setup WNS at SS                 +40.0 ps        +1.9 ps
+Hold WNS at FF                  -78.9 ps        +6.2 ps
+Instances                       53,130          57,320
+==============================  ==============  ==============
+
+After the tree the worst setup paths are the tiles' scan inputs (``scan_in``
+80 to ``g_tile[9]``, +1.9 ps), whose ports lie on the south edge under each
+column while the tile's pins lie on its north edge.
+
+Global routing ended its 30 overflow iterations with overflow in every
+configuration tried on this tree, where ``top-route-8``'s tree had routed
+clean in each of them.
+
+==========================================  ===========  ==========  ===========
+Nets on the M6 to M7 range                  Overflow     Setup (ps)  Run
+==========================================  ===========  ==========  ===========
+nets across a tile and record links         884,101      -150.5      clean build
+nets across a tile (6,780)                  881,051      -194.4      clean build
+record links (3,456)                        303,351      n/a         probe
+nets across a tile, no overflow iterations  176,164      -26.2       probe
+same on ``top-route-8``'s tree              172,277      -29.6       probe
+==========================================  ===========  ==========  ===========
+
+Before its overflow iterations the router starts from nearly the same
+overflow on both trees, so the iterations diverge on this one: M6 demand
+rose to 749,421 (46%), against 189,548 on ``top-route-8``'s tree, and the
+wire to 1.92 M um against 1.44 M. The congestion report names gcells over
+the tiles' east ends (x 221.7 um, the east edge of column 1), where no
+horizontal track is free. Variants of the router's settings on this tree
+(without resistance-aware routing, M6 without adjustment, the range at M4
+or M5 to M7, no range) were started to find the cause; see the run table
+for their results when they are recorded.
+
+ECO and last-violation stages, tried on top-route-8
+---------------------------------------------------
+
+Neither stage ran in this build. Both were tried on ``top-route-8``'s
+databases.
+
+* ECO (``eco.tcl`` at 7009d12, 8 threads, on ``top-route-8``'s routed
+  database). The tile lead lost one delay stage (39.3 ps), the repair left
+  1,282 new or resized cells, and 2,504 nets lost their wires. Detailed
+  routing of those nets alone went from 2,970 violations after its first
+  pass to none in 28 minutes, with no net to clear by a marker. The whole
+  stage took 34 minutes, against 68 for the whole reroute. Setup read
+  -114.9 ps at SS there, since that database's nets across the tiles keep
+  the detours of ``top-route-8``'s global route.
+* Tile input repeaters (``eco_fix.tcl``). On ``top-route-8``'s final
+  database 33 tile inputs had over 120 ps at SS and were their net's only
+  load, all of them scan inputs and enables. A repeater halfway along each
+  took ``g_tile[10]``'s ``scan_in[3]`` from 130.8 ps to 8.1 ps at its pin.
+
+Not run
+-------
+
+Detailed routing, the ECO, the last-violation stage, the final stage and
+the top's views, sign-off and own checks of this build; flat timing and the
+clock-tree slew check on a top with the reshaped tile.
