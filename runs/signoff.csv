@@ -2,18 +2,18 @@ name,figure,value
 tcu_tile,bench_beats_per_kcycle,1000
 tcu_tile,bench_latency_cycles,40
 tcu_tile,bench_pair_quads_per_8kcycles,4000
-tcu_tile,cell_area_um2,4894.24
-tcu_tile,core_area_um2,7842.44
-tcu_tile,die_area_um2,8231.43
+tcu_tile,cell_area_um2,4883.61
+tcu_tile,core_area_um2,7846.43
+tcu_tile,die_area_um2,8235.08
 tcu_tile,excepted_endpoints,0
 tcu_tile,exceptions,2
-tcu_tile,hold_slack_ns,0.005717
+tcu_tile,hold_slack_ns,0.005744
 tcu_tile,period_ns,0.943
-tcu_tile,power_mw,12.3371
-tcu_tile,setup_slack_ns,0.03046
+tcu_tile,power_mw,12.3017
+tcu_tile,setup_slack_ns,0.027991
 tcu_tile,synth_cells,32622
 tcu_tile,timed_endpoints,17008
-tcu_tile,wire_length_um,148160
+tcu_tile,wire_length_um,143506
 tcu_top,bench_beats_per_kcycle,1000
 tcu_top,bench_latency_cycles,40
 tcu_top,bench_pair_quads_per_8kcycles,4000
