@@ -94,6 +94,7 @@ if {$removed} { report_step "realigned" }
 # global_route_top); without overflow iterations here, the incremental route after the repair was
 # still working on the whole design's overflow after 65 minutes (top-route-5).
 set_top_routing_resources
+set_global_routing_layer_adjustment M6 0.0
 set crossing [tile_crossing_nets]
 global_route_top $crossing -allow_congestion -resistance_aware -congestion_iterations 30
 global_route -start_incremental

@@ -136,6 +136,7 @@ report_step "buffered"
 # buffers' nets afresh, and the incremental route takes what the hold repair and the legalizer
 # change.
 set_top_routing_resources
+set_global_routing_layer_adjustment M6 0.0
 global_route_top [tile_crossing_nets] -allow_congestion -resistance_aware -congestion_iterations 30
 global_route -start_incremental
 

@@ -10,7 +10,12 @@ set_top_dont_use
 set reports $build/reports
 
 # GLOBAL ROUTE
+# M6 carries the horizontal part of every net on the M6 to M7 range, and only in the channels and
+# the band, since the tiles take it. With its 10% adjustment the overflow iterations diverged on
+# the reshaped tile's floorplan (881,051 after 30 iterations from 176,164 at the start); without
+# it the route ended with no overflow after 17, M7 at 37.0%, and setup -16.1 ps on its routes.
 set_top_routing_resources
+set_global_routing_layer_adjustment M6 0.0
 # Over the tiles the global router counts about half of M7's tracks, so its overflow iterations
 # pushed the column buses into the channels, on M2 to M5 around the tiles. Routed so, a column
 # coefficient net took 740.6 ps to its last tile and setup read -320.1 ps at SS after detailed
