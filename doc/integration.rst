@@ -8,7 +8,7 @@ The shader engine places it 48 times, once per texture pipe.
 Every figure names the run that made it. The top's come from top-route-8 and
 its sign-off run, the tile's from tile-route-4 and the tile's sign-off run on
 that database. The clean build for release 1.0 changes both outlines (tile
-98.388 x 83.700 um, top 460.08 x 449.55 um), so the figures marked
+98.388 x 83.700 um, top 459.216 x 449.010 um), so the figures marked
 top-route-8 or tile-route-4 below are replaced by the clean build's once it
 is signed off.
 
@@ -18,7 +18,7 @@ Outline and pins
 ==========  ==========  ==========  =============  ============  ==============================
 Level       Width       Height      Area           Run           Clean build
 ==========  ==========  ==========  =============  ============  ==============================
-tcu_top     464.400 um  445.230 um  206,764.8 um2  top-route-8   460.08 x 449.55 um
+tcu_top     464.400 um  445.230 um  206,764.8 um2  top-route-8   459.216 x 449.010 um
 tcu_tile    99.630 um   82.620 um   8,231.4 um2    tile-route-4  98.388 x 83.700 um
 ==========  ==========  ==========  =============  ============  ==============================
 
