@@ -7,8 +7,12 @@ thread counts (``THREADS`` 8 for the tile, ``TOP_THREADS`` 12, sign-off at 10
 jobs). It started at 543ad93 in a clone of its own. Commits that touched
 stages not yet run were pulled into the clone before make reached them,
 which content stamps and file dates both allow. The tile was built and
-signed off. The top stopped at global routing, which ended with overflow on
-the reshaped floorplan, so no top of this build reached detailed routing.
+signed off. The top's global route ended with overflow on the reshaped
+floorplan, twice; the build was stopped there, the router's settings were
+found on probes from the same tree (M6 without its adjustment, e2419e2), and
+the build went on from its global-route stage at that commit, with its own
+global route. The top's later stages and sign-off are recorded below as far
+as they have run.
 
 What changed and why
 --------------------
@@ -81,14 +85,37 @@ same on ``top-route-8``'s tree              172,277      -29.6       probe
 ==========================================  ===========  ==========  ===========
 
 Before its overflow iterations the router starts from nearly the same
-overflow on both trees, so the iterations diverge on this one: M6 demand
+overflow on both trees, so the iterations diverged on this one: M6 demand
 rose to 749,421 (46%), against 189,548 on ``top-route-8``'s tree, and the
-wire to 1.92 M um against 1.44 M. The congestion report names gcells over
-the tiles' east ends (x 221.7 um, the east edge of column 1), where no
-horizontal track is free. Variants of the router's settings on this tree
-(without resistance-aware routing, M6 without adjustment, the range at M4
-or M5 to M7, no range) were started to find the cause; see the run table
-for their results when they are recorded.
+wire to 1.92 M um against 1.44 M. M6 carries the horizontal part of every
+net on the range, and only in the channels and the band, since the tiles
+take it. Six variants ran side by side on this tree, one thread each:
+
+=================================================  ===========  ==========  ======
+Variant (nets across a tile on the range)          Overflow     Setup (ps)  M7
+=================================================  ===========  ==========  ======
+M6 without its 10% adjustment                      0 (17 it.)   -16.1       37.0%
+same, without resistance-aware routing             0 (17 it.)   -321.1      15.7%
+without resistance-aware routing                   stopped      n/a         n/a
+no range                                           stopped      n/a         n/a
+range M4 to M7, range M5 to M7                     stopped      n/a         n/a
+=================================================  ===========  ==========  ======
+
+The variants marked stopped were still iterating after 27 iterations when
+the first one ended clean, and were stopped. Without resistance-aware
+routing the nets on the range left M7 for M3 to M5, so the range holds only
+with it. The global-route stage and the ECO stages' routes now leave M6
+without adjustment (e2419e2), and the clean build's global route was run
+again from its tree.
+
+Global route at e2419e2 took 41 minutes and ended with no overflow after
+17 iterations (1,439,728 um, M7 at 37.0%, M6 at 12.1%), and setup read
+-16.1 ps (TNS -206 ps) and hold -4.9 ps on its routes, the figures of the
+probe. Detailed routing ended with no markers in 43 minutes at 12 threads
+(18,437 violations after its first pass). On its extraction setup read
+-55.0 ps at SS (TNS -3,978 ps, the worst on ``tex_data`` from the column
+registers) and hold -17.5 ps at FF, against -131.6 ps and -13.3 ps on
+``top-route-8``'s routed database.
 
 ECO and last-violation stages, tried on top-route-8
 ---------------------------------------------------

@@ -10,19 +10,22 @@ hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
 ![Top level after detailed routing (top-route-8, 464.4 x 445.2 um, with the previous tile outline): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, the record OR links and the wire repeaters sit in the channels above the tiles, and the collector's column registers at the band's foot](doc/images/top_route.png)
 
-**Status: the tile is signed off at this commit; the top is not.** The tile
-was reshaped to 98.388 x 83.700 um (1.18:1), within the specification's
-1.2:1 outline limit, and its sign-off run on the clean build's tile passes
-(runs/clean_build_1.rst, tile-route-5). The top with the reshaped tile
-stopped at global routing: the router ended its overflow iterations with
-an overflow of 881,051 on M6 and M7, so no top of this commit has been
-routed or signed off. The last top sign-off (SIGNOFF PASS,
+**Status: the tile is signed off at this commit; the top is not yet.** The
+tile was reshaped to 98.388 x 83.700 um (1.18:1), within the
+specification's 1.2:1 outline limit, and its sign-off run on the clean
+build's tile passes (SIGNOFF PASS, runs/clean_build_1.rst, tile-route-5).
+The top with the reshaped tile is being built in the same clean build: its
+global route ended with overflow until M6 lost its 10% adjustment
+(e2419e2), and then routed clean (setup -16.1 ps on its routes); detailed
+routing ended with no markers (setup -55.0 ps, hold -17.5 ps before the
+ECO). Its ECO, last-violation and final stages and its sign-off had not
+finished at this commit. The last top sign-off (SIGNOFF PASS,
 runs/top_route_8.rst) was on the previous tile outline (1.21:1) and the
 flow at 7e2ea3f, 7eccee5 and 203d976. The RTL is frozen at 12bb759, with
 one change after the freeze, the collector's column registers at 6219f5c
-(doc/plan.rst, RTL freeze). Tile figures below come from the clean build at
-543ad93 (tile stages; their inputs are unchanged since), top figures from
-top-route-8 unless the row says otherwise.
+(doc/plan.rst, RTL freeze). Tile figures below come from the clean build
+at 543ad93 (tile stages; their inputs are unchanged since), top figures
+from top-route-8 unless the row says otherwise.
 
 ## Targets and results
 
@@ -78,9 +81,8 @@ Closed:
 - CI runs coverage with the function's sign-off, and the builds beside it.
 
 Open (each in signoff/pending):
-- The top with the reshaped tile: its global route ends with overflow on
-  M6 and M7 (881,051), where top-route-8's tree routed clean; the router's
-  overflow iterations diverge from nearly the same start
+- The top with the reshaped tile is routed (no overflow, no markers) but
+  not yet through its ECO, last-violation and final stages and sign-off
   (runs/clean_build_1.rst). The top is therefore not signed off at this
   commit.
 - Flat timing on top-route-8's final database: setup -54.1 ps at SS on four
