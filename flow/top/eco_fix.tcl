@@ -182,7 +182,24 @@ puts [format "fix: %d new cells, %d nets to route again" [llength $changed] [dic
 global_connect
 global_route_top [tile_crossing_nets] -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1
+# A pin without an access point (DRT-1231) stops the router on a net that nothing here touched, as
+# in the ECO stage: that net loses its wires too and the router starts again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+    if {$attempt >= 5 || ![llength $pins]} { error "fix: detailed route failed: $message" }
+    foreach {line pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "fix: no instance for pin $pin" }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "fix: $pin had no access point, wires taken off [$net getName]"
+    }
+}
 check_antennas -report_file $reports/${step_out}.antenna.rpt
 
 set unrouted {}
