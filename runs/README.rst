@@ -64,6 +64,14 @@ top-route-8     ECO         +4.6       0.0       -8.5       0         0    58,40
 top-route-8     sign-off    +4.2       0.0       -8.4       0         0    58,402   n/a          2.4%
 top-route-8     last fix    +4.5       0.0       +10.1      0         0    58,480   n/a          2.5%
 top-route-8     sign-off    +4.0       0.0       +10.1      0         0    58,480   n/a          2.5%
+tile-route-5    routing     +28.0      0.0       +5.1       0         0    35,659   4,914.5      1.1%
+tile-route-5    sign-off    +28.0      0.0       +5.7       0         0    35,659   4,883.6      1.1%
+top-place-9     placement   +40.0      0.0       -78.9      n/a       n/a  53,130   n/a          n/a
+top-cts-10      clock tree  +1.9       0.0       +6.2       n/a       n/a  57,320   n/a          n/a
+top-route-9a    global rt.  -194.4     -9,113    -100.7     881,051   n/a  57,320   n/a          n/a
+top-route-9     global rt.  -16.1      -206      -4.9       0         n/a  57,320   n/a          n/a
+top-route-9     routing     -55.0      -3,978    -17.5      0         0    57,320   n/a          n/a
+top-route-9     ECO repair  -83.4      -1,013    +10.0      0         n/a  58,388   n/a          n/a
 ==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -148,3 +156,10 @@ the extracted wires. DRC is the router's count of markers.
   (run g of ``top_route_1.rst``). Its timing reads the detours around the
   overflow. Detailed routing is blocked: the router finds no access to the
   tile's M4 pins.
+* ``tile-route-5``, ``top-place-9``, ``top-cts-10`` and ``top-route-9`` are
+  the clean build of ``clean_build_1.rst``: the tile reshaped to 1.18:1 and
+  the top on it, with every net across a tile on M6 and M7 from the
+  global-route stage on. ``top-route-9a`` is its first global route, with
+  M6's 10% adjustment, which ended in overflow; ``top-route-9`` the route
+  without it (e2419e2). The ECO repair row is read before the ECO's
+  detailed route, which stayed at 2,015 violations.

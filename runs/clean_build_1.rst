@@ -117,6 +117,24 @@ probe. Detailed routing ended with no markers in 43 minutes at 12 threads
 registers) and hold -17.5 ps at FF, against -131.6 ps and -13.3 ps on
 ``top-route-8``'s routed database.
 
+The ECO stage (49a1b77) read setup -43.0 ps at SS and hold -17.2 ps at FF
+on the extraction, with the constraints read again on it. The tile lead
+lost one delay stage (37.5 ps, lead 237.1 ps against the tile's 237.1 ps of
+insertion). Repair left setup at -83.4 ps (TNS -1,013 ps against -1,972 ps)
+and hold at +10.0 ps, with 1,199 new or resized cells and 2,346 nets to
+route again; 143 cells only took another threshold voltage. Detailed
+routing stopped once on two SE pins without an access point
+(``pix_data[427]``, ``u_collect.column_q[124]``), whose nets lost their wires
+as the stage provides, and started again. That route went from 4,357
+violations after its first pass to 2,015 after its fourth and then stayed
+at 2,015 in every later pass: shorts on M6 (392), M7 (276) and M2 (268),
+end-of-line keep-outs on M2 (228) and M6 (123), and cut spacing on V5 and
+V6. The stage then takes the wires off the nets that the markers name, up
+to three rounds, and routes the top again whole if markers stay. This had
+not ended when this record was written, so the last-violation and final
+stages, the top's views, its sign-off and its own checks did not run in
+this build.
+
 ECO and last-violation stages, tried on top-route-8
 ---------------------------------------------------
 
@@ -139,6 +157,21 @@ databases.
 Not run
 -------
 
-Detailed routing, the ECO, the last-violation stage, the final stage and
-the top's views, sign-off and own checks of this build; flat timing and the
-clock-tree slew check on a top with the reshaped tile.
+The top's last-violation, threshold-voltage and final stages, its views,
+its sign-off and its own checks (flat timing, clock-tree slew, scan shift,
+four-state) in this build. Flat timing and the clock-tree slew check have
+therefore not run on a top with the reshaped tile, and the tile input
+repeaters of the last-violation stage have run only on the probe of
+``top-route-8``'s final database.
+
+Next
+----
+
+* The ECO's incremental route: the passes after the fourth changed
+  nothing, and each of the router's remaining passes costs half a minute
+  before the marker rounds start. The attempts that precede a whole reroute
+  can stop at fewer passes, and the nets that the markers name can lose
+  their wires after the fourth.
+* The tile's views take every input arc at a BUFx4 edge and without the 5%
+  derates, which flat timing shows on slow tile inputs (see
+  signoff/pending).

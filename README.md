@@ -14,12 +14,13 @@ hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 tile was reshaped to 98.388 x 83.700 um (1.18:1), within the
 specification's 1.2:1 outline limit, and its sign-off run on the clean
 build's tile passes (SIGNOFF PASS, runs/clean_build_1.rst, tile-route-5).
-The top with the reshaped tile is being built in the same clean build: its
-global route ended with overflow until M6 lost its 10% adjustment
-(e2419e2), and then routed clean (setup -16.1 ps on its routes); detailed
-routing ended with no markers (setup -55.0 ps, hold -17.5 ps before the
-ECO). Its ECO, last-violation and final stages and its sign-off had not
-finished at this commit. The last top sign-off (SIGNOFF PASS,
+The top with the reshaped tile was built in the same clean build up to its
+ECO stage: its global route ended with overflow until M6 lost its 10%
+adjustment (e2419e2), and then routed clean (setup -16.1 ps on its routes);
+detailed routing ended with no markers (setup -55.0 ps, hold -17.5 ps). The
+ECO's incremental route of the 2,346 nets that its repair changed stayed at
+2,015 violations from its fourth pass on, so no top of this commit has
+reached its final stage or sign-off (runs/clean_build_1.rst). The last top sign-off (SIGNOFF PASS,
 runs/top_route_8.rst) was on the previous tile outline (1.21:1) and the
 flow at 7e2ea3f, 7eccee5 and 203d976. The RTL is frozen at 12bb759, with
 one change after the freeze, the collector's column registers at 6219f5c
@@ -81,8 +82,10 @@ Closed:
 - CI runs coverage with the function's sign-off, and the builds beside it.
 
 Open (each in signoff/pending):
-- The top with the reshaped tile is routed (no overflow, no markers) but
-  not yet through its ECO, last-violation and final stages and sign-off
+- The top with the reshaped tile: routed without overflow or markers, but
+  the ECO's incremental route of the changed nets stayed at 2,015
+  violations (shorts on M6, M7 and M2 mostly); the stage's marker rounds
+  and whole reroute had not ended when this commit was made
   (runs/clean_build_1.rst). The top is therefore not signed off at this
   commit.
 - Flat timing on top-route-8's final database: setup -54.1 ps at SS on four
