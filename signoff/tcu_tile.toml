@@ -44,3 +44,13 @@ load_ff = 5.0
 top = "tcu_tile_tb"
 files = ["tb/tcu_tile_tb.sv"]
 plusargs = ["+test=stream", "+test=resets", "+test=matrix"]
+
+# The committed views are the rebuilt ones (views/, written by make views-tile and copied by make
+# views-commit).
+[[rebuilt]]
+committed = "views/tcu_tile.lef"
+built = "build/tcu_tile/tcu_tile.lef"
+
+[[rebuilt]]
+committed = "views/tcu_tile_*.lib"
+built = "build/tcu_tile/tcu_tile_*.lib"
