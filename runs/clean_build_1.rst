@@ -53,7 +53,9 @@ Power on the workload at TT     12.34 mW        12.30 mW
 The whole tile took 36 minutes from synthesis to views at 8 threads, 21 of them in detailed routing, beside other work. A
 sign-off run without ``--record`` passed every check but ``record`` (the
 wire length differs by 3.1% from the figure recorded for tile-route-4); the
-run with ``--record`` is in runs/signoff.csv.
+run with ``--record`` is in runs/signoff.csv. With the tile's views
+committed in views/ and ``[[rebuilt]]`` entries (7a00dea), a second run
+passed 28 checks, ``rebuilt`` among them (SIGNOFF PASS).
 
 Top
 ---

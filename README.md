@@ -62,7 +62,10 @@ Closed:
   enables against the tile schedule and `mat_we` during reset
   (doc/verification.rst).
 - The tile, reshaped to 1.18:1, from synthesis to GDS and views in the
-  clean build, signed off, with the project's own checks on it.
+  clean build, signed off, with the project's own checks on it. Its views
+  (LEF, Liberty at SS, TT and FF) are committed in views/, and its sign-off
+  holds them equal to the rebuilt ones (SIGNOFF PASS with `rebuilt`, 28
+  checks, on tile-route-5 at 7a00dea).
 - The project's own scripts, each with a `test-` target that must see it
   fail on a bad input: latency, stage balance, SLVT share, register fanout,
   floorplan and scan targets of both levels (outline within 1.2:1, channels
@@ -97,8 +100,8 @@ Open (each in signoff/pending):
   tree stage now sizes the clock gates, not yet measured on a routed top.
 - Worst paths after the tree: the tiles' scan inputs from the south edge
   to the tiles' north-edge pins (+1.9 ps at SS on the clean build's tree).
-- Release 1.0 (committed views with `[[rebuilt]]` entries, `signoff run
-  --release`) waits for a signed-off top.
+- Release 1.0 (the top's committed views with `[[rebuilt]]` entries,
+  `signoff run --release` at both levels) waits for a signed-off top.
 
 ## Building
 
