@@ -50,12 +50,13 @@ Wire length                     148,160 um      143,510 um
 Power on the workload at TT     12.34 mW        12.30 mW
 ==============================  ==============  ==============
 
-The whole tile took 36 minutes from synthesis to views at 8 threads, 21 of them in detailed routing, beside other work. A
-sign-off run without ``--record`` passed every check but ``record`` (the
-wire length differs by 3.1% from the figure recorded for tile-route-4); the
-run with ``--record`` is in runs/signoff.csv. With the tile's views
-committed in views/ and ``[[rebuilt]]`` entries (7a00dea), a second run
-passed 28 checks, ``rebuilt`` among them (SIGNOFF PASS).
+The whole tile took 36 minutes from synthesis to views at 8 threads, 21 of
+them in detailed routing, beside other work. A sign-off run without
+``--record`` passed every check but ``record`` (the wire length differs by
+3.1% from the figure recorded for tile-route-4); the run with ``--record``
+is in runs/signoff.csv. With the tile's views committed in views/ and
+``[[rebuilt]]`` entries (7a00dea), a second run passed 28 checks,
+``rebuilt`` among them (SIGNOFF PASS).
 
 Top
 ---
@@ -129,7 +130,8 @@ routing stopped once on two SE pins without an access point
 (``pix_data[427]``, ``u_collect.column_q[124]``), whose nets lost their wires
 as the stage provides, and started again. That route went from 4,357
 violations after its first pass to 2,015 after its fourth and then stayed
-at 2,015 in every later pass: shorts on M6 (392), M7 (276) and M2 (268),
+between 2,015 and 2,023 through its 54th pass, the later passes taking up
+to five minutes each: shorts on M6 (392), M7 (276) and M2 (268),
 end-of-line keep-outs on M2 (228) and M6 (123), and cut spacing on V5 and
 V6. The stage then takes the wires off the nets that the markers name, up
 to three rounds, and routes the top again whole if markers stay. This had

@@ -16,11 +16,12 @@ specification's 1.2:1 outline limit, and its sign-off run on the clean
 build's tile passes (SIGNOFF PASS, runs/clean_build_1.rst, tile-route-5).
 The top with the reshaped tile was built in the same clean build up to its
 ECO stage: its global route ended with overflow until M6 lost its 10%
-adjustment (e2419e2), and then routed clean (setup -16.1 ps on its routes);
-detailed routing ended with no markers (setup -55.0 ps, hold -17.5 ps). The
-ECO's incremental route of the 2,346 nets that its repair changed stayed at
-2,015 violations from its fourth pass on, so no top of this commit has
-reached its final stage or sign-off (runs/clean_build_1.rst). The last top sign-off (SIGNOFF PASS,
+adjustment (e2419e2), and then routed clean (setup -16.1 ps on its
+routes); detailed routing ended with no markers (setup -55.0 ps, hold
+-17.5 ps). The ECO's incremental route of the 2,346 nets that its repair
+changed stayed at 2,015 violations from its fourth pass on, so no top of
+this commit has reached its final stage or sign-off
+(runs/clean_build_1.rst). The last top sign-off (SIGNOFF PASS,
 runs/top_route_8.rst) was on the previous tile outline (1.21:1) and the
 flow at 7e2ea3f, 7eccee5 and 203d976. The RTL is frozen at 12bb759, with
 one change after the freeze, the collector's column registers at 6219f5c
