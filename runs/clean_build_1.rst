@@ -172,10 +172,11 @@ Next
 ----
 
 * The ECO's incremental route: the passes after the fourth changed
-  nothing, and each of the router's remaining passes costs half a minute
-  before the marker rounds start. The attempts that precede a whole reroute
-  can stop at fewer passes, and the nets that the markers name can lose
-  their wires after the fourth.
+  nothing, and the later passes took up to five minutes each before the
+  marker rounds could start. The incremental attempts now stop after ten
+  passes (the whole reroute keeps the router's own limit); this has not
+  yet run. Whether the marker rounds clear the 2,015 violations, or the
+  whole reroute is needed, is still to be seen.
 * The tile's views take every input arc at a BUFx4 edge and without the 5%
   derates, which flat timing shows on slow tile inputs (see
   signoff/pending).

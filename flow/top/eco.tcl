@@ -222,13 +222,17 @@ proc marker_nets {block report} {
     close $file
     return $nets
 }
+# An incremental route stops after ten passes: on the first clean build's top it stayed at about
+# 2,020 violations from its fourth pass to its 54th, the later passes taking up to five minutes
+# each, while top-route-8's converged in seven.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set rounds 0
 set whole 0
 for {set attempt 1} {1} {incr attempt} {
     if {$attempt > 12} { error "eco: detailed route did not settle in 12 attempts" }
+    set passes [expr {$whole ? {} : {-droute_end_iter 10}}]
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1 {*}$passes} message]
     set log [utl::teeStringEnd]
     if {$failed} {
         set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
