@@ -119,14 +119,14 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/route.tcl
 # What the reroute loses on the long nets is then taken up by threshold voltage, without a wire.
 eco-top: $(TOP_BUILD)/5_3_eco.odb
 
-$(TOP_BUILD)/5_3_1_repair.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/clock.tcl
+$(TOP_BUILD)/5_3_1_repair.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_route.tcl flow/top/clock.tcl
 	$(call top_stage,flow/top/eco.tcl,5_3_1_repair,STEP_OUT=5_3_1_repair)
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_1_repair.odb flow/top/eco_vt.tcl
 	$(call top_stage,flow/top/eco_vt.tcl,5_3_eco)
 
 # The last slew and hold misses on the extraction: buffers and delay cells, routed incrementally.
-$(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_3_eco.odb flow/top/eco_fix.tcl
+$(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_3_eco.odb flow/top/eco_fix.tcl flow/top/eco_route.tcl
 	$(call top_stage,flow/top/eco_fix.tcl,5_4_fix)
 
 # The hold cells cost setup on a few paths; the threshold-voltage stage takes that up again.

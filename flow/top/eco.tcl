@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/top/read.tcl
 source $::env(FLOW_DIR)/top/clock.tcl
+source $::env(FLOW_DIR)/top/eco_route.tcl
 set step_in [expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "5_2_route"}]
 set step_out [expr {[info exists ::env(STEP_OUT)] ? $::env(STEP_OUT) : "5_3_1_repair"}]
 
@@ -179,111 +180,16 @@ global_connect
 global_route_top $crossing -end_incremental -congestion_report_file $reports/${step_out}_congestion.rpt
 
 # DETAILED ROUTE OF THE CHANGED NETS
-# Only the nets that lost their wires above are routed again; every other net keeps its wires.
-# Up to top-route-8 this stage took the wires off every net and routed the top again whole, since
-# the nets across the tiles had their detours from the global-route stage (top-route-8: setup at
-# the end of the flow -58.4 ps with those kept, +4.6 ps with all 6,862 rerouted), and since
-# top-route-6's incremental route, with 509 new or resized cells, kept 893 markers. The global-route
-# stage now routes those nets on M6 to M7 itself.
-# Two cases stop or spoil an incremental route on nets that the ECO did not touch, and each is
-# mended and recorded in the log: a pin without an access point (DRT-1231, seen on pix_data[451]'s
-# SE pin) takes its net's wires off; markers left after the route take the wires off every net that
-# they name, and the router runs again. Should markers stay after three such rounds, every wire but
-# the untouched clock nets' is taken off and the top is routed again whole, as before.
-proc count_markers {block} {
-    set markers 0
-    foreach category [$block getMarkerCategories] {
-        foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
-        incr markers [llength [$category getMarkers]]
-    }
-    return $markers
-}
-proc clear_wires {block keep} {
-    set cleared 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        if {[dict exists $keep [$net getName]]} continue
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-    return $cleared
-}
-# Nets named by the detailed router's marker report
-proc marker_nets {block report} {
-    set nets {}
-    set file [open $report]
-    foreach line [split [read $file] "\n"] {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $name $net }
-        }
-    }
-    close $file
-    return $nets
-}
-# An incremental route stops after ten passes: on the first clean build's top it stayed at about
-# 2,020 violations from its fourth pass to its 54th, the later passes taking up to five minutes
-# each, while top-route-8's converged in seven.
+# Only the nets that lost their wires above are routed again; every other net keeps its wires,
+# with the fallbacks of eco_route.tcl. Up to top-route-8 this stage took the wires off every net
+# and routed the top again whole, since the nets across the tiles had their detours from the
+# global-route stage (top-route-8: setup at the end of the flow -58.4 ps with those kept, +4.6 ps
+# with all 6,862 rerouted), and since top-route-6's incremental route, with 509 new or resized
+# cells, kept 893 markers. The global-route stage now routes those nets on M6 to M7 itself.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set rounds 0
-set whole 0
-for {set attempt 1} {1} {incr attempt} {
-    if {$attempt > 12} { error "eco: detailed route did not settle in 12 attempts" }
-    set passes [expr {$whole ? {} : {-droute_end_iter 10}}]
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1 {*}$passes} message]
-    set log [utl::teeStringEnd]
-    if {$failed} {
-        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-        if {![llength $pins]} { error "eco: detailed route failed: $message" }
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} { error "eco: no instance for pin $pin" }
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            puts "eco: $pin had no access point, wires taken off [$net getName]"
-        }
-        continue
-    }
-    set markers [count_markers $block]
-    if {!$markers} break
-    if {$whole} { error "eco: $markers markers after routing the top again whole" }
-    if {$rounds < 3} {
-        incr rounds
-        set named [marker_nets $block $reports/${step_out}.drc.rpt]
-        dict for {name net} $named {
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        puts "eco: $markers markers, round $rounds: wires taken off the [dict size $named] nets that they name"
-        continue
-    }
-    set kept {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && ![dict exists $nets [$net getName]] && [$net getWire] ne "NULL"} {
-            dict set kept [$net getName] 1
-        }
-    }
-    puts "eco: $markers markers after $rounds rounds, wires taken off [clear_wires $block $kept] nets, the top is routed again whole"
-    set whole 1
-}
+set markers [eco_detailed_route eco $block $reports/${step_out}.drc.rpt $nets]
 check_antennas -report_file $reports/${step_out}.antenna.rpt
-
-# Every net with two pins or more must have wires: the router counts no marker on a net that it
-# never routed.
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-}
-if {[llength $unrouted]} { error "eco: [llength $unrouted] nets have no wires: [lrange $unrouted 0 9]" }
-set markers 0
-foreach category [$block getMarkerCategories] {
-    foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
-    incr markers [llength [$category getMarkers]]
-}
+eco_check_unrouted eco $block
 puts "eco: $markers markers after detailed route"
 
 write_db $build/$step_out.odb

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/top/read.tcl
+source $::env(FLOW_DIR)/top/eco_route.tcl
 # LAST VIOLATIONS ON THE ROUTED ECO
 # After the ECO and threshold-voltage stages of top-route-8, sign-off found 27 pins over the slew
 # limit at SS, all in the band (weak drivers such as AND3x1 and AO21x2 on 200 to 270 um routes
@@ -182,40 +183,10 @@ puts [format "fix: %d new cells, %d nets to route again" [llength $changed] [dic
 global_connect
 global_route_top [tile_crossing_nets] -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
-# A pin without an access point (DRT-1231) stops the router on a net that nothing here touched, as
-# in the ECO stage: that net loses its wires too and the router starts again.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/${step_out}.drc.rpt -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-    if {$attempt >= 5 || ![llength $pins]} { error "fix: detailed route failed: $message" }
-    foreach {line pin} $pins {
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} { error "fix: no instance for pin $pin" }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        puts "fix: $pin had no access point, wires taken off [$net getName]"
-    }
-}
+set markers [eco_detailed_route fix $block $reports/${step_out}.drc.rpt $nets]
 check_antennas -report_file $reports/${step_out}.antenna.rpt
-
-set unrouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
-}
-if {[llength $unrouted]} { error "fix: [llength $unrouted] nets have no wires: [lrange $unrouted 0 9]" }
-set markers 0
-foreach category [$block getMarkerCategories] {
-    foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
-    incr markers [llength [$category getMarkers]]
-}
+eco_check_unrouted fix $block
 puts "fix: $markers markers after detailed route"
-if {$markers} { error "fix: detailed route left $markers markers" }
 
 write_db $build/$step_out.odb
 define_process_corner -ext_model_index 0 X

@@ -1,0 +1,116 @@
+# DETAILED ROUTE OF AN ECO
+# Shared by the ECO stage (eco.tcl) and the last-violation stage (eco_fix.tcl). The nets that the
+# stage changed have lost their wires; every other net keeps its wires, and the router is run on
+# the block as it stands.
+#
+# Three cases spoil an incremental route, and each is mended and recorded in the stage's log:
+# - A pin without an access point (DRT-1231, seen on SE pins of pix_data[451], pix_data[427] and
+#   u_collect.column_q[124]) stops the router on a net that the stage did not touch: that net
+#   loses its wires and the router starts again.
+# - A few markers left after the route: the nets that they name lose their wires and the router
+#   runs again, up to three rounds.
+# - Many markers, or markers after three rounds: every wire but the untouched clock nets' is taken
+#   off and the top is routed again whole from the global routes. On the first clean build's top
+#   the ECO's 2,346 nets went from 4,357 violations after the first pass to 2,015 at the fourth,
+#   and stayed there to the 54th: 392 shorts on M6, 276 on M7 and 268 on M2, most of them between
+#   y = 380 and 400 um, the band's foot over the top row of tiles where the tiles' results and the
+#   column buses meet the collector's registers, which the repair's new cells crowd further. The
+#   first two passes took ten minutes each, as long as those of a whole route, since each worker
+#   reads every wire in its window; marker rounds on a thousand nets then cost as much as the whole
+#   route and did not remove the cause. The route of the whole top had ended with no markers on the
+#   same placement less the new cells.
+# An incremental attempt stops after six passes: in that run the count did not move after the
+# fourth, while top-route-8's incremental route converged in seven passes, the last ones short.
+set eco_incremental_passes 6
+set eco_marker_round_limit 200
+
+proc eco_count_markers {block} {
+    set markers 0
+    foreach category [$block getMarkerCategories] {
+        foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
+        incr markers [llength [$category getMarkers]]
+    }
+    return $markers
+}
+
+# Nets named by the detailed router's marker report
+proc eco_marker_nets {block report} {
+    set nets {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $name $net }
+        }
+    }
+    close $file
+    return $nets
+}
+
+# tag: the stage's name in its log lines; report: the router's marker report; changed: a dict of
+# the nets that the stage changed (by name), which do not count as untouched clock nets.
+proc eco_detailed_route {tag block report changed} {
+    global eco_incremental_passes eco_marker_round_limit
+    set rounds 0
+    set whole 0
+    for {set attempt 1} {1} {incr attempt} {
+        if {$attempt > 12} { error "$tag: detailed route did not settle in 12 attempts" }
+        set passes [expr {$whole ? {} : [list -droute_end_iter $eco_incremental_passes]}]
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $report -verbose 1 {*}$passes} message]
+        set log [utl::teeStringEnd]
+        if {$failed} {
+            set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+            if {![llength $pins]} { error "$tag: detailed route failed: $message" }
+            foreach {line pin} $pins {
+                set slash [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+                if {$inst eq "NULL"} { error "$tag: no instance for pin $pin" }
+                set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                puts "$tag: $pin had no access point, wires taken off [$net getName]"
+            }
+            continue
+        }
+        set markers [eco_count_markers $block]
+        if {!$markers} break
+        if {$whole} { error "$tag: $markers markers after routing the top again whole" }
+        if {$rounds < 3 && $markers <= $eco_marker_round_limit} {
+            incr rounds
+            set named [eco_marker_nets $block $report]
+            dict for {name net} $named {
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            puts "$tag: $markers markers, round $rounds: wires taken off the [dict size $named] nets that they name"
+            continue
+        }
+        file copy -force $report $report.incremental
+        set kept {}
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+            if {[$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]} {
+                dict set kept [$net getName] 1
+                continue
+            }
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        puts "$tag: $markers markers after $rounds rounds (marker report kept as [file tail $report].incremental), wires taken off $cleared nets, [dict size $kept] clock nets kept, the top is routed again whole"
+        set whole 1
+    }
+    return [eco_count_markers $block]
+}
+
+# Every net with two pins or more must have wires: the router counts no marker on a net that it
+# never routed.
+proc eco_check_unrouted {tag block} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    }
+    if {[llength $unrouted]} { error "$tag: [llength $unrouted] nets have no wires: [lrange $unrouted 0 9]" }
+}
