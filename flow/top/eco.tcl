@@ -145,7 +145,7 @@ set removed 0
 dict for {name master} $before {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-legalize
+eco_legalize
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.
@@ -186,6 +186,8 @@ global_route_top $crossing -end_incremental -congestion_report_file $reports/${s
 # global-route stage (top-route-8: setup at the end of the flow -58.4 ps with those kept, +4.6 ps
 # with all 6,862 rerouted), and since top-route-6's incremental route, with 509 new or resized
 # cells, kept 893 markers. The global-route stage now routes those nets on M6 to M7 itself.
+# The placed and globally routed database, for a look at a route that does not settle
+write_db $build/${step_out}_placed.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set markers [eco_detailed_route eco $block $reports/${step_out}.drc.rpt $nets]
 check_antennas -report_file $reports/${step_out}.antenna.rpt

@@ -164,7 +164,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-legalize
+eco_legalize
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # INCREMENTAL ROUTING
@@ -182,6 +182,8 @@ dict for {name net} $nets {
 puts [format "fix: %d new cells, %d nets to route again" [llength $changed] [dict size $nets]]
 global_connect
 global_route_top [tile_crossing_nets] -end_incremental
+# The placed and globally routed database, for a look at a route that does not settle
+write_db $build/${step_out}_placed.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set markers [eco_detailed_route fix $block $reports/${step_out}.drc.rpt $nets]
 check_antennas -report_file $reports/${step_out}.antenna.rpt

@@ -23,6 +23,38 @@
 # fourth, while top-route-8's incremental route converged in seven passes, the last ones short.
 set eco_incremental_passes 6
 set eco_marker_round_limit 200
+# The router keeps a pass limit from one call to the next in a session, so the whole route names
+# its own: with none given, the first clean build's whole route after a six-pass attempt stopped
+# after seven passes too.
+set eco_whole_passes 64
+
+# NEW CELLS AND THE BAND'S FOOT
+# 1,400 of the 2,046 markers left by that build's ECO lay between y = 380 and 390 um, the first
+# 10 um above the top row of tiles (edge at 380.15 um), where every tile pin of that row is reached
+# on M5 from the north and the results and buses of the rows below come down from M7 to the
+# collector's registers (392 to 398 um). Its repair had mended hold on 1,214 endpoints, the worst
+# of them tile results into those registers (-17.2 ps at FF), with 1,069 delay cells, and the route
+# of the same placement without the new cells had ended with no markers. New and resized cells are therefore kept out of that strip while the legalizer runs, by
+# placement blockages above each top-row tile's pins that are taken off again afterwards; cells
+# already there stay where they are.
+set eco_foot_depth 10.0
+proc eco_legalize {} {
+    global eco_foot_depth
+    set block [ord::get_db_block]
+    set strips [tile_pin_strips $eco_foot_depth]
+    set top {}
+    foreach strip $strips { lappend top [lindex $strip 1] }
+    set top [tcl::mathfunc::max {*}$top]
+    set blockages {}
+    foreach strip $strips {
+        lassign $strip low bottom high ceiling
+        if {$bottom != $top} continue
+        lappend blockages [odb::dbBlockage_create $block $low $bottom $high $ceiling]
+    }
+    puts "eco: new cells kept out of [llength $blockages] strips of $eco_foot_depth um above the top row's tile pins"
+    legalize
+    foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+}
 
 proc eco_count_markers {block} {
     set markers 0
@@ -51,12 +83,12 @@ proc eco_marker_nets {block report} {
 # tag: the stage's name in its log lines; report: the router's marker report; changed: a dict of
 # the nets that the stage changed (by name), which do not count as untouched clock nets.
 proc eco_detailed_route {tag block report changed} {
-    global eco_incremental_passes eco_marker_round_limit
+    global eco_incremental_passes eco_marker_round_limit eco_whole_passes
     set rounds 0
     set whole 0
     for {set attempt 1} {1} {incr attempt} {
         if {$attempt > 12} { error "$tag: detailed route did not settle in 12 attempts" }
-        set passes [expr {$whole ? {} : [list -droute_end_iter $eco_incremental_passes]}]
+        set passes [list -droute_end_iter [expr {$whole ? $eco_whole_passes : $eco_incremental_passes}]]
         utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $report -verbose 1 {*}$passes} message]
         set log [utl::teeStringEnd]
