@@ -133,11 +133,29 @@ violations after its first pass to 2,015 after its fourth and then stayed
 between 2,015 and 2,023 through its 54th pass, the later passes taking up
 to five minutes each: shorts on M6 (392), M7 (276) and M2 (268),
 end-of-line keep-outs on M2 (228) and M6 (123), and cut spacing on V5 and
-V6. The stage then takes the wires off the nets that the markers name, up
-to three rounds, and routes the top again whole if markers stay. This had
-not ended when this record was written, so the last-violation and final
-stages, the top's views, its sign-off and its own checks did not run in
-this build.
+V6.
+
+Two further runs of the stage on the same routed database (a76fcc0, then
+e919516) repeated those figures exactly up to the route. At e919516 the
+incremental attempt stopped after its sixth pass (first two passes ten
+minutes each, since each of the router's workers reads every wire in its
+window; the later ones under a minute) with 2,015 markers, and the stage
+routed the top again whole, with 51,991 nets cleared and 946 untouched
+clock nets kept. That whole route stopped after seven passes, with 2,046
+markers (21,227 after its first pass, against 18,437 for the detailed-route
+stage on the placement without the ECO's cells), since the router had kept
+the incremental attempt's pass limit. Its markers were those of the
+incremental route (394 shorts on M6, 276 on M7, 271 on M2), and 1,404 of
+them lay between y = 380 and 390 um: the first 10 um above the top row of
+tiles, whose edge is at 380.15 um. There every pin of that row is reached
+on M5 from the north, the results and buses of the rows below come down
+from M7, and the collector's column registers sit just above (392 to
+398 um). The repair had mended hold on 1,214 endpoints with 1,069 delay
+cells; the worst hold paths on the routed database run from tile results
+into those registers (-17.2 ps at FF), whose setup slack at SS is 125.5 ps
+or more (864 registers, read on the routed database). The stage now keeps
+new and resized cells out of that strip while it legalizes them, and the
+whole route names its own pass limit.
 
 ECO and last-violation stages, tried on top-route-8
 ---------------------------------------------------

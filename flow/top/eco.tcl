@@ -88,6 +88,95 @@ while {1} {
 }
 if {$removed} { report_step "realigned" }
 
+# TOP ROW LAG
+# The top row's tiles send their results about 15 um to the collector's column registers, the rows
+# below them 100 um and more, so on the first clean build's routed database only the top row's
+# outputs missed hold: -17.2 ps at FF from tile 1 (tiles 0, 8 and 9: -12.6, -8.2 and -5.5 ps),
+# every worst path ending on a column register. Repair mended those with 1,069 delay cells in the
+# strip above that row, where the route of the changed nets then kept 2,015 markers. The same
+# tiles' outputs had 625 ps of setup slack or more at SS and their inputs 74 ps of hold slack or
+# more at FF, while their scan inputs missed setup by up to 33.9 ps at SS; the worst hold paths
+# from every other tile end on column registers too, not on the top row. A later clock at the top
+# row therefore helps its outputs' hold and its inputs' setup, and costs only margins that can
+# spare it. Buffers go one at a time in front of the top row's leaf buffers of the tile tree until
+# the row's outputs meet hold by the repair's margin, while the row's inputs keep 30 ps of hold
+# and its outputs 100 ps of setup; the timing is read again after each stage, as above. Tried on
+# that database (3 threads, dry run): two stages, after which the repair found 350 hold endpoints
+# against 1,214 and set 205 delay cells against 1,069, and setup after the repair read -33.3 ps
+# (TNS -123 ps) against -83.4 ps (TNS -1,013 ps).
+proc top_row_tiles {} {
+    set block [ord::get_db_block]
+    set top 0
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "tcu_tile"} continue
+        set top [expr {max($top, [[$inst getBBox] yMax])}]
+        lappend tiles $inst
+    }
+    set row {}
+    foreach inst $tiles {
+        if {[[$inst getBBox] yMax] == $top} { lappend row $inst }
+    }
+    return $row
+}
+# Worst slack in ps over the row's signal pins, at either corner: output hold, output setup and
+# input hold
+proc top_row_slacks {tiles} {
+    set slacks [dict create out_hold {} out_setup {} in_hold {}]
+    foreach inst $tiles {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[string match */clk [get_full_name $pin]]} continue
+            set direction [get_property $pin direction]
+            if {$direction eq "output"} {
+                dict lappend slacks out_hold [get_property $pin slack_min]
+                dict lappend slacks out_setup [get_property $pin slack_max]
+            } elseif {$direction eq "input"} {
+                dict lappend slacks in_hold [get_property $pin slack_min]
+            }
+        }
+    }
+    dict for {key values} $slacks {
+        set numbers {}
+        foreach value $values {
+            if {[string is double -strict $value] && abs($value) < 1e6} { lappend numbers $value }
+        }
+        if {![llength $numbers]} { error "clock: no $key slack on the top row's tile pins" }
+        dict set slacks $key [tcl::mathfunc::min {*}$numbers]
+    }
+    return $slacks
+}
+set top_row [top_row_tiles]
+set lag_leaves {}
+foreach inst $top_row {
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    dict set lag_leaves [[$driver getInst] getName] [$driver getInst]
+}
+set lag_stages 0
+while {1} {
+    set slacks [top_row_slacks $top_row]
+    puts [format "clock: top row after %d lag stages: output hold %.1f ps, output setup %.1f ps, input hold %.1f ps" \
+        $lag_stages [dict get $slacks out_hold] [dict get $slacks out_setup] [dict get $slacks in_hold]]
+    if {[dict get $slacks out_hold] >= 12.0 || [dict get $slacks in_hold] < 30.0 || [dict get $slacks out_setup] < 100.0 || $lag_stages >= 6} break
+    dict for {name leaf} $lag_leaves {
+        set input [[$leaf findITerm A] getNet]
+        lassign [[$leaf findITerm A] getAvgXY] found x y
+        set stage [place_new BUFx12f_ASAP7_75t_L clk_top_row_lag_${lag_stages}_$name [expr {$x - 1000}] $y]
+        set lag_net [clock_net clk_top_row_lag_${lag_stages}_$name]
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $lag_net
+        [$stage findITerm A] connect $input
+        [$stage findITerm Y] connect $lag_net
+        if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+    }
+    incr lag_stages
+    read_top_sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
+}
+puts "clock: $lag_stages lag stages in front of [dict size $lag_leaves] top-row leaf buffers"
+if {$lag_stages} { report_step "lagged" }
+
 # The resizer's edits reach the global router through its database callbacks, which fail until
 # the router has a grid (a crash in addDirtyNet on the first cell swap), so the global route is
 # run again first, as in its own stage. It takes each routed net's guides from its wires, so the
