@@ -90,10 +90,11 @@ if {$removed} { report_step "realigned" }
 
 # TOP ROW LAG
 # The top row's tiles send their results about 15 um to the collector's column registers, the rows
-# below them 100 um and more, so on the first clean build's routed database only the top row's
-# outputs missed hold: -17.2 ps at FF from tile 1 (tiles 0, 8 and 9: -12.6, -8.2 and -5.5 ps),
-# every worst path ending on a column register. Repair mended those with 1,069 delay cells in the
-# strip above that row, where the route of the changed nets then kept 2,015 markers. The same
+# below them 100 um and more, so on the first clean build's routed database, before the tile lead
+# lost its stage, only the top row's outputs missed hold: -17.2 ps at FF from tile 1 (tiles 0, 8
+# and 9: -12.6, -8.2 and -5.5 ps), every worst path ending on a column register; after it, 10.8 ps
+# against the repair's margin of 10 ps. Repair set 1,069 delay cells, most of them in the strip
+# above that row, where the route of the changed nets then kept 2,015 markers. The same
 # tiles' outputs had 625 ps of setup slack or more at SS and their inputs 74 ps of hold slack or
 # more at FF, while their scan inputs missed setup by up to 33.9 ps at SS; the worst hold paths
 # from every other tile end on column registers too, not on the top row. A later clock at the top
