@@ -157,6 +157,32 @@ or more (864 registers, read on the routed database). The stage now keeps
 new and resized cells out of that strip while it legalizes them, and the
 whole route names its own pass limit.
 
+With the strip kept free (2d5d55a), the legalizer put
+805 of the 1,199 new and resized cells between y = 390 and 400 um and 167
+between 380 and 390 um beside the tiles' pin spans (read on the stage's
+placed database), and the incremental route stood at 2,430 markers after
+six passes (5,826 after the first), 1,110 of them still between 380 and
+390 um: the strip is crowded by the routes through it, not only by cells.
+That run was stopped in its whole route.
+
+On the routed database the worst hold paths from every tile end on the
+collector's column registers, and those from the top row (tiles 0, 1, 8
+and 9) are the only ones below zero: the top row's results travel about
+15 um to the registers, those of the rows below 100 um and more. The top
+row's outputs had 625 ps of setup slack or more at SS, its inputs 74 ps of
+hold slack or more at FF, and its scan inputs missed setup by up to
+33.9 ps. The stage now gives the top row's two leaf buffers of the tile
+tree lag stages until the row's outputs meet hold by the repair's margin
+(output hold 10.8 ps after the realignment, 19.6 ps after two stages;
+input hold 40.2 ps, output setup 568.2 ps). Repair then found 350 hold
+endpoints instead of 1,214 and set 205 delay cells instead of 1,069, and
+left setup at -33.3 ps (TNS -123 ps) instead of -83.4 ps (TNS -1,013 ps),
+with 295 new or resized cells and 559 nets to route again. The
+incremental route of those nets (50ec4f9) went from 2,452 markers after its first
+pass to 1,033 after its sixth (shorts on M2 228, M6 156; 567 between 380
+and 400 um, 200 between 410 and 420 um), and the stage routed the top
+again whole.
+
 ECO and last-violation stages, tried on top-route-8
 ---------------------------------------------------
 

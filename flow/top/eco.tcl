@@ -235,7 +235,7 @@ set removed 0
 dict for {name master} $before {
     if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-eco_legalize
+eco_legalize $changed
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.

@@ -164,7 +164,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-eco_legalize
+eco_legalize $changed
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # INCREMENTAL ROUTING

@@ -38,8 +38,31 @@ set eco_whole_passes 64
 # placement blockages above each top-row tile's pins that are taken off again afterwards; cells
 # already there stay where they are.
 set eco_foot_depth 10.0
-proc eco_legalize {} {
-    global eco_foot_depth
+# PADDING OF THE NEW CELLS
+# With the top row lagged, the same build's ECO set 205 delay cells and resized 90 cells, and its
+# incremental route stopped at 1,033 markers; the whole route after it ended on the very same
+# 1,033, byte for byte in the marker report, so the router could not mend them with any wires.
+# The whole route keeps the guides that the stage's global route took from the routed wires, so it
+# could only lay the same wires again. Of those markers 193 lay within 1 um of a new or resized
+# cell's centre and 336 within 2 um, such as a delay cell on in_data[104] at x = 4.3 um among the
+# beat registers at the west edge, whose input shorted the port's route on M2 and M3; 313 lay more
+# than 10 um from any, along the changed nets' routes. The legalizer fits each new cell into the
+# nearest gap, against its locked neighbours, so each new or resized cell is now legalized with
+# two free sites on each side; this answers the first kind only.
+set eco_padding_sites 2
+proc eco_legalize {changed} {
+    global eco_foot_depth eco_padding_sites
+    if {[llength $changed]} {
+        # By instance, since a name such as column_q\[124\] is no pattern for get_cells
+        set cells {}
+        foreach inst $changed {
+            set cell [sta::find_instance [$inst getName]]
+            if {$cell eq "NULL" || $cell eq ""} { error "eco: no timing instance for [$inst getName]" }
+            lappend cells $cell
+        }
+        set_placement_padding -instances $cells -left $eco_padding_sites -right $eco_padding_sites
+        puts "eco: [llength $cells] new or resized cells padded by $eco_padding_sites sites on each side"
+    }
     set block [ord::get_db_block]
     set strips [tile_pin_strips $eco_foot_depth]
     set top {}
