@@ -9,8 +9,8 @@
 #   loses its wires and the router starts again.
 # - A few markers left after the route: the nets that they name lose their wires and the router
 #   runs again, up to three rounds.
-# - Many markers, or markers after three rounds: every wire but the untouched clock nets' is taken
-#   off and the top is routed again whole from the global routes. On the first clean build's top
+# - Many markers, or markers after three rounds: every wire is taken off, and the top is routed
+#   again whole after a global route of its own. On the first clean build's top
 #   the ECO's 2,346 nets went from 4,357 violations after the first pass to 2,015 at the fourth,
 #   and stayed there to the 54th: 392 shorts on M6, 276 on M7 and 268 on M2, most of them between
 #   y = 380 and 400 um, the band's foot over the top row of tiles where the tiles' results and the
@@ -104,7 +104,7 @@ proc eco_marker_nets {block report} {
 }
 
 # tag: the stage's name in its log lines; report: the router's marker report; changed: a dict of
-# the nets that the stage changed (by name), which do not count as untouched clock nets.
+# the nets that the stage changed (by name), kept for the stage's own use.
 proc eco_detailed_route {tag block report changed} {
     global eco_incremental_passes eco_marker_round_limit eco_whole_passes
     set rounds 0
@@ -140,19 +140,21 @@ proc eco_detailed_route {tag block report changed} {
             puts "$tag: $markers markers, round $rounds: wires taken off the [dict size $named] nets that they name"
             continue
         }
+        # The whole route takes its guides from a global route of its own, as the route stages do:
+        # kept, the guides that the stage's first global route took from the routed wires let the
+        # router lay only the same wires again (1,033 markers before and after on the lagged ECO).
         file copy -force $report $report.incremental
-        set kept {}
         set cleared 0
         foreach net [$block getNets] {
             if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-            if {[$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]} {
-                dict set kept [$net getName] 1
-                continue
-            }
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
-        puts "$tag: $markers markers after $rounds rounds (marker report kept as [file tail $report].incremental), wires taken off $cleared nets, [dict size $kept] clock nets kept, the top is routed again whole"
+        puts "$tag: $markers markers after $rounds rounds (marker report kept as [file tail $report].incremental), wires taken off $cleared nets, the top is routed again whole from a new global route"
+        set_top_routing_resources
+        set_global_routing_layer_adjustment M6 0.0
+        global_route_top [tile_crossing_nets] -allow_congestion -resistance_aware -congestion_iterations 30
+        set_routing_layers -signal M2-M7 -clock M4-M7
         set whole 1
     }
     return [eco_count_markers $block]
