@@ -7,72 +7,76 @@ placement parasitics and ideal clocks, from the clock tree on with propagated
 clocks, and at global route on global-route parasitics. Cells and area are
 standard cells with taps, after the stage.
 
-==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
-Run             Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC  Cells    Area (um2)   SLVT
-==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
-tile-synth-1    synthesis   -31.3      n/a       n/a        n/a       n/a  31,373   4,089.3      0%
-tile-place-1    placement   +0.4       0.0       +0.1       n/a       n/a  32,435   4,512.6      0.7%
-tile-synth-2    synthesis   -20.1      n/a       n/a        n/a       n/a  32,426   4,228.7      0%
-tile-place-2    placement   -0.1       -0.3      +0.1       n/a       n/a  33,178   4,642.5      0.3%
-tile-place-3    placement   -0.9       -2.1      +0.1       n/a       n/a  33,167   4,620.1      0.1%
-tile-place-4    placement   +8.4       0.0       +0.1       n/a       n/a  33,207   4,623.8      0.3%
-tile-cts-1      clock tree  -0.8       -1.0      +5.5       n/a       n/a  35,782   4,902.6      0.9%
-tile-cts-2      clock tree  +1.1       0.0       -0.7       n/a       n/a  35,945   4,928.5      1.0%
-tile-route-1    global rt.  +3.8       0.0       +1.6       0         n/a  36,076   4,940.2      2.0%
-tile-route-1    routing     +3.3       0.0       +0.9       0         0    36,076   4,940.2      2.0%
-tile-route-2    routing     -8.1       -13.3     +6.1       0         0    36,091   4,943.5      2.0%
-tile-route-3c   routing     +1.2       0.0       +0.3       0         0    36,099   n/a          n/a
-tile-route-4    placement   +12.5      0.0       -0.3       n/a       n/a  n/a      n/a          n/a
-tile-route-4    global rt.  +11.5      0.0       +6.1       0         n/a  n/a      n/a          n/a
-tile-route-4    routing     +30.5      0.0       +1.6       0         0    35,814   4,924.7      0.9%
-tile-route-4    sign-off    +30.5      0.0       +5.7       0         0    35,814   4,894.2      0.9%
-top-place-2     placement   -64.1      -1,486    -202.3     n/a       n/a  52,852   5,600.3      0.9%
-top-cts-1       clock tree  +4.0       0.0       +6.0       n/a       n/a  63,889   6,513.5      1.0%
-top-route-1     global rt.  -503.0     -54,094   -206.1     155,514   n/a  63,889   6,513.5      1.0%
-top-place-3     placement   -30.8      -76       -76.6      110,351   n/a  44,950   n/a          n/a
-top-cts-3       clock tree  -69.1      -2,360    -77.5      88,539    n/a  52,541   n/a          n/a
-top-place-4     placement   +1.6       0.0       -88.4      75,393    n/a  44,983   n/a          n/a
-top-cts-4       clock tree  -62.0      -1,663    -153.8     n/a       n/a  53,141   n/a          n/a
-top-cts-5       clock tree  +2.8       0.0       +5.8       n/a       n/a  48,630   n/a          n/a
-top-route-4a    global rt.  -288.0     -13,324   -9.1       0         n/a  n/a      n/a          n/a
-top-route-4a    routing     -320.1     -22,436   -31.7      0         0    50,033   n/a          n/a
-top-route-4     global rt.  -54.1      -371      +6.0       0         n/a  n/a      n/a          n/a
-top-route-4     routing     -181.6     -2,728    -10.2      0         0    48,961   n/a          n/a
-top-route-4     sign-off    -149.8     -1,880    -10.2      0         0    48,961   n/a          n/a
-top-place-5     placement   +4.3       0.0       -88.8      n/a       n/a  50,989   n/a          n/a
-top-cts-6       clock tree  +4.5       0.0       +3.6       n/a       n/a  54,618   n/a          n/a
-top-route-5     global rt.  -72.4      -1,101    -1.5       0         n/a  54,618   n/a          n/a
-top-route-5     routing     -134.2     -5,130    -13.0      0         0    54,618   n/a          n/a
-top-route-5     sign-off    -141.7     -5,279    -12.2      0         0    54,618   n/a          n/a
-top-place-6     placement   +8.7       0.0       -83.1      n/a       n/a  52,548   n/a          n/a
-top-cts-7       clock tree  -20.5      -21       +5.3       n/a       n/a  56,249   n/a          n/a
-top-route-6     global rt.  -53.6      -1,085    -2.4       0         n/a  56,249   n/a          n/a
-top-route-6     routing     -100.5     -5,280    -7.0       0         0    56,249   n/a          n/a
-top-route-6     ECO         -108.1     -6,336    -10.4      0         0    57,839   n/a          n/a
-top-route-6     sign-off    -98.6      -5,025    -7.0       0         0    56,249   n/a          n/a
-top-place-7     placement   +39.5      0.0       -83.8      n/a       n/a  52,582   n/a          n/a
-top-cts-8       clock tree  +23.8      0.0       +5.9       n/a       n/a  56,337   n/a          n/a
-top-route-7     global rt.  -23.9      -238      -0.2       0         n/a  56,337   n/a          n/a
-top-route-7     routing     -58.3      -3,737    -21.9      0         0    56,337   n/a          n/a
-top-route-7     ECO         -13.1      -23       -5.7       0         0    56,693   n/a          3.5%
-top-route-7     sign-off    -16.0      -23       -5.7       0         0    56,693   n/a          3.5%
-top-place-8     placement   +39.5      0.0       -83.8      n/a       n/a  53,134   n/a          n/a
-top-cts-9       clock tree  +20.7      0.0       +6.1       n/a       n/a  57,260   n/a          n/a
-top-route-8     global rt.  -60.9      -606      -1.3       0         n/a  57,260   n/a          n/a
-top-route-8     routing     -131.6     -2,793    -13.3      0         0    57,260   n/a          n/a
-top-route-8     ECO         +4.6       0.0       -8.5       0         0    58,402   n/a          2.4%
-top-route-8     sign-off    +4.2       0.0       -8.4       0         0    58,402   n/a          2.4%
-top-route-8     last fix    +4.5       0.0       +10.1      0         0    58,480   n/a          2.5%
-top-route-8     sign-off    +4.0       0.0       +10.1      0         0    58,480   n/a          2.5%
-tile-route-5    routing     +28.0      0.0       +5.1       0         0    35,659   4,914.5      1.1%
-tile-route-5    sign-off    +28.0      0.0       +5.7       0         0    35,659   4,883.6      1.1%
-top-place-9     placement   +40.0      0.0       -78.9      n/a       n/a  53,130   n/a          n/a
-top-cts-10      clock tree  +1.9       0.0       +6.2       n/a       n/a  57,320   n/a          n/a
-top-route-9a    global rt.  -194.4     -9,113    -100.7     881,051   n/a  57,320   n/a          n/a
-top-route-9     global rt.  -16.1      -206      -4.9       0         n/a  57,320   n/a          n/a
-top-route-9     routing     -55.0      -3,978    -17.5      0         0    57,320   n/a          n/a
-top-route-9     ECO repair  -83.4      -1,013    +10.0      0         n/a  58,388   n/a          n/a
-==============  ==========  =========  ========  =========  ========  ===  =======  ===========  ======
+==============  ==========  =========  ========  =========  ========  ======  =======  ===========  ======
+Run             Stage       WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC     Cells    Area (um2)   SLVT
+==============  ==========  =========  ========  =========  ========  ======  =======  ===========  ======
+tile-synth-1    synthesis   -31.3      n/a       n/a        n/a       n/a     31,373   4,089.3      0%
+tile-place-1    placement   +0.4       0.0       +0.1       n/a       n/a     32,435   4,512.6      0.7%
+tile-synth-2    synthesis   -20.1      n/a       n/a        n/a       n/a     32,426   4,228.7      0%
+tile-place-2    placement   -0.1       -0.3      +0.1       n/a       n/a     33,178   4,642.5      0.3%
+tile-place-3    placement   -0.9       -2.1      +0.1       n/a       n/a     33,167   4,620.1      0.1%
+tile-place-4    placement   +8.4       0.0       +0.1       n/a       n/a     33,207   4,623.8      0.3%
+tile-cts-1      clock tree  -0.8       -1.0      +5.5       n/a       n/a     35,782   4,902.6      0.9%
+tile-cts-2      clock tree  +1.1       0.0       -0.7       n/a       n/a     35,945   4,928.5      1.0%
+tile-route-1    global rt.  +3.8       0.0       +1.6       0         n/a     36,076   4,940.2      2.0%
+tile-route-1    routing     +3.3       0.0       +0.9       0         0       36,076   4,940.2      2.0%
+tile-route-2    routing     -8.1       -13.3     +6.1       0         0       36,091   4,943.5      2.0%
+tile-route-3c   routing     +1.2       0.0       +0.3       0         0       36,099   n/a          n/a
+tile-route-4    placement   +12.5      0.0       -0.3       n/a       n/a     n/a      n/a          n/a
+tile-route-4    global rt.  +11.5      0.0       +6.1       0         n/a     n/a      n/a          n/a
+tile-route-4    routing     +30.5      0.0       +1.6       0         0       35,814   4,924.7      0.9%
+tile-route-4    sign-off    +30.5      0.0       +5.7       0         0       35,814   4,894.2      0.9%
+top-place-2     placement   -64.1      -1,486    -202.3     n/a       n/a     52,852   5,600.3      0.9%
+top-cts-1       clock tree  +4.0       0.0       +6.0       n/a       n/a     63,889   6,513.5      1.0%
+top-route-1     global rt.  -503.0     -54,094   -206.1     155,514   n/a     63,889   6,513.5      1.0%
+top-place-3     placement   -30.8      -76       -76.6      110,351   n/a     44,950   n/a          n/a
+top-cts-3       clock tree  -69.1      -2,360    -77.5      88,539    n/a     52,541   n/a          n/a
+top-place-4     placement   +1.6       0.0       -88.4      75,393    n/a     44,983   n/a          n/a
+top-cts-4       clock tree  -62.0      -1,663    -153.8     n/a       n/a     53,141   n/a          n/a
+top-cts-5       clock tree  +2.8       0.0       +5.8       n/a       n/a     48,630   n/a          n/a
+top-route-4a    global rt.  -288.0     -13,324   -9.1       0         n/a     n/a      n/a          n/a
+top-route-4a    routing     -320.1     -22,436   -31.7      0         0       50,033   n/a          n/a
+top-route-4     global rt.  -54.1      -371      +6.0       0         n/a     n/a      n/a          n/a
+top-route-4     routing     -181.6     -2,728    -10.2      0         0       48,961   n/a          n/a
+top-route-4     sign-off    -149.8     -1,880    -10.2      0         0       48,961   n/a          n/a
+top-place-5     placement   +4.3       0.0       -88.8      n/a       n/a     50,989   n/a          n/a
+top-cts-6       clock tree  +4.5       0.0       +3.6       n/a       n/a     54,618   n/a          n/a
+top-route-5     global rt.  -72.4      -1,101    -1.5       0         n/a     54,618   n/a          n/a
+top-route-5     routing     -134.2     -5,130    -13.0      0         0       54,618   n/a          n/a
+top-route-5     sign-off    -141.7     -5,279    -12.2      0         0       54,618   n/a          n/a
+top-place-6     placement   +8.7       0.0       -83.1      n/a       n/a     52,548   n/a          n/a
+top-cts-7       clock tree  -20.5      -21       +5.3       n/a       n/a     56,249   n/a          n/a
+top-route-6     global rt.  -53.6      -1,085    -2.4       0         n/a     56,249   n/a          n/a
+top-route-6     routing     -100.5     -5,280    -7.0       0         0       56,249   n/a          n/a
+top-route-6     ECO         -108.1     -6,336    -10.4      0         0       57,839   n/a          n/a
+top-route-6     sign-off    -98.6      -5,025    -7.0       0         0       56,249   n/a          n/a
+top-place-7     placement   +39.5      0.0       -83.8      n/a       n/a     52,582   n/a          n/a
+top-cts-8       clock tree  +23.8      0.0       +5.9       n/a       n/a     56,337   n/a          n/a
+top-route-7     global rt.  -23.9      -238      -0.2       0         n/a     56,337   n/a          n/a
+top-route-7     routing     -58.3      -3,737    -21.9      0         0       56,337   n/a          n/a
+top-route-7     ECO         -13.1      -23       -5.7       0         0       56,693   n/a          3.5%
+top-route-7     sign-off    -16.0      -23       -5.7       0         0       56,693   n/a          3.5%
+top-place-8     placement   +39.5      0.0       -83.8      n/a       n/a     53,134   n/a          n/a
+top-cts-9       clock tree  +20.7      0.0       +6.1       n/a       n/a     57,260   n/a          n/a
+top-route-8     global rt.  -60.9      -606      -1.3       0         n/a     57,260   n/a          n/a
+top-route-8     routing     -131.6     -2,793    -13.3      0         0       57,260   n/a          n/a
+top-route-8     ECO         +4.6       0.0       -8.5       0         0       58,402   n/a          2.4%
+top-route-8     sign-off    +4.2       0.0       -8.4       0         0       58,402   n/a          2.4%
+top-route-8     last fix    +4.5       0.0       +10.1      0         0       58,480   n/a          2.5%
+top-route-8     sign-off    +4.0       0.0       +10.1      0         0       58,480   n/a          2.5%
+tile-route-5    routing     +28.0      0.0       +5.1       0         0       35,659   4,914.5      1.1%
+tile-route-5    sign-off    +28.0      0.0       +5.7       0         0       35,659   4,883.6      1.1%
+top-place-9     placement   +40.0      0.0       -78.9      n/a       n/a     53,130   n/a          n/a
+top-cts-10      clock tree  +1.9       0.0       +6.2       n/a       n/a     57,320   n/a          n/a
+top-route-9a    global rt.  -194.4     -9,113    -100.7     881,051   n/a     57,320   n/a          n/a
+top-route-9     global rt.  -16.1      -206      -4.9       0         n/a     57,320   n/a          n/a
+top-route-9     routing     -55.0      -3,978    -17.5      0         0       57,320   n/a          n/a
+top-route-9     ECO repair  -83.4      -1,013    +10.0      0         n/a     58,388   n/a          n/a
+top-route-9     ECO route   n/a        n/a       n/a        0         2,015   58,388   n/a          n/a
+top-route-9b    ECO repair  -33.3      -123      +10.0      0         n/a     57,528   n/a          n/a
+top-route-9b    ECO route   n/a        n/a       n/a        0         1,033   57,528   n/a          n/a
+top-route-9c    ECO route   n/a        n/a       n/a        0         1,018   57,528   n/a          n/a
+==============  ==========  =========  ========  =========  ========  ======  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
 the extracted wires. DRC is the router's count of markers.
@@ -162,4 +166,11 @@ the extracted wires. DRC is the router's count of markers.
   global-route stage on. ``top-route-9a`` is its first global route, with
   M6's 10% adjustment, which ended in overflow; ``top-route-9`` the route
   without it (e2419e2). The ECO repair row is read before the ECO's
-  detailed route, which stayed at 2,015 violations.
+  detailed route, which stayed at 2,015 violations, and so did the whole
+  route after it (2,046 after seven passes). ``top-route-9b`` is the ECO
+  with the top row's tiles lagged by two stages (50ec4f9): fewer delay
+  cells and better setup after repair, but 1,033 markers after the
+  incremental route and the same 1,033 after a whole route on the guides
+  taken from the wires. ``top-route-9c`` adds two sites of padding to each
+  new cell (8ac9e45): 1,018 markers. The ECO rows have no timing
+  after the route, since no route ended clean.

@@ -181,7 +181,24 @@ with 295 new or resized cells and 559 nets to route again. The
 incremental route of those nets (50ec4f9) went from 2,452 markers after its first
 pass to 1,033 after its sixth (shorts on M2 228, M6 156; 567 between 380
 and 400 um, 200 between 410 and 420 um), and the stage routed the top
-again whole.
+again whole. That whole route went from 19,646 markers after its first
+pass to 1,048 at its seventh and ended at 1,033 after its 64th, and its
+marker report was the incremental one, byte for byte: it had taken its
+guides from the global route of the stage's start, which on a routed
+database follows the wires, so it could lay only the same wires again.
+Every one of those markers names a net that the stage changed (163 one
+changed net, 800 a changed and an unchanged net, 55 two changed nets);
+193 lay within 1 um of a new or resized cell's centre, 336 within 2 um,
+313 more than 10 um from any. One of them is a delay cell on
+``in_data[104]`` among the beat registers at the west edge, whose input
+shorted the port's route on M2 and M3.
+
+With two sites of padding on each side of every new or resized cell
+(8ac9e45) the incremental route ended at 1,018 markers (347 between 380
+and 390 um, 219 between 390 and 400 um, 135 between 410 and 420 um), and
+that run was stopped in its whole route, since the guides were the same.
+The whole route now starts from a global route of its own (b0bd062); that
+run had not ended when this record was written.
 
 ECO and last-violation stages, tried on top-route-8
 ---------------------------------------------------
@@ -215,12 +232,19 @@ repeaters of the last-violation stage have run only on the probe of
 Next
 ----
 
-* The ECO's incremental route: the passes after the fourth changed
-  nothing, and the later passes took up to five minutes each before the
-  marker rounds could start. The incremental attempts now stop after ten
-  passes (the whole reroute keeps the router's own limit); this has not
-  yet run. Whether the marker rounds clear the 2,015 violations, or the
-  whole reroute is needed, is still to be seen.
+* The ECO's route. Every stuck marker names a net that the ECO changed,
+  and a whole route on the same guides lays the same wires, so the ECO
+  must either change less or route with new guides. The top row's lag
+  belongs in the tree stage, where the routes and the global route's
+  repair would see it, so that the routed database has few hold misses
+  left; the whole route after a failed incremental one now runs a global
+  route of its own (41 minutes at the global-route stage on this tree),
+  not yet seen to end.
+* The strip above the top row of tiles (y = 380 to 400 um) holds most of
+  the markers in every ECO run: the top row's pins, the buses coming down
+  from M7 and the collector's registers. A deeper strip, or the column
+  registers set higher in the band, are the floorplan's answers; neither
+  has run.
 * The tile's views take every input arc at a BUFx4 edge and without the 5%
   derates, which flat timing shows on slow tile inputs (see
   signoff/pending).

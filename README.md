@@ -15,19 +15,23 @@ tile was reshaped to 98.388 x 83.700 um (1.18:1), within the
 specification's 1.2:1 outline limit, and its sign-off run on the clean
 build's tile passes (SIGNOFF PASS, runs/clean_build_1.rst, tile-route-5).
 The top with the reshaped tile was built in the same clean build up to its
-ECO stage: its global route ended with overflow until M6 lost its 10%
-adjustment (e2419e2), and then routed clean (setup -16.1 ps on its
-routes); detailed routing ended with no markers (setup -55.0 ps, hold
--17.5 ps). The ECO's incremental route of the 2,346 nets that its repair
-changed stayed at 2,015 violations from its fourth pass on, so no top of
-this commit has reached its final stage or sign-off
-(runs/clean_build_1.rst). The last top sign-off (SIGNOFF PASS,
-runs/top_route_8.rst) was on the previous tile outline (1.21:1) and the
-flow at 7e2ea3f, 7eccee5 and 203d976. The RTL is frozen at 12bb759, with
-one change after the freeze, the collector's column registers at 6219f5c
-(doc/plan.rst, RTL freeze). Tile figures below come from the clean build
-at 543ad93 (tile stages; their inputs are unchanged since), top figures
-from top-route-8 unless the row says otherwise.
+ECO stage: its global route ended without overflow once M6 lost its 10%
+adjustment (e2419e2), and detailed routing ended with no markers (setup
+-55.0 ps, hold -17.5 ps; top-route-9). No route of the ECO that follows
+has ended clean (top-route-9, 9b and 9c: 2,015, 1,033 and 1,018 markers,
+nearly all on nets that the ECO changed, most of them in the 20 um above
+the top row of tiles). Lagging the top row's tile clocks by two stages cut
+the ECO's hold repair from 1,069 delay cells to 205 and left setup at
+-33.3 ps after repair instead of -83.4 ps. A whole route from a new global
+route had not ended at this commit. So no top of this commit has reached
+its final stage or sign-off (runs/clean_build_1.rst). The last top
+sign-off (SIGNOFF PASS, runs/top_route_8.rst) was on the previous tile
+outline (1.21:1) and the flow at 7e2ea3f, 7eccee5 and 203d976. The RTL is
+frozen at 12bb759, with one change after the freeze, the collector's
+column registers at 6219f5c (doc/plan.rst, RTL freeze). Tile figures below
+come from the clean build at 543ad93 (tile stages; their inputs are
+unchanged since), top figures from top-route-8 unless the row says
+otherwise.
 
 ## Targets and results
 
@@ -35,7 +39,7 @@ from top-route-8 unless the row says otherwise.
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +28.0 ps (sign-off) | tile-route-5 |
 | Hold, tile | met at FF | +5.7 ps (sign-off) | tile-route-5 |
-| Core clock, top | 943 ps | setup +4.0 ps at SS, +97.6 ps at TT, +150.3 ps at FF; hold +10.1 ps at FF (sign-off, previous tile outline); not yet routed with the reshaped tile | top-route-8 |
+| Core clock, top | 943 ps | setup +4.0 ps at SS, +97.6 ps at TT, +150.3 ps at FF; hold +10.1 ps at FF (sign-off, previous tile outline); with the reshaped tile routed at -55.0 ps and -17.5 ps, its ECO not yet routed clean | top-route-8, top-route-9 |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
 | Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,659 routed | tile-route-5 |
@@ -80,18 +84,21 @@ Closed:
 - `make handoff` (flow/handoff.mk): GDS, LEF, netlists, Liberty, SPEF and
   SDC of both levels with a generated manifest, and a LEF check; built so
   far only from top-route-8's databases.
-- The ECO stage now routes again only the nets that it changes; tried on
-  top-route-8's routed database, 2,504 nets routed clean in 28 minutes
-  (runs/clean_build_1.rst).
+- The ECO stages route again only the nets that they change, with one
+  shared procedure (flow/top/eco_route.tcl: DRT-1231 retries, marker
+  rounds, whole route); tried on top-route-8's routed database, 2,504 nets
+  routed clean in 28 minutes (runs/clean_build_1.rst). On the clean build
+  they have not ended clean (see Open).
 - CI runs coverage with the function's sign-off, and the builds beside it.
 
 Open (each in signoff/pending):
 - The top with the reshaped tile: routed without overflow or markers, but
-  the ECO's incremental route of the changed nets stayed at 2,015
-  violations (shorts on M6, M7 and M2 mostly); the stage's marker rounds
-  and whole reroute had not ended when this commit was made
-  (runs/clean_build_1.rst). The top is therefore not signed off at this
-  commit.
+  no route of its ECO has ended clean (1,018 markers at best, every one on
+  a net that the ECO changed); the ECO's whole route now runs a global
+  route of its own, not yet seen to end. The next step is the top row's
+  lag in the tree stage, so that the routed top has few hold misses left
+  for the ECO (runs/clean_build_1.rst, Next). The top is therefore not
+  signed off at this commit.
 - Flat timing on top-route-8's final database: setup -54.1 ps at SS on four
   scan inputs into tiles, where the tile's views take every input arc at a
   BUFx4 edge and without the 5% derates; hold is met. The last-violation
