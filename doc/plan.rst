@@ -390,8 +390,13 @@ shift     both at 10 ns               scan shift with ``scan_en`` high
 the sixteen tile clock pins (the middle of each tile's north edge) and to the
 band's branches. Each tile pin is driven early by the tile's own insertion
 delay, read from the tile's timing view, so that registers on both sides of
-a tile boundary see the same edge. The banks' clock pins hang on the register
-tree. ``ring_clk`` reaches only the ring node.
+a tile boundary see the same edge. The exception is the top row of tiles,
+whose results reach the collector's column registers over about 15 um where
+the rows below take 100 um and more: its two leaf buffers take extra stages
+until the row's outputs meet hold, which its outputs' setup slack (over
+500 ps) and its inputs' hold slack (40 ps or more) allow (flow/top/eco.tcl,
+top row lag; two stages on the clean build's routed top). The banks' clock
+pins hang on the register tree. ``ring_clk`` reaches only the ring node.
 
 Both resets are asynchronous at the pins and synchronized inside, so every
 flip-flop has a synchronous reset or none. The clocks are unrelated. Four
