@@ -219,6 +219,18 @@ databases.
   load, all of them scan inputs and enables. A repeater halfway along each
   took ``g_tile[10]``'s ``scan_in[3]`` from 130.8 ps to 8.1 ps at its pin.
 
+Tile release run
+----------------
+
+``signoff run signoff/tcu_tile.toml --release -j 3`` on the clean build's
+tile (checkout at b0bd062, tile inputs unchanged since 543ad93; report in
+build/signoff/tcu_tile_release): SIGNOFF PASS with the release bars, 29
+checks passed (``rebuilt`` 4 of 4, ``record`` 17 of 17 against
+runs/signoff.csv), not applicable: frozen, macros, antenna, levels,
+faults. Setup +28.0 ps, hold +5.7 ps, 12.30 mW, die 8,235.1 um2. A release
+run cannot also record (sign-off refuses ``--release --record``), so the
+record stays the one of the tile's sign-off run.
+
 Not run
 -------
 

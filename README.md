@@ -109,7 +109,9 @@ Open (each in signoff/pending):
 - Worst paths after the tree: the tiles' scan inputs from the south edge
   to the tiles' north-edge pins (+1.9 ps at SS on the clean build's tree).
 - Release 1.0 (the top's committed views with `[[rebuilt]]` entries,
-  `signoff run --release` at both levels) waits for a signed-off top.
+  `signoff run --release` at both levels) waits for a signed-off top. The
+  tile's release run passes on the clean build (SIGNOFF PASS with the
+  release bars, 29 checks, runs/clean_build_1.rst).
 
 ## Building
 
