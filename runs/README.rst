@@ -76,6 +76,7 @@ top-route-9     ECO route   n/a        n/a       n/a        0         2,015   58
 top-route-9b    ECO repair  -33.3      -123      +10.0      0         n/a     57,528   n/a          n/a
 top-route-9b    ECO route   n/a        n/a       n/a        0         1,033   57,528   n/a          n/a
 top-route-9c    ECO route   n/a        n/a       n/a        0         1,018   57,528   n/a          n/a
+top-route-9d    ECO route   n/a        n/a       n/a        0         1,020   57,528   n/a          n/a
 ==============  ==========  =========  ========  =========  ========  ======  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -172,5 +173,7 @@ the extracted wires. DRC is the router's count of markers.
   cells and better setup after repair, but 1,033 markers after the
   incremental route and the same 1,033 after a whole route on the guides
   taken from the wires. ``top-route-9c`` adds two sites of padding to each
-  new cell (8ac9e45): 1,018 markers. The ECO rows have no timing
+  new cell (8ac9e45): 1,018 markers. ``top-route-9d`` is the same
+  placement routed whole from a new global route (b0bd062): 1,020 markers
+  after 64 passes. The ECO rows have no timing
   after the route, since no route ended clean.

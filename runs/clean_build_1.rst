@@ -197,8 +197,20 @@ With two sites of padding on each side of every new or resized cell
 (8ac9e45) the incremental route ended at 1,018 markers (347 between 380
 and 390 um, 219 between 390 and 400 um, 135 between 410 and 420 um), and
 that run was stopped in its whole route, since the guides were the same.
-The whole route now starts from a global route of its own (b0bd062); that
-run had not ended when this record was written.
+The whole route now starts from a global route of its own (b0bd062). On
+the same padded placement the incremental route ended at 1,018 markers
+again, and then every wire came off (52,077 nets), the global route ran
+from scratch with the global-route stage's settings (the crossing nets on
+M6 to M7, M6 without adjustment; 30 minutes) and detailed routing ran its
+64 passes: 18,571 markers after the first (18,437 for the route stage on
+the placement without the ECO's cells), 1,039 at the fifth, 1,020 at the
+end, with the same spread (206 shorts on M2, 158 on M6; 347 between 380
+and 390 um, 219 between 390 and 400 um, 135 between 410 and 420 um). So
+neither the guides nor the incremental route are the cause: the top with
+the ECO's 295 new or resized cells does not route where the same top
+without them routed clean, and the markers are not all beside those cells
+(313 of the first 1,033 more than 10 um from any). The stage failed there,
+as it should, and the last-violation and final stages did not run.
 
 ECO and last-violation stages, tried on top-route-8
 ---------------------------------------------------
@@ -245,13 +257,13 @@ Next
 ----
 
 * The ECO's route. Every stuck marker names a net that the ECO changed,
-  and a whole route on the same guides lays the same wires, so the ECO
-  must either change less or route with new guides. The top row's lag
-  belongs in the tree stage, where the routes and the global route's
-  repair would see it, so that the routed database has few hold misses
-  left; the whole route after a failed incremental one now runs a global
-  route of its own (41 minutes at the global-route stage on this tree),
-  not yet seen to end.
+  and a whole route from a new global route ends on the same markers, so
+  the ECO must change less: the top row's lag belongs in the tree stage,
+  where the global route's repair and the routes see it, so that the
+  routed database has few hold misses left. Which of the ECO's cells or
+  nets make the strip above the top row unroutable is not yet known; the
+  next look is the placed database (5_3_1_repair_placed.odb) against the
+  marker report, net by net.
 * The strip above the top row of tiles (y = 380 to 400 um) holds most of
   the markers in every ECO run: the top row's pins, the buses coming down
   from M7 and the collector's registers. A deeper strip, or the column

@@ -18,12 +18,12 @@ The top with the reshaped tile was built in the same clean build up to its
 ECO stage: its global route ended without overflow once M6 lost its 10%
 adjustment (e2419e2), and detailed routing ended with no markers (setup
 -55.0 ps, hold -17.5 ps; top-route-9). No route of the ECO that follows
-has ended clean (top-route-9, 9b and 9c: 2,015, 1,033 and 1,018 markers,
-nearly all on nets that the ECO changed, most of them in the 20 um above
-the top row of tiles). Lagging the top row's tile clocks by two stages cut
+has ended clean (top-route-9, 9b, 9c and 9d: 2,015, 1,033, 1,018 and
+1,020 markers, most of them in the 20 um above the top row of tiles; the
+last one a whole route from a new global route, so the ECO's placement,
+not its incremental route, is what fails). Lagging the top row's tile clocks by two stages cut
 the ECO's hold repair from 1,069 delay cells to 205 and left setup at
--33.3 ps after repair instead of -83.4 ps. A whole route from a new global
-route had not ended at this commit. So no top of this commit has reached
+-33.3 ps after repair instead of -83.4 ps. So no top of this commit has reached
 its final stage or sign-off (runs/clean_build_1.rst). The last top
 sign-off (SIGNOFF PASS, runs/top_route_8.rst) was on the previous tile
 outline (1.21:1) and the flow at 7e2ea3f, 7eccee5 and 203d976. The RTL is
@@ -93,12 +93,12 @@ Closed:
 
 Open (each in signoff/pending):
 - The top with the reshaped tile: routed without overflow or markers, but
-  no route of its ECO has ended clean (1,018 markers at best, every one on
-  a net that the ECO changed); the ECO's whole route now runs a global
-  route of its own, not yet seen to end. The next step is the top row's
-  lag in the tree stage, so that the routed top has few hold misses left
-  for the ECO (runs/clean_build_1.rst, Next). The top is therefore not
-  signed off at this commit.
+  no route of its ECO has ended clean (1,018 markers at best; a whole
+  route from a new global route ends on 1,020, so the ECO's 295 new or
+  resized cells make the placement fail where it routed clean without
+  them). The next step is the top row's lag in the tree stage, so that the
+  routed top leaves the ECO few hold misses (runs/clean_build_1.rst, Next).
+  The top is therefore not signed off at this commit.
 - Flat timing on top-route-8's final database: setup -54.1 ps at SS on four
   scan inputs into tiles, where the tile's views take every input arc at a
   BUFx4 edge and without the 5% derates; hold is met. The last-violation
