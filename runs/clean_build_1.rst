@@ -203,8 +203,9 @@ again, and then every wire came off (52,077 nets), the global route ran
 from scratch with the global-route stage's settings (the crossing nets on
 M6 to M7, M6 without adjustment; 30 minutes) and detailed routing ran its
 64 passes: 18,571 markers after the first (18,437 for the route stage on
-the placement without the ECO's cells), 1,039 at the fifth, 1,020 at the
-end, with the same spread (206 shorts on M2, 158 on M6; 347 between 380
+the placement without the ECO's cells), 1,126 at the fourth (274 there),
+1,039 at the fifth, 1,020 at the end (869 between two nets, 34 with a
+supply), with the same spread (206 shorts on M2, 158 on M6; 347 between 380
 and 390 um, 219 between 390 and 400 um, 135 between 410 and 420 um). So
 neither the guides nor the incremental route are the cause: the top with
 the ECO's 295 new or resized cells does not route where the same top
