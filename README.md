@@ -11,27 +11,26 @@ hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 ![Top level after detailed routing (top-route-8, 464.4 x 445.2 um, with the previous tile outline): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, the record OR links and the wire repeaters sit in the channels above the tiles, and the collector's column registers at the band's foot](doc/images/top_route.png)
 
 **Status: the tile is signed off at this commit; the top is not yet.** The
-tile was reshaped to 98.388 x 83.700 um (1.18:1), within the
-specification's 1.2:1 outline limit, and its sign-off run on the clean
-build's tile passes (SIGNOFF PASS, runs/clean_build_1.rst, tile-route-5).
-The top with the reshaped tile was built in the same clean build up to its
-ECO stage: its global route ended without overflow once M6 lost its 10%
-adjustment (e2419e2), and detailed routing ended with no markers (setup
--55.0 ps, hold -17.5 ps; top-route-9). No route of the ECO that follows
-has ended clean (top-route-9, 9b, 9c and 9d: 2,015, 1,033, 1,018 and
-1,020 markers, most of them in the 20 um above the top row of tiles; the
-last one a whole route from a new global route, so the ECO's placement,
-not its incremental route, is what fails). Lagging the top row's tile clocks by two stages cut
-the ECO's hold repair from 1,069 delay cells to 205 and left setup at
--33.3 ps after repair instead of -83.4 ps. So no top of this commit has reached
-its final stage or sign-off (runs/clean_build_1.rst). The last top
-sign-off (SIGNOFF PASS, runs/top_route_8.rst) was on the previous tile
-outline (1.21:1) and the flow at 7e2ea3f, 7eccee5 and 203d976. The RTL is
-frozen at 12bb759, with one change after the freeze, the collector's
-column registers at 6219f5c (doc/plan.rst, RTL freeze). Tile figures below
-come from the clean build at 543ad93 (tile stages; their inputs are
-unchanged since), top figures from top-route-8 unless the row says
-otherwise.
+tile was reshaped to 98.388 x 83.700 um (1.18:1), within the specification's
+1.2:1 outline limit, and its sign-off run on the clean build's tile passes
+(SIGNOFF PASS, runs/clean_build_1.rst, tile-route-5). The top with the
+reshaped tile was built in the same clean build up to its ECO stage: its
+global route ended without overflow once M6 lost its 10% adjustment
+(e2419e2), and detailed routing ended with no markers (setup -55.0 ps, hold
+-17.5 ps; top-route-9). No route of the ECO that follows has ended clean
+(top-route-9, 9b, 9c and 9d: 2,015, 1,033, 1,018 and 1,020 markers, most of
+them in the 20 um above the top row of tiles; the last one a whole route
+from a new global route, so the ECO's placement, not its incremental route,
+is what fails). Lagging the top row's tile clocks by two stages cut the
+ECO's hold repair from 1,069 delay cells to 205 and left setup at -33.3 ps
+after repair instead of -83.4 ps. So no top of this commit has reached its
+final stage or sign-off (runs/clean_build_1.rst). The last top sign-off
+(SIGNOFF PASS, runs/top_route_8.rst) was on the previous tile outline
+(1.21:1) and the flow at 7e2ea3f, 7eccee5 and 203d976. The RTL is frozen at
+12bb759, with one change after the freeze, the collector's column registers
+at 6219f5c (doc/plan.rst, RTL freeze). Tile figures below come from the
+clean build at 543ad93 (tile stages; their inputs are unchanged since), top
+figures from top-route-8 unless the row says otherwise.
 
 ## Targets and results
 
