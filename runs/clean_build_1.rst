@@ -210,7 +210,11 @@ and 390 um, 219 between 390 and 400 um, 135 between 410 and 420 um). So
 neither the guides nor the incremental route are the cause: the top with
 the ECO's 295 new or resized cells does not route where the same top
 without them routed clean, and the markers are not all beside those cells
-(313 of the first 1,033 more than 10 um from any). The stage failed there,
+(313 of the first 1,033 more than 10 um from any). Between y = 375 and
+400 um the ECO had added 29 delay cells and the 4 lag buffers and moved 17
+resized cells (read on the stage's placed database against the routed
+one); the other changed cells there only took another threshold voltage,
+whose footprint and pins are the same. The stage failed there,
 as it should, and the last-violation and final stages did not run.
 
 ECO and last-violation stages, tried on top-route-8
