@@ -44,6 +44,18 @@ define top_stage
 	@grep -E "^[a-z][a-z ]+: " $(TOP_BUILD)/logs/$(2).log || true
 endef
 
+# Detailed route of an ECO stage, one attempt a process (flow/top/eco_drt.tcl): the script exits
+# with code 3 when it hands the next attempt a database, and with anything else but 0 on failure.
+# $(1) stage name, $(2) tag of its log lines
+define top_eco_route
+	@for attempt in 1 2 3 4 5 6 7 8 9 10 11 12 13; do \
+	  env STEP_OUT=$(1) ECO_TAG=$(2) $(TOP_OPENROAD) flow/top/eco_drt.tcl > $(TOP_BUILD)/logs/$(1)_route_$$attempt.log 2>&1; rc=$$?; \
+	  grep -E "^$(2): " $(TOP_BUILD)/logs/$(1)_route_$$attempt.log || true; \
+	  if [ $$rc -eq 0 ]; then exit 0; fi; \
+	  if [ $$rc -ne 3 ]; then tail -30 $(TOP_BUILD)/logs/$(1)_route_$$attempt.log; exit 1; fi; \
+	done; echo "$(2): detailed route did not settle"; exit 1
+endef
+
 .PHONY: tile-stub tile-early-abstract test-guides-top congestion-top floorplan-top gpl-top place-top cts-top groute-top route-top eco-top final-top bumps-top clean-top
 
 tile-stub: $(TILE_STUB)/tcu_tile.lef
@@ -119,15 +131,17 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_1_groute.odb flow/top/route.tcl
 # What the reroute loses on the long nets is then taken up by threshold voltage, without a wire.
 eco-top: $(TOP_BUILD)/5_3_eco.odb
 
-$(TOP_BUILD)/5_3_1_repair.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_route.tcl flow/top/clock.tcl
+$(TOP_BUILD)/5_3_1_repair.odb: $(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/top/eco_route.tcl flow/top/eco_drt.tcl flow/top/clock.tcl
 	$(call top_stage,flow/top/eco.tcl,5_3_1_repair,STEP_OUT=5_3_1_repair)
+	$(call top_eco_route,5_3_1_repair,eco)
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_3_1_repair.odb flow/top/eco_vt.tcl
 	$(call top_stage,flow/top/eco_vt.tcl,5_3_eco)
 
 # The last slew and hold misses on the extraction: buffers and delay cells, routed incrementally.
-$(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_3_eco.odb flow/top/eco_fix.tcl flow/top/eco_route.tcl
+$(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_3_eco.odb flow/top/eco_fix.tcl flow/top/eco_route.tcl flow/top/eco_drt.tcl
 	$(call top_stage,flow/top/eco_fix.tcl,5_4_fix)
+	$(call top_eco_route,5_4_fix,fix)
 
 # The hold cells cost setup on a few paths; the threshold-voltage stage takes that up again.
 $(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_4_fix.odb flow/top/eco_vt.tcl

@@ -276,22 +276,7 @@ global_route_top $crossing -end_incremental -congestion_report_file $reports/${s
 # global-route stage (top-route-8: setup at the end of the flow -58.4 ps with those kept, +4.6 ps
 # with all 6,862 rerouted), and since top-route-6's incremental route, with 509 new or resized
 # cells, kept 893 markers. The global-route stage now routes those nets on M6 to M7 itself.
-# The placed and globally routed database, for a look at a route that does not settle
+# The placed and globally routed database: the detailed route runs on it in processes of its own
+# (eco_drt.tcl), and a route that does not settle can be read from it.
+file delete -force $build/${step_out}.route_state $build/${step_out}_retry.odb
 write_db $build/${step_out}_placed.odb
-set_routing_layers -signal M2-M7 -clock M4-M7
-set markers [eco_detailed_route eco $block $reports/${step_out}.drc.rpt $nets]
-check_antennas -report_file $reports/${step_out}.antenna.rpt
-eco_check_unrouted eco $block
-puts "eco: $markers markers after detailed route"
-
-write_db $build/$step_out.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$step_out.spef
-foreach corner {ss ff} { read_spef -corner $corner $build/$step_out.spef }
-report_step "eco"
-sta::redirect_file_begin $reports/${step_out}_timing.rpt
-report_checks -corner ss -path_delay max -group_path_count 5 -digits 1
-report_checks -corner ff -path_delay min -group_path_count 5 -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-sta::redirect_file_end

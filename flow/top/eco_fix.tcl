@@ -182,24 +182,7 @@ dict for {name net} $nets {
 puts [format "fix: %d new cells, %d nets to route again" [llength $changed] [dict size $nets]]
 global_connect
 global_route_top [tile_crossing_nets] -end_incremental
-# The placed and globally routed database, for a look at a route that does not settle
+# The placed and globally routed database: the detailed route runs on it in processes of its own
+# (eco_drt.tcl), and a route that does not settle can be read from it.
+file delete -force $build/${step_out}.route_state $build/${step_out}_retry.odb
 write_db $build/${step_out}_placed.odb
-set_routing_layers -signal M2-M7 -clock M4-M7
-set markers [eco_detailed_route fix $block $reports/${step_out}.drc.rpt $nets]
-check_antennas -report_file $reports/${step_out}.antenna.rpt
-eco_check_unrouted fix $block
-puts "fix: $markers markers after detailed route"
-
-write_db $build/$step_out.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$step_out.spef
-foreach corner {ss ff} { read_spef -corner $corner $build/$step_out.spef }
-read_top_sdc
-set_propagated_clock [all_clocks]
-report_step "fixed"
-sta::redirect_file_begin $reports/${step_out}_timing.rpt
-report_checks -corner ss -path_delay max -group_path_count 5 -digits 1
-report_checks -corner ff -path_delay min -group_path_count 5 -digits 1
-report_check_types -max_slew -max_capacitance -violators
-sta::redirect_file_end

@@ -6,21 +6,20 @@
 # Three cases spoil an incremental route, and each is mended and recorded in the stage's log:
 # - A pin without an access point (DRT-1231, seen on SE pins of pix_data[451], pix_data[427] and
 #   u_collect.column_q[124]) stops the router on a net that the stage did not touch: that net
-#   loses its wires and the router starts again.
-# - A few markers left after the route: the nets that they name lose their wires and the router
-#   runs again, up to three rounds.
-# - Many markers, or markers after three rounds: every wire is taken off, and the top is routed
-#   again whole after a global route of its own. On the first clean build's top
-#   the ECO's 2,346 nets went from 4,357 violations after the first pass to 2,015 at the fourth,
-#   and stayed there to the 54th: 392 shorts on M6, 276 on M7 and 268 on M2, most of them between
-#   y = 380 and 400 um, the band's foot over the top row of tiles where the tiles' results and the
-#   column buses meet the collector's registers, which the repair's new cells crowd further. The
-#   first two passes took ten minutes each, as long as those of a whole route, since each worker
-#   reads every wire in its window; marker rounds on a thousand nets then cost as much as the whole
-#   route and did not remove the cause. The route of the whole top had ended with no markers on the
-#   same placement less the new cells.
-# An incremental attempt stops after six passes: in that run the count did not move after the
-# fourth, while top-route-8's incremental route converged in seven passes, the last ones short.
+#   loses its wires and the next attempt routes it.
+# - A few markers left after the route: the nets that they name lose their wires and the next
+#   attempt routes them, up to three rounds.
+# - Many markers, or markers after three rounds: every wire is taken off, and the next attempt
+#   routes the top again whole after a global route of its own.
+# Every attempt after the first runs in a new process (see ONE ATTEMPT A PROCESS below). On the
+# first clean build's top every ECO route had stopped once on such a pin and started again in the
+# same session, and none of them settled: 2,015 markers with the repair's 1,069 delay cells, 1,033
+# with the top row lagged, 1,018 with padded cells and 1,020 after a whole route in that session,
+# which looked like cells that crowd the band's foot over the top row of tiles. Read by a new
+# process, the placed database of the last of them routed clean in four passes.
+# An incremental attempt stops after six passes: the new process's route of that placed database
+# settled in four (1,416, 62, 47, 0 violations), top-route-8's in seven, the last ones short, and
+# a few markers left after six go to the marker rounds.
 set eco_incremental_passes 6
 set eco_marker_round_limit 200
 # The router keeps a pass limit from one call to the next in a session, so the whole route names
@@ -34,9 +33,9 @@ set eco_whole_passes 64
 # on M5 from the north and the results and buses of the rows below come down from M7 to the
 # collector's registers (392 to 398 um). Its repair had mended hold on 1,214 endpoints, the worst
 # of them tile results into those registers (-17.2 ps at FF), with 1,069 delay cells, and the route
-# of the same placement without the new cells had ended with no markers. New and resized cells are therefore kept out of that strip while the legalizer runs, by
-# placement blockages above each top-row tile's pins that are taken off again afterwards; cells
-# already there stay where they are.
+# of the same placement without the new cells had ended with no markers. New and resized cells are
+# therefore kept out of that strip while the legalizer runs, by placement blockages above each
+# top-row tile's pins that are taken off again afterwards; cells already there stay where they are.
 set eco_foot_depth 10.0
 # PADDING OF THE NEW CELLS
 # With the top row lagged, the same build's ECO set 205 delay cells and resized 90 cells, and its
@@ -103,61 +102,98 @@ proc eco_marker_nets {block report} {
     return $nets
 }
 
-# tag: the stage's name in its log lines; report: the router's marker report; changed: a dict of
-# the nets that the stage changed (by name), kept for the stage's own use.
-proc eco_detailed_route {tag block report changed} {
+# ONE ATTEMPT A PROCESS
+# A detailed route that follows another in the same session starts from the router's memory of
+# the first, not from the database: on the first clean build's ECO the first attempt stopped on a
+# pin without an access point with 1,015 violations at 80% of its first pass, the second attempt in
+# the same session ended that pass at 2,431 and stayed at 1,018 for five more, and the whole route
+# that followed, still in that session, stayed at 1,020. The same placed database, read by a new
+# process with the two nets' wires taken off, ended its first pass at 1,416 and its second at
+# about 270. So each attempt runs in a process of its own (eco_drt.tcl, called again by the stage's
+# recipe while it exits with code 3), and hands the next one its database and its state: the
+# marker rounds spent and whether the top is routed again whole.
+set eco_retry_code 3
+
+proc eco_read_state {file} {
+    set state [dict create rounds 0 whole 0 attempt 0]
+    if {[file exists $file]} {
+        set channel [open $file]
+        set state [dict merge $state [read $channel]]
+        close $channel
+    }
+    return $state
+}
+
+proc eco_write_state {file state} {
+    set channel [open $file w]
+    puts $channel $state
+    close $channel
+}
+
+# One attempt on the block as it stands. Returns "done", or writes the database and the state for
+# the next attempt and returns "again".
+proc eco_route_attempt {tag block report state_file retry_db} {
     global eco_incremental_passes eco_marker_round_limit eco_whole_passes
-    set rounds 0
-    set whole 0
-    for {set attempt 1} {1} {incr attempt} {
-        if {$attempt > 12} { error "$tag: detailed route did not settle in 12 attempts" }
-        set passes [list -droute_end_iter [expr {$whole ? $eco_whole_passes : $eco_incremental_passes}]]
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report -verbose 1 {*}$passes} message]
-        set log [utl::teeStringEnd]
-        if {$failed} {
-            set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-            if {![llength $pins]} { error "$tag: detailed route failed: $message" }
-            foreach {line pin} $pins {
-                set slash [string last / $pin]
-                set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-                if {$inst eq "NULL"} { error "$tag: no instance for pin $pin" }
-                set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-                if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                puts "$tag: $pin had no access point, wires taken off [$net getName]"
-            }
-            continue
-        }
-        set markers [eco_count_markers $block]
-        if {!$markers} break
-        if {$whole} { error "$tag: $markers markers after routing the top again whole" }
-        if {$rounds < 3 && $markers <= $eco_marker_round_limit} {
-            incr rounds
-            set named [eco_marker_nets $block $report]
-            dict for {name net} $named {
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            }
-            puts "$tag: $markers markers, round $rounds: wires taken off the [dict size $named] nets that they name"
-            continue
-        }
+    set state [eco_read_state $state_file]
+    dict incr state attempt
+    if {[dict get $state attempt] > 12} { error "$tag: detailed route did not settle in 12 attempts" }
+    set whole [dict get $state whole]
+    if {$whole == 1} {
         # The whole route takes its guides from a global route of its own, as the route stages do:
         # kept, the guides that the stage's first global route took from the routed wires let the
         # router lay only the same wires again (1,033 markers before and after on the lagged ECO).
-        file copy -force $report $report.incremental
         set cleared 0
         foreach net [$block getNets] {
             if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
-        puts "$tag: $markers markers after $rounds rounds (marker report kept as [file tail $report].incremental), wires taken off $cleared nets, the top is routed again whole from a new global route"
+        puts "$tag: wires taken off $cleared nets, the top is routed again whole from a new global route"
         set_top_routing_resources
         set_global_routing_layer_adjustment M6 0.0
         global_route_top [tile_crossing_nets] -allow_congestion -resistance_aware -congestion_iterations 30
-        set_routing_layers -signal M2-M7 -clock M4-M7
-        set whole 1
+        dict set state whole 2
     }
-    return [eco_count_markers $block]
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set passes [list -droute_end_iter [expr {$whole ? $eco_whole_passes : $eco_incremental_passes}]]
+    puts "$tag: detailed route attempt [dict get $state attempt][expr {$whole ? ", whole" : ""}]"
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1 {*}$passes} message]
+    set log [utl::teeStringEnd]
+    if {$failed} {
+        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+        if {![llength $pins]} { error "$tag: detailed route failed: $message" }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} { error "$tag: no instance for pin $pin" }
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "$tag: $pin had no access point, wires taken off [$net getName]"
+        }
+        # The router stopped before it wrote any wire, so the database is the attempt's own.
+        write_db $retry_db
+        eco_write_state $state_file $state
+        return again
+    }
+    set markers [eco_count_markers $block]
+    if {!$markers} { return done }
+    if {$whole} { error "$tag: $markers markers after routing the top again whole" }
+    if {[dict get $state rounds] < 3 && $markers <= $eco_marker_round_limit} {
+        dict incr state rounds
+        set named [eco_marker_nets $block $report]
+        dict for {name net} $named {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "$tag: $markers markers, round [dict get $state rounds]: wires taken off the [dict size $named] nets that they name"
+    } else {
+        file copy -force $report $report.incremental
+        puts "$tag: $markers markers after [dict get $state rounds] rounds (marker report kept as [file tail $report].incremental), the next attempt routes the top again whole"
+        dict set state whole 1
+    }
+    write_db $retry_db
+    eco_write_state $state_file $state
+    return again
 }
 
 # Every net with two pins or more must have wires: the router counts no marker on a net that it
