@@ -78,12 +78,15 @@ proc eco_legalize {changed} {
     foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 }
 
+# The detailed router's markers, its own category alone: the global route files its congestion
+# under a category of its own, which the database keeps (the last-violation stage's first route
+# on the first clean build ended with no violation while the block held 2,134 markers of its
+# incremental global route, and the count over every category sent it to a whole route).
 proc eco_count_markers {block} {
-    set markers 0
-    foreach category [$block getMarkerCategories] {
-        foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
-        incr markers [llength [$category getMarkers]]
-    }
+    set category [$block findMarkerCategory DRC]
+    if {$category eq "NULL"} { error "eco: the block has no marker category of the detailed router (DRC)" }
+    set markers [llength [$category getMarkers]]
+    foreach sub [$category getMarkerCategories] { incr markers [llength [$sub getMarkers]] }
     return $markers
 }
 
