@@ -30,6 +30,22 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# NAMES
+# Verilog gives a cell and a wire one name space in a module: the ECO's top-row lag stages named
+# their output nets after themselves (clk_top_row_lag_0_clk_tile_leaf_buffer_0_3), and sign-off's
+# netlist reader refused the first clean build's final netlist on them. Such a net takes the
+# suffix _net.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new ${name}_net
+    if {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} { error "final: $new is taken, $name cannot be renamed" }
+    $net rename $new
+    incr renamed
+}
+puts "final: $renamed nets named after a cell renamed"
+
 # OUTPUTS
 # Extraction drops the router's patches, so the database and the DEF are written first.
 write_db $build/6_final.odb.partial
