@@ -300,3 +300,13 @@ VSS = [
     ["M9", 456.840, 400.000],
     ["M9", 446.040, 400.000],
 ]
+
+# The committed views are the rebuilt ones (views/, written by make views-top and copied by make
+# views-commit).
+[[rebuilt]]
+committed = "views/tcu_top.lef"
+built = "build/tcu_top/tcu_top.lef"
+
+[[rebuilt]]
+committed = "views/tcu_top_*.lib"
+built = "build/tcu_top/tcu_top_*.lib"
