@@ -17,15 +17,16 @@ set reports $build/reports
 set block [ord::get_db_block]
 
 proc report_step {name} {
-    puts [format "%s: setup WNS at SS %.1f ps, TNS %.0f ps, hold WNS at FF %.1f ps, %d slew misses at SS" $name \
+    puts [format "%s: setup WNS at SS %.1f ps, TNS %.0f ps, hold WNS at FF %.1f ps, %d slew misses, %d capacitance misses at SS" $name \
         [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ff] \
-        [slew_misses]]
+        [llength [slew_pins]] [llength [slew_pins -max_capacitance]]]
 }
 
-# Load pins over the slew limit at SS, from the checker's own report
-proc slew_pins {} {
+# Pins over the slew limit (load pins) or the capacitance limit (driver pins) at SS, from the
+# checker's own report
+proc slew_pins {{check -max_slew}} {
     sta::redirect_string_begin
-    report_check_types -max_slew -corner ss -violators
+    report_check_types $check -corner ss -violators
     set text [sta::redirect_string_end]
     set pins {}
     foreach line [split $text "\n"] {
@@ -33,7 +34,6 @@ proc slew_pins {} {
     }
     return [lsort -unique $pins]
 }
-proc slew_misses {} { return [llength [slew_pins]] }
 
 report_step "routed"
 set before {}
@@ -43,11 +43,19 @@ foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 # The tile's views take each input arc at the slew of a BUFx4 driver (13 ps), so a slow edge at a
 # tile pin costs delay that only flat timing sees. On top-route-8 a scan input reached tile 11 with
 # 278 ps at SS, its input buffer inside the tile took 67.5 ps longer than the view says, and flat
-# timing missed setup there by 54.1 ps where sign-off read +19.7 ps. A tile input over 120 ps at SS
-# that is its net's only load gets a repeater halfway along an L from its driver. The column buses'
-# slow pins lie beside their drivers, on nets with several tiles, where a repeater would only add
-# its own delay.
-set tile_pin_limit 120
+# timing missed setup there by 54.1 ps where sign-off read +19.7 ps. A tile input over 100 ps at SS
+# that is its net's only load gets a repeater. The column buses' slow pins lie beside their
+# drivers, on nets with several tiles, where a repeater would only add its own delay.
+# Where the pin lies on the tile's north edge and its driver south of the tile, the repeater goes
+# 3 um north of the pin: the net from the driver then has pins on both sides of the tile and takes
+# the M6 to M7 range (tile_crossing_nets), and the repeater's own net is a few microns long. Set
+# halfway along an L from the driver instead, on the first clean build's top, the repeater's net
+# to g_tile[10]'s scan_in[3] ran 84 um up the vertical channel on M3 and 38 um on M4 (4.6 kOhm),
+# since a net that ends on a tile's own north-edge pin does not cross it, and reached the pin with
+# 184.8 ps at SS; flat timing missed setup there by 12.5 ps where the top's views read +37.9 ps.
+# Elsewhere the repeater stays halfway along the L.
+set tile_pin_limit 100
+set north_offset 3.0
 set dbu [$block getDbUnitsPerMicron]
 set repeated 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tcu_tile"] -filter "direction == input"] {
@@ -69,9 +77,14 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name == tcu_tile"] -fi
         error "fix: no driver on [$net getName] for [get_full_name $pin]"
     }
     lassign [$iterm getAvgXY] found x1 y1
+    set tile_box [[$iterm getInst] getBBox]
     set run [expr {abs($x1 - $x0)}]
     set half [expr {($run + abs($y1 - $y0)) / 2.0}]
-    if {$half <= $run} {
+    if {$y1 >= [$tile_box yMax] - $dbu && $y0 < [$tile_box yMin]} {
+        set x $x1
+        set y [expr {[$tile_box yMax] + round($north_offset * $dbu)}]
+        set half [expr {$run + abs($y - $y0)}]
+    } elseif {$half <= $run} {
         set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * $half)}]
         set y $y0
     } else {
@@ -94,12 +107,14 @@ puts "fix: $repeated tile inputs over $tile_pin_limit ps at SS repeated"
 estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
 
-# SLEW
+# SLEW AND CAPACITANCE
 # The buffers go in before the global route, which then routes their nets afresh, and before the
 # parasitics are read again (set after, edits left the estimator in a state that repair refused,
-# EST-0104, in the ECO stage).
+# EST-0104, in the ECO stage). A driver over its capacitance limit is buffered the same way: on the
+# first clean build's top, _28249_ (AOI21x1) drove coef[37] over 91 um with 26.26 fF against its
+# 23.04 fF after the reroutes, which no stage after the ECO's repair looked at.
 set buffered {}
-foreach pin [slew_pins] {
+foreach pin [concat [slew_pins] [slew_pins -max_capacitance]] {
     set net [sta::sta_to_db_net [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin]]]]
     if {$net eq "NULL"} { error "fix: no net for $pin" }
     if {[$net getSigType] ne "SIGNAL" || [dict exists $buffered [$net getName]]} continue
@@ -127,7 +142,7 @@ dict for {name net} $buffered {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr added
 }
-puts "fix: $added nets with slew misses buffered at their drivers"
+puts "fix: $added nets with slew or capacitance misses buffered at their drivers"
 estimate_parasitics -placement
 foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
 report_step "buffered"
