@@ -147,9 +147,13 @@ $(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_3_eco.odb flow/top/eco_fix.tcl flow/top
 $(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_4_fix.odb flow/top/eco_vt.tcl
 	$(call top_stage,flow/top/eco_vt.tcl,5_4_vt,STEP_IN=5_4_fix STEP_OUT=5_4_vt)
 
+# Drivers of the slew and capacitance misses that the last route leaves take their SLVT twins.
+$(TOP_BUILD)/5_4_drv.odb: $(TOP_BUILD)/5_4_vt.odb flow/top/eco_drv.tcl
+	$(call top_stage,flow/top/eco_drv.tcl,5_4_drv)
+
 final-top: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_4_vt.odb flow/top/final.tcl
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_4_drv.odb flow/top/final.tcl
 	$(call top_stage,flow/top/final.tcl,6_final)
 
 # The tile's own layout is merged in under its cell name.
