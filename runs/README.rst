@@ -77,6 +77,11 @@ top-route-9b    ECO repair  -33.3      -123      +10.0      0         n/a     57
 top-route-9b    ECO route   n/a        n/a       n/a        0         1,033   57,528   n/a          n/a
 top-route-9c    ECO route   n/a        n/a       n/a        0         1,018   57,528   n/a          n/a
 top-route-9d    ECO route   n/a        n/a       n/a        0         1,020   57,528   n/a          n/a
+top-route-10    ECO route   -40.5      -2,007    -16.4      0         0       57,528   n/a          n/a
+top-route-10    last fix    +1.1       0.0       +4.4       0         0       57,627   n/a          n/a
+top-route-10    sign-off    +6.7       0.0       +4.4       0         0       57,627   n/a          n/a
+top-route-10b   last fix    +2.3       0.0       +7.8       0         0       57,633   n/a          n/a
+top-route-10b   sign-off    +6.9       0.0       +7.8       0         0       57,633   n/a          3.9%
 ==============  ==========  =========  ========  =========  ========  ======  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -175,5 +180,14 @@ the extracted wires. DRC is the router's count of markers.
   taken from the wires. ``top-route-9c`` adds two sites of padding to each
   new cell (8ac9e45): 1,018 markers. ``top-route-9d`` is the same
   placement routed whole from a new global route (b0bd062): 1,020 markers
-  after 64 passes. The ECO rows have no timing
-  after the route, since no route ended clean.
+  after 64 passes. These ECO rows have no timing
+  after the route, since none of those routes ended clean.
+* ``top-route-10`` is the same routed database through the ECO with each
+  detailed-route attempt after the first in a new process (b96c89d): the
+  ECO's route ended clean, and so did the last-violation stage's. Its
+  sign-off failed on one capacitance miss alone. ``top-route-10b`` runs
+  the last-violation stage again with the tile inputs' repeaters north of
+  their pins and capacitance misses buffered (7fd6dc5), and the last
+  design-rule swaps (c58a532): SIGNOFF PASS with ``--record``, the top's
+  views committed and held equal to the rebuilt ones. Both are in
+  ``clean_build_1.rst``.

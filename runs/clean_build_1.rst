@@ -248,32 +248,159 @@ faults. Setup +28.0 ps, hold +5.7 ps, 12.30 mW, die 8,235.1 um2. A release
 run cannot also record (sign-off refuses ``--release --record``), so the
 record stays the one of the tile's sign-off run.
 
+The top through its ECO in new processes (top-route-10, 10b)
+-----------------------------------------------------------
+
+The ECO's placed database of ``top-route-9d`` (5_3_1_repair_placed.odb),
+read by a new process with the two nets of the pins without access points
+already cleared, routed with no markers in four passes (1,416, 62, 47 and
+0 violations; 24 minutes at 6 threads). In the ECO's own session the route
+that followed the stop on those pins had ended its first pass at 2,431
+violations and stayed at 1,018 for five more, and the whole route after it,
+in the same session, at 1,020. Every ECO route of this build had stopped
+once on such a pin and started again in its session. The router's second
+call in a session starts from its memory of the first, not from the
+database, so the stuck markers came from the restart, not from the ECO's
+cells. The stages now run each detailed-route attempt after the first in a
+process of its own (flow/top/eco_drt.tcl, b96c89d).
+
+``top-route-10`` is the clean build's top from ``top-route-9``'s routed
+database at b96c89d to 0ab708f, 12 threads:
+
+* ECO stage: the same figures as ``top-route-9d`` up to its route (tile
+  lead one stage shorter, two lag stages, 295 new or resized cells, 559
+  nets). The first attempt stopped on the SE pins of ``pix_data[427]`` and
+  ``u_collect.column_q[124]``; the second, in a new process, ended with no
+  markers (1,416, 62, 47, 0). On its extraction setup read -40.5 ps at SS
+  (TNS -2,007 ps) and hold -16.4 ps at FF.
+* Threshold-voltage stage: 1,221 cells to SLVT; setup +5.3 ps, TNS 0.
+* Last-violation stage: 29 tile inputs repeated, 24 nets buffered for
+  slew, 46 delay cells on 54 hold endpoints. Its route ended with no
+  violation after six passes (982, 72, 47, 16, 16, 0), but the count of
+  markers took every category in the block, and the 2,134 congestion
+  markers of the stage's incremental global route sent it to a whole
+  route. That run was stopped, the count was restricted to the detailed
+  router's category (adaef37), and the stage ran again; the ECO and
+  threshold-voltage stages, whose count had been 0 under both, were not
+  run again (make -t). The same route then ended clean: setup +1.1 ps,
+  hold +4.4 ps.
+* Second threshold-voltage stage: 12 cells to SLVT, setup +5.6 ps.
+* Final stage: 46,958 standard cells of 7,260.5 um2 before fill; setup
+  +5.6 ps at SS (TNS 0), hold +4.4 ps at FF. Sign-off's netlist reader
+  refused the first final netlist, since the lag stages and their nets
+  shared names; the final stage now renames such nets (0ab708f).
+
+Read on ``top-route-10``'s final database (the top's sign-off run with
+``--record``, make flat-timing, make clock-slew-top):
+
+* Sign-off: one capacitance miss, ``_28249_/Y`` (AOI21x1 driving
+  ``coef[37]`` over 91 um) at 26.06 fF against 23.04 fF, at every corner
+  and mode; setup and hold met (+6.7 ps at SS, +4.4 ps at FF), no slew
+  miss: SIGNOFF FAIL on ``electrical`` alone, 28 checks passed, DRC
+  included.
+* Flat timing: setup -12.5 ps at SS in ``func`` on three scan inputs into
+  tiles (``scan_in[91]`` into ``g_tile[10]``'s ``scan_in[3]``, -8.1 and
+  -3.4 ps into tiles 8 and 9), where the top's views read +37.9 ps and
+  more; hold met at every corner (+4.0 ps at FF). The repeater that the
+  last-violation stage had set halfway along that net left the rest of it
+  on 84 um of M3 and 38 um of M4 (4.6 kOhm) up the vertical channel to the
+  tile's north-edge pin, which it reached at 184.8 ps: a net that ends on
+  a tile's own north-edge pin does not count as crossing the tile, so it
+  does not take the M6 to M7 range. 1,440 tile inputs read over 60 ps at
+  SS, up to 298.2 ps on scan inputs of tiles 4, 5, 12 and 13.
+* Clock slew: 79.0 ps at SS, 76.0 at TT and 77.0 at FF, worst at
+  ``clkbuf_leaf_48_clk_root_regs/A``, against the SDC's 90 ps: passes.
+
+The last-violation stage now sets the repeater of a north-edge tile pin
+driven from south of the tile 3 um north of the pin, so that the driver's
+net crosses the tile on M6 and M7, and buffers drivers over their
+capacitance limit as it does slew misses (7fd6dc5). ``top-route-10b`` is
+that stage run again on ``top-route-10``'s threshold-voltage database.
+On ``top-route-10b``:
+
+* Last-violation stage (7fd6dc5): 34 tile inputs over 100 ps at SS
+  repeated, every one of them a north-edge pin fed from south of its tile,
+  each repeater north of its pin; 25 nets buffered for slew or
+  capacitance; 46 delay cells on 54 hold endpoints. Its route ended with
+  no markers in the first attempt (1,198, 96, 42, 23, 13, 13, 0
+  violations): setup +2.3 ps at SS, hold +7.8 ps at FF.
+* Threshold-voltage stage: 3 cells to SLVT, setup +5.8 ps.
+* That route left ``place18473/A`` at 325.1 ps at SS against the 320 ps
+  limit (a 95 um net from an AND2x2). A last design-rule stage
+  (flow/top/eco_drv.tcl, c58a532) gives the driver of each slew or
+  capacitance miss its SLVT twin, without a wire: one driver, no miss
+  left.
+* Final stage (c58a532): 46,964 standard cells of 7,262.0 um2 before fill,
+  setup +5.8 ps at SS (TNS 0), hold +7.8 ps at FF.
+
+Sign-off of ``top-route-10b`` (``signoff run signoff/tcu_top.toml -j 8
+--record``, checkout at 1446a20 with the top's views of this build
+committed; report in build/signoff/tcu_top): **SIGNOFF PASS**, 30 checks
+passed, ``rebuilt`` 4 of 4 (LEF and the three Liberty files equal to the
+rebuilt ones), not applicable: frozen, antenna, faults, record (17
+figures written to runs/signoff.csv). Setup +6.9 ps at SS (``tex_data[76]``
+from ``u_collect.column_q[76]``; +12.7 ps between registers), +108.7 ps at
+TT, +161.8 ps at FF; hold +7.8 ps at FF (``u_bank_0.write_data[182]`` into
+``u_collect.column_q[271]``'s scan input); static IR drop 1.74% on VDD and
+1.83% on VSS; port register skew 31.6 ps at SS against 47.15 ps; clock pin
+slew 55.7 ps at TT against 60 ps; 240.5 mW on the workload at TT, 210.8 mW
+of it in the tiles and banks. DRC ran 258 rules on 414 of the die's 2,070
+windows with no judged marker; LVS traced the GDS's metal to the cells'
+pins (the kit has no LVS deck).
+
+The project's own checks on ``top-route-10b``'s final database:
+
+==================  ==============================================  ======
+Check               Result                                          Verdict
+==================  ==============================================  ======
+flat timing         setup -3.9 ps at SS in func on one endpoint     FAIL
+                    (``scan_in[86]`` into ``g_tile[9]``'s
+                    ``scan_in[6]``, +13.4 ps on the top's views);
+                    shift SS +252.4, func TT +108.7, FF +161.8 ps;
+                    hold +14.7 (SS), +10.0 (TT), +4.2 ps (FF)
+clock slew          79.0 ps at SS, 76.0 at TT, 77.0 at FF, against  PASS
+                    90 ps (``clkbuf_leaf_48_clk_root_regs/A``)
+scan shift          136 chains shift                                PASS
+four-state reset    top netlist with its tiles and banks            PASS
+SLVT share          3.9% of 47,836 cells, limit 28%                 PASS
+floorplan           routing layers and scan targets                 PASS
+latency             40 cycles for every quad, bound 44              PASS
+==================  ==============================================  ======
+
+Flat timing gained 8.6 ps on its worst path from the north repeaters
+(-12.5 to -3.9 ps; ``scan_in[91]`` into ``g_tile[10]`` now meets). The last
+miss is not a slow edge: the tile's pin sees 15 ps.
+
 Not run
 -------
 
-The top's last-violation, threshold-voltage and final stages, its views,
-its sign-off and its own checks (flat timing, clock-tree slew, scan shift,
-four-state) in this build. Flat timing and the clock-tree slew check have
-therefore not run on a top with the reshaped tile, and the tile input
-repeaters of the last-violation stage have run only on the probe of
-``top-route-8``'s final database.
+The top's release run (``signoff run --release``) and the hand-off from
+the clean build: see the README for whether they ran after this record.
+The ECO stage's repair was judged on the global router's estimates after
+its own global route, without the extraction read again (the
+last-violation stage reads it again, the ECO stage does not): it read hold
++10.0 ps where the reroute's extraction read -16.4 ps on the same
+``ring_out_data`` paths, to which it had added no cell; the last-violation
+stage then mended them. Not changed in this build, since the ECO stage had
+run.
 
 Next
 ----
 
-* The ECO's route. Every stuck marker names a net that the ECO changed,
-  and a whole route from a new global route ends on the same markers, so
-  the ECO must change less: the top row's lag belongs in the tree stage,
-  where the global route's repair and the routes see it, so that the
-  routed database has few hold misses left. Which of the ECO's cells or
-  nets make the strip above the top row unroutable is not yet known; the
-  next look is the placed database (5_3_1_repair_placed.odb) against the
-  marker report, net by net.
-* The strip above the top row of tiles (y = 380 to 400 um) holds most of
-  the markers in every ECO run: the top row's pins, the buses coming down
-  from M7 and the collector's registers. A deeper strip, or the column
-  registers set higher in the band, are the floorplan's answers; neither
-  has run.
-* The tile's views take every input arc at a BUFx4 edge and without the 5%
-  derates, which flat timing shows on slow tile inputs (see
-  signoff/pending).
+* The tile's views. ``write_timing_model`` takes no OCV derate: the tile's
+  views written with the SDC's 5% derates, with none and with 25% carry
+  the same arcs, byte for byte (``scan_in[6]``: setup -72.1 ps, hold
+  104.3 ps at SS), and each arc is a single value, taken at the views
+  SDC's BUFx4 edge. On ``top-route-10b``'s last flat miss
+  (``scan_in[86]`` into ``g_tile[9]``'s ``scan_in[6]``, -3.9 ps flat,
+  +13.4 ps on the views) the 17.3 ps between them are 5% of the 141.9 ps
+  from the tile's pin to its register and 5% of the 209.3 ps of the tile's
+  own clock path. The views need the derated arcs (for example each input
+  and output arc measured on the derated session and written into the
+  view), and the top then built again on them.
+* The ECO stage should read the extraction again after its global route,
+  as the last-violation stage does.
+* Nets that end on a tile's own north-edge pin from south of the tile
+  should take the M6 to M7 range from the global-route stage on
+  (tile_crossing_nets counts only pins beyond the tile's edges); the
+  last-violation stage's repeaters stand in for that now.
