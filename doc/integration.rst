@@ -5,50 +5,48 @@ Integration notes
 instances, two ``fakeram7_64x256`` coefficient banks and the control band.
 The shader engine places it 48 times, once per texture pipe.
 
-Every figure names the run that made it. The top's come from top-route-8 and
-its sign-off run, the tile's from tile-route-4 and the tile's sign-off run on
-that database. The clean build for release 1.0 changes both outlines (tile
-98.388 x 83.700 um, top 459.216 x 449.010 um), so the figures marked
-top-route-8 or tile-route-4 below are replaced by the clean build's once it
-is signed off.
+Every figure names the run that made it. The figures below come from the
+clean build for release 1.0. The top's are those of top-route-10b and its
+sign-off run, the tile's those of tile-route-5 and the tile's sign-off run on
+that database.
 
 Outline and pins
 ----------------
 
-==========  ==========  ==========  =============  ============  ==============================
-Level       Width       Height      Area           Run           Clean build
-==========  ==========  ==========  =============  ============  ==============================
-tcu_top     464.400 um  445.230 um  206,764.8 um2  top-route-8   459.216 x 449.010 um
-tcu_tile    99.630 um   82.620 um   8,231.4 um2    tile-route-4  98.388 x 83.700 um
-==========  ==========  ==========  =============  ============  ==============================
+==========  ==========  ==========  =============  =============
+Level       Width       Height      Area           Run
+==========  ==========  ==========  =============  =============
+tcu_top     459.216 um  449.010 um  206,192.6 um2  top-route-10b
+tcu_tile    98.388 um   83.700 um   8,235.1 um2    tile-route-5
+==========  ==========  ==========  =============  =============
 
 Signal pins are 0.4 um deep at the die edge, one shape each, at the width
 of their layer's wire. On the west and east edges the pins alternate
 between M4 and M6 in the order below, from south to north. The positions
-are those of the top-route-8 abstract, measured from the die's south-west
+are those of the top-route-10b abstract, measured from the die's south-west
 corner.
 
-=====  ======  ===========================================================  =====================
-Edge   Layers  Ports, in order along the edge                               Span (top-route-8)
-=====  ======  ===========================================================  =====================
-west   M4, M6  ``in_data[0]`` to ``in_data[255]``, ``in_last``,             y 389.100 to 444.156
+=====  ======  ===========================================================  ======================
+Edge   Layers  Ports, in order along the edge                               Span (top-route-10b)
+=====  ======  ===========================================================  ======================
+west   M4, M6  ``in_data[0]`` to ``in_data[255]``, ``in_last``,             y 392.928 to 447.912
                ``in_first``, ``in_ready``, ``in_valid``, ``rst_n``,
                ``clk``, ``ring_in_data[0]`` to ``[43]``,
                ``ring_in_valid``, ``ring_rst_n``, ``ring_clk``
-east   M4, M6  ``tex_data[0]`` to ``tex_data[479]``, ``tex_valid``,         y 366.300 to 404.172
+east   M4, M6  ``tex_data[0]`` to ``tex_data[479]``, ``tex_valid``,         y 370.080 to 407.976
                ``tex_credit``, ``ring_out_data[0]`` to ``[43]``,
                ``ring_out_valid``
-north  M5      ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``,          x 22.860 to 411.372
+north  M5      ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``,          x 22.704 to 406.440
                west of the keep-out
-south  M5      ``scan_in[135:8]`` and ``scan_out[135:8]``, each tile's      x 16.860 to 447.372
+south  M5      ``scan_in[135:8]`` and ``scan_out[135:8]``, each tile's      x 16.848 to 442.248
                eight chains under its own column
-=====  ======  ===========================================================  =====================
+=====  ======  ===========================================================  ======================
 
 ``VDD`` and ``VSS`` are the M9 straps (see Power grid). The tile is not
 placed by the engine, but its views are handed off for hierarchical timing.
-Its 564 signal pins, ``clk`` among them, lie on its north edge on M5 over the western 97 um, with
-``clk`` at x = 49.836 um, and its supply pins are 15 M6 straps per net
-(tile-route-4).
+Its 564 signal pins, ``clk`` among them, lie on its north edge on M5 over
+the western 97 um, with ``clk`` centred at x = 49.212 um. Its supply pins are
+M6 straps, 15 on ``VDD`` and 16 on ``VSS`` (tile-route-5).
 
 Clocks
 ------
@@ -62,9 +60,12 @@ both           shift  10,000 ps   as in func          as in func
 =============  =====  ==========  ==================  =================
 
 The clock-tree transition limit is 90 ps at every clock pin in both modes.
+On top-route-10b the worst clock pin sees 79.0 ps at SS, 76.0 ps at TT and
+77.0 ps at FF (``make clock-slew-top``). Sign-off's own limit of 60 ps at TT
+is met with 55.7 ps.
 
 The table below gives the insertion delay at each corner. The mean arrival
-and the skew are those of the unit's port registers in the top-route-8
+and the skew are those of the unit's port registers in the top-route-10b
 sign-off, with the SDC's ``BUFx4_ASAP7_75t_L`` driving the clock port. The
 Liberty figures are the views' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising edge, which the views write without a
@@ -74,9 +75,9 @@ driving cell on the clock ports.
 Corner  ``clk`` mean  Port skew   ``clk`` Liberty    ``ring_clk``  ``ring_clk``
         arrival                   min / max          mean arrival  Liberty min / max
 ======  ============  ==========  =================  ============  =================
-SS      604.3 ps      28.9 ps     315.5 / 640.6 ps   182.6 ps      132.5 / 160.6 ps
-TT      459.8 ps      21.4 ps     245.9 / 484.0 ps   134.7 ps      102.6 / 123.0 ps
-FF      378.8 ps      22.8 ps     207.3 / 403.6 ps   108.1 ps      85.4 / 101.0 ps
+SS      601.1 ps      31.6 ps     318.6 / 639.4 ps   179.9 ps      135.2 / 158.9 ps
+TT      455.3 ps      28.1 ps     249.3 / 488.2 ps   133.2 ps      104.4 / 125.4 ps
+FF      373.7 ps      28.3 ps     210.7 / 406.1 ps   107.2 ps      87.2 / 108.1 ps
 ======  ============  ==========  =================  ============  =================
 
 The views are written at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
@@ -153,13 +154,14 @@ Keep-out
 --------
 
 A 40 x 40 um keep-out at the northeast corner is left for the shader
-engine's thermal sensor. On top-route-8 it runs from (424.400, 405.230) um to
-the die's corner. In the top-route-8 GDS it holds no cell and no shape on
-M1 to M7 or their vias. Only the M8 and M9 supply straps and the V8 cuts
+engine's thermal sensor. On top-route-10b it runs from (419.216, 409.010) um
+to the die's corner. In the top-route-10b GDS it holds no cell and no shape
+on M1 to M7 or their vias. Only the M8 and M9 supply straps and the V8 cuts
 between them cross it. No pin lies in it, as the east pins end at
-y = 404.172 um and the north pins at x = 411.372 um. The GDS also carries
-the keep-out's placement blockage as one 40 x 40 um shape on layer 31/0,
-which is no layer of the kit's map.
+y = 407.976 um and the north pins at x = 406.440 um. The GDS also carries the
+placement blockages on layer 31/0, which is no layer of the kit's map. The
+keep-out's is one 40 x 40 um shape, and twelve more cover the channels
+between the tile columns.
 
 The LEF obstructs the whole outline on M1 to M9, keep-out included, as the
 rest of the die is routed on M1 to M7 and carries the grid on M8 and M9.
@@ -180,15 +182,15 @@ M8          1.6 um      10.8 um     whole die, horizontal
 M9          1.6 um      10.8 um     whole die, vertical
 ==========  ==========  ==========  ===========================================
 
-The supply pins are the M9 straps, 43 per net over the full die height, with
-``VDD`` centred at x = 8.64 + 10.8k um and ``VSS`` at x = 3.24 + 10.8k um
-(top-route-8). The tiles take their supply from M7 onto their M6 straps and
+The supply pins are the M9 straps over the full die height, 42 on ``VDD``
+centred at x = 8.64 + 10.8k um and 43 on ``VSS`` at x = 3.24 + 10.8k um
+(top-route-10b). The tiles take their supply from M7 onto their M6 straps and
 the banks from M5 onto their M4 straps.
 
 The unit is fed from bumps on a 50 um grid with 16 um pads, ``VDD`` at
 (25 + 50i, 25 + 50j) um and ``VSS`` at (50 + 50i, 50 + 50j) um. Every M9
 strap of the bump's net that passes under its pad takes a feed point at the
-pad's centre line. On the top-route-8 floorplan that gives 126 points on
+pad's centre line. On the top-route-10b floorplan that gives 126 points on
 ``VDD`` and 112 on ``VSS``. ``make bumps-top`` writes them again for another
 floorplan.
 
@@ -198,13 +200,13 @@ The static drop limit of 3% of the supply is shared, 0.75% inside a tile and
 =========  ==========  ==================  ==================  ====================================
 Level      Budget      ``VDD``             ``VSS``             Run
 =========  ==========  ==================  ==================  ====================================
-tcu_tile   0.75%       0.28% (1.97 mV)     0.31% (2.15 mV)     tile sign-off on tile-route-4
-tcu_top    2.25%       1.69% (11.9 mV)     1.89% (13.2 mV)     top-route-8 sign-off
+tcu_tile   0.75%       0.38% (2.68 mV)     0.25% (1.73 mV)     tile sign-off on tile-route-5
+tcu_top    2.25%       1.74% (12.2 mV)     1.83% (12.8 mV)     top-route-10b sign-off
 =========  ==========  ==================  ==================  ====================================
 
 Both are static analyses with ideal supplies at the feed points (the tile at
-its 15 M6 straps per net). The sum of the two worst drops, 2.20% on ``VSS``,
-stays within the 3%.
+its M6 straps, 15 on ``VDD`` and 16 on ``VSS``). The sum of the two worst
+drops, 2.12% on ``VDD``, stays within the 3%.
 
 Scan
 ----
@@ -227,7 +229,7 @@ Bits            Chains                Clock         Flops   Inverts
 
 ASAP7 scan flops have only an inverted output, so a chain with an odd number
 of inversions returns the complement of what was shifted in. The lengths and
-polarities are those of ``make scan-shift-top`` on the top-route-8 final
+polarities are those of ``make scan-shift-top`` on the top-route-10b final
 netlist, which shifted a pattern through all 136 chains.
 
 Coefficient banks
@@ -246,22 +248,22 @@ Power
 -----
 
 Power on the bench workload (3,505.1 ns, ``func``, TT), from the
-top-route-8 sign-off. Activity comes from a simulation without cell delays,
+top-route-10b sign-off. Activity comes from a simulation without cell delays,
 so glitch power is left out.
 
 =========================================  ============  =============
 Part                                       One unit      48 units
 =========================================  ============  =============
-Total                                      241.0 mW      11.57 W
-Tiles and banks (banks at 4 mW each)       211.4 mW      10.15 W
-Top's own cells                            29.6 mW       1.42 W
-of which clock network                     5.2 mW        0.25 W
+Total                                      240.5 mW      11.55 W
+Tiles and banks (banks at 4 mW each)       210.8 mW      10.12 W
+Top's own cells                            29.7 mW       1.43 W
+of which clock network                     5.3 mW        0.25 W
 of which registers                         6.0 mW        0.29 W
 of which combinational cells               18.5 mW       0.89 W
 =========================================  ============  =============
 
-The tile alone draws 12.34 mW on the same workload at TT in its own sign-off
-run on tile-route-4.
+The tile alone draws 12.30 mW on the same workload at TT in its own sign-off
+run on tile-route-5.
 
 Hand-off views
 --------------
@@ -297,7 +299,7 @@ Files                               Content                                Made 
 The kit has one extraction rule set, so each level has one extraction,
 written by its final stage, and the SS, TT and FF files are the same. Their
 ``*DIVIDER`` is set to ``|``, because the top's flat names include a ``/``
-(``g_tile[1].u_record/net32705``) that a reader would take for hierarchy.
+(``g_tile[1].u_record/_000_``) that a reader would take for hierarchy.
 
 Before the manifest is written the target checks that:
 
@@ -318,17 +320,14 @@ into ``views/`` for the repository.
 Known limitations
 -----------------
 
-* The outline, pin, clock, drop and power figures are those of top-route-8
-  and tile-route-4, until the clean build is signed off.
 * The banks have a typical view only and no layout (Coefficient banks).
 * The SPEF has no RC corners, because the kit has one rule set.
-* Flat timing across both levels is open. On top-route-8 before its
-  last-violation stage it read setup -40.4 ps at SS in ``func`` (184
-  endpoints, the ``tex_data`` pins) and hold -18.0 ps at FF, where sign-off
-  on the tiles' views meets both. It has not been run on the final database.
-* The own clock-slew check reads 91.5 ps at SS against the SDCs' 90 ps at
-  one clock gate's subtree root on top-route-8 (74.1 ps at TT, 74.0 ps at
-  FF). Sign-off's clock-pin limit of 60 ps at TT is met with 46.75 ps.
+* Flat timing across both levels (``make flat-timing``) misses setup on
+  one endpoint of top-route-10b. It reads -3.9 ps at SS in ``func`` on
+  ``scan_in[86]`` into ``g_tile[9]``'s ``scan_in[6]``, where timing on the
+  tiles' views reads +13.4 ps. Every other corner and mode is met, and hold
+  is met with +4.2 ps at FF. The difference arises because the tile's views
+  carry no OCV derate.
 * The SDCs need the sign-off package's ``at_mean_arrival`` (Port budgets).
 * The LEF obstructs the keep-out on M1 to M7 like the rest of the outline, so
   the sensor can only be placed there if the engine's flow allows it to
