@@ -249,7 +249,7 @@ run cannot also record (sign-off refuses ``--release --record``), so the
 record stays the one of the tile's sign-off run.
 
 The top through its ECO in new processes (top-route-10, 10b)
------------------------------------------------------------
+------------------------------------------------------------
 
 The ECO's placed database of ``top-route-9d`` (5_3_1_repair_placed.odb),
 read by a new process with the two nets of the pins without access points

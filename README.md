@@ -32,6 +32,25 @@ freeze). Tile figures below come from the clean build at 543ad93 (tile
 stages; their inputs are unchanged since), top figures from top-route-10b
 unless the row says otherwise.
 
+## Release 1.0
+
+Version 1.0 is this commit's design: the tile of tile-route-5 and the top of
+top-route-10b, both from the clean build (runs/clean_build_1.rst), with
+their LEF and Liberty views committed in views/. Both levels pass sign-off
+with the release bars (`signoff run signoff/tcu_tile.toml --release`,
+`signoff run signoff/tcu_top.toml --release`), and the top's sign-off run
+recorded its figures in runs/signoff.csv. The one exception is flat timing,
+missed on three builds and now by 3.9 ps on one endpoint (see Open). The
+hand-off folder (GDS, LEF, netlists, Liberty, SPEF and SDC of both levels
+with a manifest) is built from the final databases by
+
+    make handoff HANDOFF_TILE_RUN=tile-route-5 HANDOFF_TOP_RUN=top-route-10b \
+        HANDOFF_TILE_COMMIT=543ad93 HANDOFF_TOP_COMMIT=c58a532 \
+        HANDOFF_TILE_VIEWS_COMMIT=7a00dea HANDOFF_TOP_VIEWS_COMMIT=1446a20
+
+and doc/integration.rst gives the integrator's figures. The release build is
+recorded in runs/release_1_0.rst.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
@@ -83,8 +102,8 @@ Closed:
   sign-off runs and every own check, listing every failing step.
 - `make handoff` (flow/handoff.mk): GDS, LEF, netlists, Liberty, SPEF and
   SDC of both levels with a generated manifest, and a LEF check.
-  Built so far from top-route-8's databases; the clean build's hand-off
-  has not run at this commit.
+  Built from the clean build's final databases (24 files and the
+  manifest, runs/release_1_0.rst).
 - The top with the reshaped tile, from the clean build: routed without
   overflow or markers, its ECO and last-violation stages routed again only
   on the nets that they changed, each detailed-route attempt after the first
@@ -93,8 +112,8 @@ Closed:
   held equal to the rebuilt ones (`[[rebuilt]]`). On its final database
   the own checks pass: clock slew (79.0 ps at SS against 90 ps), scan
   shift (136 chains), four-state reset, SLVT share (3.9%), floorplan and
-  latency (runs/clean_build_1.rst). Its release run has not run at this
-  commit.
+  latency (runs/clean_build_1.rst). Its release run passes (SIGNOFF PASS
+  with the release bars, 31 checks, runs/release_1_0.rst).
 - CI runs coverage with the function's sign-off, and the builds beside it.
 
 Open (each in signoff/pending):
