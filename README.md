@@ -21,10 +21,10 @@ at SS, hold +7.8 ps at FF. Its ECO routed clean once every detailed-route
 attempt after the first ran in a new process (b96c89d): a second route in
 the same session had started from the router's memory of the first, which
 is what had held every earlier ECO at about 1,000 markers. The top was
-built in the clean clone by make from its route stage on, with the flow at
-b96c89d (ECO), 7fd6dc5 (last-violation stage) and c58a532 (last
-design-rule swaps and final stage); runs/clean_build_1.rst says which
-stage ran at which commit. Still open: flat timing misses setup by 3.9 ps
+built by make in the clean clone, each stage at the commit that
+runs/clean_build_1.rst names (the ECO at b96c89d, the last-violation stage
+at 7fd6dc5, the last design-rule swaps and the final stage at c58a532), so
+no single `make signoff` at one commit has made it yet. Still open: flat timing misses setup by 3.9 ps
 on one scan input into a tile, since the tile's views carry no OCV derate
 (signoff/pending). The RTL is frozen at 12bb759, with one change after
 the freeze, the collector's column registers at 6219f5c (doc/plan.rst, RTL
