@@ -159,13 +159,17 @@ $(TILE_BUILD)/%.odb: export BUILD_DIR = $(TILE_BUILD)
 
 # TILE VIEWS
 # Every timing view is written in a session with its corner alone, from the
-# functional constraints without the clock port's driving cell.
+# functional constraints without the clock port's driving cell. A second session
+# a corner measures how much the SDC's derate takes from each input's setup and
+# hold slack, which write_timing_model leaves out, and scripts/view_derate.py
+# adds it to the view's setup and hold arcs (flow/common/view_derate.tcl).
 TILE_VIEWS := $(TILE_BUILD)/tcu_tile.lef $(TILE_BUILD)/tcu_tile.v \
 	$(TILE_BUILD)/tcu_tile_SS.lib $(TILE_BUILD)/tcu_tile_TT.lib $(TILE_BUILD)/tcu_tile_FF.lib
 views-tile: $(TILE_VIEWS)
 
 $(TILE_BUILD)/stamps/views: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/tile/abstract.tcl \
-	flow/tile/timing_model.tcl $(TILE_CONFIG) flow/common/platform.tcl $(TILE_FUNC_SDC) FORCE
+	flow/tile/timing_model.tcl flow/common/view_derate.tcl scripts/view_derate.py $(TILE_CONFIG) \
+	flow/common/platform.tcl $(TILE_FUNC_SDC) FORCE
 	$(stamp)
 
 $(TILE_BUILD)/tcu_tile.views.sdc: $(TILE_BUILD)/stamps/views
@@ -174,14 +178,42 @@ $(TILE_BUILD)/tcu_tile.views.sdc: $(TILE_BUILD)/stamps/views
 		{ echo "FAIL: $(TILE_FUNC_SDC) must set exactly one driving cell on clk"; rm $@.partial; exit 1; }
 	mv $@.partial $@
 
+# The measuring copy: budgets from the clock port in place of a register's clock pin.
+$(TILE_BUILD)/tcu_tile.measure.sdc: $(TILE_BUILD)/tcu_tile.views.sdc
+	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $< > $@.partial
+	@test $$(diff $< $@.partial | grep -c '^>') -eq 1 || \
+		{ echo "FAIL: $< must take its budgets from one at_mean_arrival"; rm $@.partial; exit 1; }
+	mv $@.partial $@
+
 $(TILE_BUILD)/tcu_tile.lef $(TILE_BUILD)/tcu_tile.v &: $(TILE_BUILD)/stamps/views
 	$(call run_stage,flow/tile/abstract.tcl,views_abstract)
 
-$(TILE_BUILD)/tcu_tile_%.lib: $(TILE_BUILD)/tcu_tile.views.sdc
-	env CORNER=$* VIEWS_SDC=$< BUILD_DIR=$(TILE_BUILD) $(OPENROAD) flow/tile/timing_model.tcl \
+$(TILE_BUILD)/tcu_tile_%.lib: $(TILE_BUILD)/tcu_tile.views.sdc $(TILE_BUILD)/tcu_tile.measure.sdc
+	env VIEW_STEP=model CORNER=$* VIEWS_SDC=$< BUILD_DIR=$(TILE_BUILD) $(OPENROAD) flow/tile/timing_model.tcl \
 		> $(TILE_BUILD)/logs/views_$*.log 2>&1 || { tail -40 $(TILE_BUILD)/logs/views_$*.log; exit 1; }
+	env VIEW_STEP=measure CORNER=$* MEASURE_SDC=$(TILE_BUILD)/tcu_tile.measure.sdc BUILD_DIR=$(TILE_BUILD) \
+		$(OPENROAD) flow/tile/timing_model.tcl \
+		> $(TILE_BUILD)/logs/views_$*_derate.log 2>&1 || { tail -40 $(TILE_BUILD)/logs/views_$*_derate.log; exit 1; }
+	@grep "^view derate" $(TILE_BUILD)/logs/views_$*_derate.log
+	python3 scripts/view_derate.py patch $(TILE_BUILD)/tcu_tile_$*.raw.lib $(TILE_BUILD)/tcu_tile_$*.derate.csv $@.partial
+	python3 scripts/view_derate.py check $(TILE_BUILD)/tcu_tile_$*.raw.lib $(TILE_BUILD)/tcu_tile_$*.derate.csv $@.partial
+	mv $@.partial $@
 
 $(TILE_BUILD)/tcu_tile.lef $(TILE_BUILD)/tcu_tile.v: export BUILD_DIR = $(TILE_BUILD)
+
+# The patch on a small view written for the test: the patched view passes the check, the raw one
+# and a table of steps without one of the view's inputs fail it.
+.PHONY: test-view-derate
+VIEW_DERATE_CASE := tests/cases/view_derate
+test-view-derate:
+	@mkdir -p build/test_view_derate
+	python3 scripts/view_derate.py patch $(VIEW_DERATE_CASE)/raw.lib $(VIEW_DERATE_CASE)/steps.csv build/test_view_derate/case.lib
+	python3 scripts/view_derate.py check $(VIEW_DERATE_CASE)/raw.lib $(VIEW_DERATE_CASE)/steps.csv build/test_view_derate/case.lib
+	@if python3 scripts/view_derate.py check $(VIEW_DERATE_CASE)/raw.lib $(VIEW_DERATE_CASE)/steps.csv $(VIEW_DERATE_CASE)/raw.lib; then \
+	  echo "FAIL: the check passed a view without the derate"; exit 1; fi
+	@if python3 scripts/view_derate.py patch $(VIEW_DERATE_CASE)/raw.lib $(VIEW_DERATE_CASE)/steps_missing.csv build/test_view_derate/bad.lib; then \
+	  echo "FAIL: the patch passed a table of steps without d[0]"; exit 1; fi
+	@echo "test-view-derate: PASS (the raw view and the short table were refused)"
 
 # TILE SIGN-OFF
 signoff-tile: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.gds

@@ -18,6 +18,7 @@ ci-model:
 	python3 model/gen_arith.py --check
 	python3 model/gen_cases.py --check
 	$(MAKE) -C tests/unit all
+	$(MAKE) --no-print-directory test-view-derate
 
 ci-function:
 	signoff run signoff/tcu_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_OUT)/ci_function

@@ -10,7 +10,7 @@ SIGNOFF_STEPS_TILE := signoff-run-tile check-floorplan-tile stage-balance clock-
 	scan-shift-tile four-state-tile check-fanout-routed check-vt-tile
 SIGNOFF_STEPS_TOP := signoff-run-top check-floorplan-top check-latency flat-timing clock-slew-top \
 	scan-shift-top four-state-top check-vt-top
-SIGNOFF_TESTS := test-stage-balance test-latency test-vt test-fanout test-clock-slew test-flat-timing test-flat-budgets monitor test-monitor \
+SIGNOFF_TESTS := test-view-derate test-stage-balance test-latency test-vt test-fanout test-clock-slew test-flat-timing test-flat-budgets monitor test-monitor \
 	test-floorplan-tile test-floorplan-top \
 	test-scan-shift test-four-state
 

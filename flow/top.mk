@@ -179,8 +179,24 @@ $(TOP_BUILD)/tcu_top.views.sdc: $(TOP_SDC) $(TOP_BUILD)/6_final.odb
 $(TOP_BUILD)/tcu_top.lef: $(TOP_BUILD)/6_final.odb flow/top/views.tcl
 	$(call top_stage,flow/top/views.tcl,views_abstract)
 
-$(TOP_BUILD)/tcu_top_%.lib: $(TOP_BUILD)/tcu_top.views.sdc $(TOP_BUILD)/6_final.odb flow/top/timing_model.tcl
-	$(call top_stage,flow/top/timing_model.tcl,views_$*,CORNER=$* VIEWS_SDC=$< TILE_LIB=build/tcu_tile/tcu_tile_$*.lib)
+# The measuring copy: budgets from the clock ports in place of a register's clock pin. A second
+# session a corner measures what the SDC's derate takes from each input's setup and hold slack,
+# which write_timing_model leaves out, and scripts/view_derate.py adds it to the view's setup
+# and hold arcs (flow/common/view_derate.tcl).
+$(TOP_BUILD)/tcu_top.measure.sdc: $(TOP_BUILD)/tcu_top.views.sdc
+	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $< > $@.partial
+	@test $$(diff $< $@.partial | grep -c '^>') -eq 2 || \
+		{ echo "FAIL: $< must take its budgets from two at_mean_arrival"; rm $@.partial; exit 1; }
+	mv $@.partial $@
+
+$(TOP_BUILD)/tcu_top_%.lib: $(TOP_BUILD)/tcu_top.views.sdc $(TOP_BUILD)/tcu_top.measure.sdc $(TOP_BUILD)/6_final.odb \
+		flow/top/timing_model.tcl flow/common/view_derate.tcl scripts/view_derate.py
+	$(call top_stage,flow/top/timing_model.tcl,views_$*,VIEW_STEP=model CORNER=$* VIEWS_SDC=$< TILE_LIB=build/tcu_tile/tcu_tile_$*.lib)
+	$(call top_stage,flow/top/timing_model.tcl,views_$*_derate,VIEW_STEP=measure CORNER=$* \
+		MEASURE_SDC=$(TOP_BUILD)/tcu_top.measure.sdc TILE_LIB=build/tcu_tile/tcu_tile_$*.lib)
+	python3 scripts/view_derate.py patch $(TOP_BUILD)/tcu_top_$*.raw.lib $(TOP_BUILD)/tcu_top_$*.derate.csv $@.partial
+	python3 scripts/view_derate.py check $(TOP_BUILD)/tcu_top_$*.raw.lib $(TOP_BUILD)/tcu_top_$*.derate.csv $@.partial
+	mv $@.partial $@
 
 # SUPPLY
 bumps-top: $(TOP_BUILD)/power_sources.toml

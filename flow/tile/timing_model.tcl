@@ -15,11 +15,18 @@ read_db $build_dir/6_final.odb
 read_spef $build_dir/6_final.spef
 
 # The views SDC has no driving cell on the clock port, because the model
-# would count it into every arc.
+# would count it into every arc. The measuring session reads a copy whose
+# budgets count from the clock port (flow/common/view_derate.tcl).
 set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
-
-write_timing_model -library_name tcu_tile_$corner $build_dir/tcu_tile_$corner.lib.partial
-file rename -force $build_dir/tcu_tile_$corner.lib.partial $build_dir/tcu_tile_$corner.lib
-report_checks -path_delay min_max -digits 1 -format summary
+if {$::env(VIEW_STEP) eq "measure"} {
+    read_sdc $::env(MEASURE_SDC)
+    set_propagated_clock [all_clocks]
+    source $stage_dir/../common/view_derate.tcl
+    view_derate_measure $build_dir/tcu_tile_$corner.derate.csv
+} else {
+    read_sdc $::env(VIEWS_SDC)
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name tcu_tile_$corner $build_dir/tcu_tile_$corner.lib.partial
+    file rename -force $build_dir/tcu_tile_$corner.lib.partial $build_dir/tcu_tile_$corner.raw.lib
+    report_checks -path_delay min_max -digits 1 -format summary
+}

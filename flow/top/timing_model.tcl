@@ -14,11 +14,18 @@ read_db $build/6_final.odb
 read_spef $build/6_final.spef
 
 # The views SDC has no driving cell on the clock ports, because the model would count it into
-# every arc.
+# every arc. The measuring session reads a copy whose budgets count from the clock ports
+# (flow/common/view_derate.tcl).
 set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
-
-write_timing_model -library_name tcu_top_$corner $build/tcu_top_$corner.lib.partial
-file rename -force $build/tcu_top_$corner.lib.partial $build/tcu_top_$corner.lib
-report_checks -path_delay min_max -digits 1 -format summary
+if {$::env(VIEW_STEP) eq "measure"} {
+    read_sdc $::env(MEASURE_SDC)
+    set_propagated_clock [all_clocks]
+    source $::env(FLOW_DIR)/common/view_derate.tcl
+    view_derate_measure $build/tcu_top_$corner.derate.csv
+} else {
+    read_sdc $::env(VIEWS_SDC)
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name tcu_top_$corner $build/tcu_top_$corner.lib.partial
+    file rename -force $build/tcu_top_$corner.lib.partial $build/tcu_top_$corner.raw.lib
+    report_checks -path_delay min_max -digits 1 -format summary
+}
