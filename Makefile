@@ -162,13 +162,13 @@ $(TILE_BUILD)/%.odb: export BUILD_DIR = $(TILE_BUILD)
 # functional constraints without the clock port's driving cell. A second session
 # a corner measures how much the SDC's derate takes from each input's setup and
 # hold slack, which write_timing_model leaves out, and scripts/view_derate.py
-# adds it to the view's setup and hold arcs (flow/common/view_derate.tcl).
+# adds it to the view's setup and hold arcs (scripts/view_derate.tcl).
 TILE_VIEWS := $(TILE_BUILD)/tcu_tile.lef $(TILE_BUILD)/tcu_tile.v \
 	$(TILE_BUILD)/tcu_tile_SS.lib $(TILE_BUILD)/tcu_tile_TT.lib $(TILE_BUILD)/tcu_tile_FF.lib
 views-tile: $(TILE_VIEWS)
 
 $(TILE_BUILD)/stamps/views: $(TILE_BUILD)/6_final.odb $(TILE_BUILD)/6_final.spef flow/tile/abstract.tcl \
-	flow/tile/timing_model.tcl flow/common/view_derate.tcl scripts/view_derate.py $(TILE_CONFIG) \
+	flow/tile/timing_model.tcl scripts/view_derate.tcl scripts/view_derate.py $(TILE_CONFIG) \
 	flow/common/platform.tcl $(TILE_FUNC_SDC) FORCE
 	$(stamp)
 

@@ -182,7 +182,7 @@ $(TOP_BUILD)/tcu_top.lef: $(TOP_BUILD)/6_final.odb flow/top/views.tcl
 # The measuring copy: budgets from the clock ports in place of a register's clock pin. A second
 # session a corner measures what the SDC's derate takes from each input's setup and hold slack,
 # which write_timing_model leaves out, and scripts/view_derate.py adds it to the view's setup
-# and hold arcs (flow/common/view_derate.tcl).
+# and hold arcs (scripts/view_derate.tcl).
 $(TOP_BUILD)/tcu_top.measure.sdc: $(TOP_BUILD)/tcu_top.views.sdc
 	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $< > $@.partial
 	@test $$(diff $< $@.partial | grep -c '^>') -eq 2 || \
@@ -190,7 +190,7 @@ $(TOP_BUILD)/tcu_top.measure.sdc: $(TOP_BUILD)/tcu_top.views.sdc
 	mv $@.partial $@
 
 $(TOP_BUILD)/tcu_top_%.lib: $(TOP_BUILD)/tcu_top.views.sdc $(TOP_BUILD)/tcu_top.measure.sdc $(TOP_BUILD)/6_final.odb \
-		flow/top/timing_model.tcl flow/common/view_derate.tcl scripts/view_derate.py
+		flow/top/timing_model.tcl scripts/view_derate.tcl scripts/view_derate.py
 	$(call top_stage,flow/top/timing_model.tcl,views_$*,VIEW_STEP=model CORNER=$* VIEWS_SDC=$< TILE_LIB=build/tcu_tile/tcu_tile_$*.lib)
 	$(call top_stage,flow/top/timing_model.tcl,views_$*_derate,VIEW_STEP=measure CORNER=$* \
 		MEASURE_SDC=$(TOP_BUILD)/tcu_top.measure.sdc TILE_LIB=build/tcu_tile/tcu_tile_$*.lib)

@@ -3,7 +3,7 @@
 
 write_timing_model writes every arc as an underated session sees it. The delay arcs of the view
 are derated at the next level up like any cell's, but its setup and hold arcs are checks and are
-not. flow/common/view_derate.tcl measures, for each input port of the block, how much the derate
+not. scripts/view_derate.tcl measures, for each input port of the block, how much the derate
 takes from its worst setup and hold slack; this script adds those steps to the constraint tables
 of the port's setup and hold arcs, and writes a note of it into the library's comment.
 
@@ -24,7 +24,7 @@ TABLE = re.compile(r'^\s*(rise|fall)_constraint\s*\(')
 VALUES = re.compile(r'^\s*values\s*\(')
 QUOTED = re.compile(r'"([^"]*)"')
 CHECKS = {'setup_rising': 'setup', 'setup_falling': 'setup', 'hold_rising': 'hold', 'hold_falling': 'hold'}
-NOTE = 'constraint arcs carry the SDC OCV derate (flow/common/view_derate.tcl)'
+NOTE = 'constraint arcs carry the SDC OCV derate (scripts/view_derate.tcl)'
 
 
 class Fail(Exception):

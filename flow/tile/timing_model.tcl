@@ -16,12 +16,12 @@ read_spef $build_dir/6_final.spef
 
 # The views SDC has no driving cell on the clock port, because the model
 # would count it into every arc. The measuring session reads a copy whose
-# budgets count from the clock port (flow/common/view_derate.tcl).
+# budgets count from the clock port (scripts/view_derate.tcl).
 set ::clock_tree_built 1
 if {$::env(VIEW_STEP) eq "measure"} {
     read_sdc $::env(MEASURE_SDC)
     set_propagated_clock [all_clocks]
-    source $stage_dir/../common/view_derate.tcl
+    source $stage_dir/../../scripts/view_derate.tcl
     view_derate_measure $build_dir/tcu_tile_$corner.derate.csv
 } else {
     read_sdc $::env(VIEWS_SDC)

@@ -15,12 +15,12 @@ read_spef $build/6_final.spef
 
 # The views SDC has no driving cell on the clock ports, because the model would count it into
 # every arc. The measuring session reads a copy whose budgets count from the clock ports
-# (flow/common/view_derate.tcl).
+# (scripts/view_derate.tcl).
 set ::clock_tree_built 1
 if {$::env(VIEW_STEP) eq "measure"} {
     read_sdc $::env(MEASURE_SDC)
     set_propagated_clock [all_clocks]
-    source $::env(FLOW_DIR)/common/view_derate.tcl
+    source $::env(FLOW_DIR)/../scripts/view_derate.tcl
     view_derate_measure $build/tcu_top_$corner.derate.csv
 } else {
     read_sdc $::env(VIEWS_SDC)
