@@ -162,7 +162,9 @@ $(TILE_BUILD)/%.odb: export BUILD_DIR = $(TILE_BUILD)
 # functional constraints without the clock port's driving cell. A second session
 # a corner measures how much the SDC's derate takes from each input's setup and
 # hold slack, which write_timing_model leaves out, and scripts/view_derate.py
-# adds it to the view's setup and hold arcs (scripts/view_derate.tcl).
+# adds it to the view's setup and hold arcs (scripts/view_derate.tcl). The raw
+# view and the steps stay in views_raw/, apart from the views that sign-off
+# compares with the committed ones.
 TILE_VIEWS := $(TILE_BUILD)/tcu_tile.lef $(TILE_BUILD)/tcu_tile.v \
 	$(TILE_BUILD)/tcu_tile_SS.lib $(TILE_BUILD)/tcu_tile_TT.lib $(TILE_BUILD)/tcu_tile_FF.lib
 views-tile: $(TILE_VIEWS)
@@ -195,8 +197,8 @@ $(TILE_BUILD)/tcu_tile_%.lib: $(TILE_BUILD)/tcu_tile.views.sdc $(TILE_BUILD)/tcu
 		$(OPENROAD) flow/tile/timing_model.tcl \
 		> $(TILE_BUILD)/logs/views_$*_derate.log 2>&1 || { tail -40 $(TILE_BUILD)/logs/views_$*_derate.log; exit 1; }
 	@grep "^view derate" $(TILE_BUILD)/logs/views_$*_derate.log
-	python3 scripts/view_derate.py patch $(TILE_BUILD)/tcu_tile_$*.raw.lib $(TILE_BUILD)/tcu_tile_$*.derate.csv $@.partial
-	python3 scripts/view_derate.py check $(TILE_BUILD)/tcu_tile_$*.raw.lib $(TILE_BUILD)/tcu_tile_$*.derate.csv $@.partial
+	python3 scripts/view_derate.py patch $(TILE_BUILD)/views_raw/tcu_tile_$*.lib $(TILE_BUILD)/views_raw/tcu_tile_$*.derate.csv $@.partial
+	python3 scripts/view_derate.py check $(TILE_BUILD)/views_raw/tcu_tile_$*.lib $(TILE_BUILD)/views_raw/tcu_tile_$*.derate.csv $@.partial
 	mv $@.partial $@
 
 $(TILE_BUILD)/tcu_tile.lef $(TILE_BUILD)/tcu_tile.v: export BUILD_DIR = $(TILE_BUILD)

@@ -182,7 +182,8 @@ $(TOP_BUILD)/tcu_top.lef: $(TOP_BUILD)/6_final.odb flow/top/views.tcl
 # The measuring copy: budgets from the clock ports in place of a register's clock pin. A second
 # session a corner measures what the SDC's derate takes from each input's setup and hold slack,
 # which write_timing_model leaves out, and scripts/view_derate.py adds it to the view's setup
-# and hold arcs (scripts/view_derate.tcl).
+# and hold arcs (scripts/view_derate.tcl). The raw view and the steps stay in views_raw/, apart
+# from the views that sign-off compares with the committed ones.
 $(TOP_BUILD)/tcu_top.measure.sdc: $(TOP_BUILD)/tcu_top.views.sdc
 	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $< > $@.partial
 	@test $$(diff $< $@.partial | grep -c '^>') -eq 2 || \
@@ -194,8 +195,8 @@ $(TOP_BUILD)/tcu_top_%.lib: $(TOP_BUILD)/tcu_top.views.sdc $(TOP_BUILD)/tcu_top.
 	$(call top_stage,flow/top/timing_model.tcl,views_$*,VIEW_STEP=model CORNER=$* VIEWS_SDC=$< TILE_LIB=build/tcu_tile/tcu_tile_$*.lib)
 	$(call top_stage,flow/top/timing_model.tcl,views_$*_derate,VIEW_STEP=measure CORNER=$* \
 		MEASURE_SDC=$(TOP_BUILD)/tcu_top.measure.sdc TILE_LIB=build/tcu_tile/tcu_tile_$*.lib)
-	python3 scripts/view_derate.py patch $(TOP_BUILD)/tcu_top_$*.raw.lib $(TOP_BUILD)/tcu_top_$*.derate.csv $@.partial
-	python3 scripts/view_derate.py check $(TOP_BUILD)/tcu_top_$*.raw.lib $(TOP_BUILD)/tcu_top_$*.derate.csv $@.partial
+	python3 scripts/view_derate.py patch $(TOP_BUILD)/views_raw/tcu_top_$*.lib $(TOP_BUILD)/views_raw/tcu_top_$*.derate.csv $@.partial
+	python3 scripts/view_derate.py check $(TOP_BUILD)/views_raw/tcu_top_$*.lib $(TOP_BUILD)/views_raw/tcu_top_$*.derate.csv $@.partial
 	mv $@.partial $@
 
 # SUPPLY

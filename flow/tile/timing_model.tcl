@@ -22,11 +22,13 @@ if {$::env(VIEW_STEP) eq "measure"} {
     read_sdc $::env(MEASURE_SDC)
     set_propagated_clock [all_clocks]
     source $stage_dir/../../scripts/view_derate.tcl
-    view_derate_measure $build_dir/tcu_tile_$corner.derate.csv
+    file mkdir $build_dir/views_raw
+    view_derate_measure $build_dir/views_raw/tcu_tile_$corner.derate.csv
 } else {
     read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
     write_timing_model -library_name tcu_tile_$corner $build_dir/tcu_tile_$corner.lib.partial
-    file rename -force $build_dir/tcu_tile_$corner.lib.partial $build_dir/tcu_tile_$corner.raw.lib
+    file mkdir $build_dir/views_raw
+    file rename -force $build_dir/tcu_tile_$corner.lib.partial $build_dir/views_raw/tcu_tile_$corner.lib
     report_checks -path_delay min_max -digits 1 -format summary
 }

@@ -21,11 +21,13 @@ if {$::env(VIEW_STEP) eq "measure"} {
     read_sdc $::env(MEASURE_SDC)
     set_propagated_clock [all_clocks]
     source $::env(FLOW_DIR)/../scripts/view_derate.tcl
-    view_derate_measure $build/tcu_top_$corner.derate.csv
+    file mkdir $build/views_raw
+    view_derate_measure $build/views_raw/tcu_top_$corner.derate.csv
 } else {
     read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
     write_timing_model -library_name tcu_top_$corner $build/tcu_top_$corner.lib.partial
-    file rename -force $build/tcu_top_$corner.lib.partial $build/tcu_top_$corner.raw.lib
+    file mkdir $build/views_raw
+    file rename -force $build/tcu_top_$corner.lib.partial $build/views_raw/tcu_top_$corner.lib
     report_checks -path_delay min_max -digits 1 -format summary
 }
