@@ -166,6 +166,48 @@ report_step "extraction"
 repair_hold_with_delay_cells -hold_margin 10 -allow_setup_violations -max_buffer_percent 1
 report_step "repaired"
 
+# DELAY CELLS THAT BREAK SETUP
+# The repair may break setup for hold (the ring's paths need about 100 ps at FF), and it sets a
+# delay cell where the hold path's driver is, for every load behind it. On clean_build_2 it set one
+# HB4xp67 behind the in_last port, whose only load is the wire buffer that feeds the whole
+# in_last tree, for the hold of beat_last and u_input.expect_q[0] (17 ps short without it): the
+# operand clock gate's enable behind the same tree then read -116.3 ps here and -100.9 ps routed.
+# A new delay cell whose output misses setup at SS is taken out again, and hold is repaired a
+# second time without breaking setup, which sets the delay at a driver nearer the register,
+# for the loads that need it.
+proc remove_delay_cell {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} { error "fix: [$inst getName] drives a port" }
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {[$input getWire] ne "NULL"} { odb::dbWire_destroy [$input getWire] }
+    return $input
+}
+set reopened {}
+set taken_out 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue
+    set slack [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] slack_max]
+    if {![string is double -strict $slack] || $slack >= 0} continue
+    puts [format "fix: %s (%s) takes out setup to %.1f ps at SS, removed" [$inst getName] [[$inst getMaster] getName] $slack]
+    set net [remove_delay_cell $inst]
+    dict set reopened [$net getName] $net
+    incr taken_out
+}
+puts "fix: $taken_out delay cells that broke setup removed"
+if {$taken_out} {
+    foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
+    repair_hold_with_delay_cells -hold_margin 10 -max_buffer_percent 1
+    report_step "repaired again"
+}
+if {[info exists ::env(ECO_DRY)]} { exit }
+
 # PLACEMENT OF THE NEW CELLS
 set changed {}
 set locked {}
@@ -190,6 +232,10 @@ foreach inst $changed {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
     }
+}
+# The drivers' nets of removed delay cells lost their wires above.
+dict for {name net} $reopened {
+    if {[$block findNet $name] ne "NULL"} { dict set nets $name $net }
 }
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
