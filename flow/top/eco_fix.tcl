@@ -37,7 +37,7 @@ proc slew_pins {{check -max_slew}} {
 
 report_step "routed"
 set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
 # TILE INPUT SLEW
 # The tile's views take each input arc at the slew of a BUFx4 driver (13 ps), so a slow edge at a
@@ -163,6 +163,15 @@ global_route -start_incremental
 # the estimates of their new wires.
 foreach corner {ss ff} { read_spef -corner $corner $build/$step_in.spef }
 report_step "extraction"
+
+# SETUP BY SIZING
+# The last setup misses are the collector's tex_data paths to their output budget (clean_build_2
+# at a571cf1 and db9a1db: -5.5 ps at SS on tex_data[51], -0.7 ps on tex_data[4], every cell on them
+# SLVT already, so the threshold-voltage stage that follows has nothing left to swap). Cells on
+# paths under the margin are sized, without new buffers; a cell that changes its footprint is
+# placed and routed again like the new ones below.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -skip_buffering
+report_step "sized"
 repair_hold_with_delay_cells -hold_margin 10 -allow_setup_violations -max_buffer_percent 1
 report_step "repaired"
 
@@ -209,10 +218,16 @@ if {$taken_out} {
 if {[info exists ::env(ECO_DRY)]} { exit }
 
 # PLACEMENT OF THE NEW CELLS
+proc footprint {master} { regsub {_ASAP7_75t_(L|SL|R)$} $master {} }
 set changed {}
 set locked {}
+set resized 0
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [footprint [dict get $before $name]] ne [footprint [[$inst getMaster] getName]]} {
+        lappend changed $inst
+        incr resized
+    } elseif {[dict exists $before $name]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -221,6 +236,7 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
+puts "fix: $resized cells sized to another footprint"
 eco_legalize $changed
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
