@@ -45,3 +45,54 @@ top-route-10b's top; 4 threads):
   endpoints +4.5 ps (``g_tile[1]``'s ``scan_in[5]``) and +5.4 ps
   (``g_tile[11]``'s ``scan_in[6]``). The views and flat timing now differ
   by 1.6 ps on that path, against 17.3 ps.
+
+Tile
+----
+
+The tile's stages repeat tile-route-5 exactly: every report from
+synthesis to global route equals clean_build_1's byte for byte (32,622
+cells synthesized, 0 router markers), and the views stage's raw Liberty
+files and the LEF equal the committed ones of tile-route-5. The derate steps
+of the tile's inputs reach 20.4 ps at SS (``rst_n``), 12.5 ps at FF. The
+first sign-off run of the tile (without ``--record``) passed every check
+but ``drc`` and ``lvs``, which had no GDS yet since only the views had been
+built, and ``rebuilt``: the raw views had been written beside the views as
+``tcu_tile_*.raw.lib``, which the check's pattern takes for built views
+(6 built against 3 committed). The raw views and the steps now go to
+``views_raw/`` (982cced).
+
+Top (top-route-11)
+------------------
+
+==================================  ===============  ===============
+Stage (flow's figures)              top-route-10b    top-route-11
+                                    (clean_build_1)
+==================================  ===============  ===============
+Placement, setup at SS              +40.0 ps         +40.0 ps
+Clock tree after repair             +1.9 / +6.2 ps   +8.8 / +5.3 ps
+(setup at SS / hold at FF)
+Global route, setup at SS           -16.1 ps         -21.3 ps
+Detailed route, markers             0                0
+Detailed route, setup / hold        -55.0 / -17.5    -56.6 / -24.8 ps
+ECO repair, setup / hold            -33.3 / +10.0    -48.4 / +10.0 ps
+ECO route (markers 0)               -40.5 / -16.4    -53.6 / -5.2 ps
+ECO's threshold-voltage stage       1,221 cells,     949 cells,
+                                    +5.3 ps          -4.6 ps
+==================================  ===============  ===============
+
+The first pass of the last-violation stage (at a571cf1) repeated 36 tile
+inputs north of their pins and buffered 27 nets, then repaired hold with
+``-allow_setup_violations``: the repair set an HB4xp67 behind the
+``in_last`` port, whose only load is the wire buffer at the root of the
+whole ``in_last`` tree, for the hold of ``beat_last`` and
+``u_input.expect_q[0]`` (about 17 ps short without it). The operand clock
+gate's enable behind the same tree then read -116.3 ps at SS in the stage,
+-29.3 ps after legalization on the placed database and -100.9 ps routed
+(the delay cell 144.9 ps on its routed wire). Threshold-voltage swaps
+(200 cells) left setup at -100.9 ps, TNS -783 ps, and the final stage
+kept it (47,252 standard cells). The stage now takes out every new delay
+cell whose output misses setup at SS and repairs hold a second time without
+breaking setup (db9a1db); on the same database, as a dry run, it took out
+three cells (-116.3, -73.8 and -63.6 ps) and the second repair brought hold
+to +10.0 ps with setup back at -4.6 ps, the figure before the repair. The
+build went on from that stage at db9a1db.
