@@ -64,4 +64,44 @@ foreach pin [concat [rule_pins -max_slew] [rule_pins -max_capacitance]] {
 puts "drv: [dict size $swapped] drivers took SLVT"
 report_step "swapped"
 
+# LAUNCHING REGISTERS OF THE LAST SETUP PATHS
+# This session reads the port budgets from the register that lies nearest the mean clock arrival
+# at SS and FF together; sign-off and flat timing, with one corner loaded, from the one nearest
+# it at SS. On clean_build_2's final (cc6740c) they were u_gradient.operand_b[25] at 649.1 ps
+# and pix_data[87] at 645.3 ps, so tex_data[51] read +4.0 ps here and -0.1 ps in flat timing.
+# Every cell on the tex_data paths is SLVT by then but the launching register: the scan flops
+# are not for the resizer's use, so the threshold-voltage stages leave them alone. A register
+# that launches a setup path under the margin at SS takes its SLVT twin, and goes back where an
+# output then falls under the hold margin at FF.
+set setup_margin 10.0
+set registers {}
+foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $setup_margin -sort_by_slack] {
+    set start [get_property $path_end startpoint]
+    # Input ports start paths too, and have no such property.
+    if {[catch {get_property $start is_register_clock} clocked] || !$clocked} continue
+    set inst [$start instance]
+    dict set registers [get_full_name $inst] $inst
+}
+set launched 0
+dict for {name inst} $registers {
+    set master [get_property $inst ref_name]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin] || ![llength [get_lib_cells -quiet */$twin]]} continue
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+    set hold ""
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && ($hold eq "" || $slack < $hold)} { set hold $slack }
+    }
+    if {$hold ne "" && $hold < $hold_margin} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        puts [format "drv: register %s kept %s, hold %.1f ps at FF with %s" $name $master $hold $twin]
+        continue
+    }
+    puts "drv: register $name took $twin, hold [expr {$hold eq "" ? "unconstrained" : [format %.1f $hold]}] ps at FF"
+    incr launched
+}
+puts "drv: $launched launching registers took SLVT"
+report_step "registers"
+
 write_db $build/$step_out.odb
