@@ -77,10 +77,10 @@ set setup_margin 10.0
 set registers {}
 foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 500 -endpoint_path_count 1 \
         -slack_max $setup_margin -sort_by_slack] {
+    # The startpoint is the register's output pin, or an input port, which has no instance.
     set start [get_property $path_end startpoint]
-    # Input ports start paths too, and have no such property.
-    if {[catch {get_property $start is_register_clock} clocked] || !$clocked} continue
-    set inst [$start instance]
+    if {[catch {$start instance} inst] || $inst eq "NULL" || $inst eq ""} continue
+    if {![regexp {^S?DF} [get_property $inst ref_name]]} continue
     dict set registers [get_full_name $inst] $inst
 }
 set launched 0
