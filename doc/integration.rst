@@ -326,8 +326,15 @@ Known limitations
   one endpoint of top-route-10b. It reads -3.9 ps at SS in ``func`` on
   ``scan_in[86]`` into ``g_tile[9]``'s ``scan_in[6]``, where timing on the
   tiles' views reads +13.4 ps. Every other corner and mode is met, and hold
-  is met with +4.2 ps at FF. The difference arises because the tile's views
-  carry no OCV derate.
+  is met with +4.2 ps at FF. The difference arises because the release 1.0
+  views carry no OCV derate on their setup and hold arcs.
+* Views written by ``write_timing_model`` take no ``set_timing_derate``.
+  The views in the repository (views/) now carry the SDC's derate on their
+  setup and hold arcs, added by a second session a corner, and come from
+  a later build of the same RTL (runs/clean_build_2.rst), on which flat
+  timing passes. The release 1.0 hand-off folder predates them, so an
+  integrator who times the unit at the next level with its views must add
+  the derate to their setup and hold arcs, or take the views of views/.
 * The SDCs need the sign-off package's ``at_mean_arrival`` (Port budgets).
 * The LEF obstructs the keep-out on M1 to M7 like the rest of the outline, so
   the sensor can only be placed there if the engine's flow allows it to

@@ -82,6 +82,17 @@ top-route-10    last fix    +1.1       0.0       +4.4       0         0       57
 top-route-10    sign-off    +6.7       0.0       +4.4       0         0       57,627   n/a          n/a
 top-route-10b   last fix    +2.3       0.0       +7.8       0         0       57,633   n/a          n/a
 top-route-10b   sign-off    +6.9       0.0       +7.8       0         0       57,633   n/a          3.9%
+top-place-11    placement   +40.0      0.0       -81.9      n/a       n/a     53,122   n/a          n/a
+top-cts-11      clock tree  +8.8       0.0       +5.3       n/a       n/a     57,516   n/a          n/a
+top-route-11    global rt.  -21.3      -399      -0.9       0         n/a     57,516   n/a          n/a
+top-route-11    routing     -59.1      -2,051    -24.8      0         0       57,516   n/a          n/a
+top-route-11    ECO repair  -48.4      -504      +10.0      0         n/a     57,687   n/a          n/a
+top-route-11    ECO route   -53.6      -1,951    -5.2       0         0       57,687   n/a          n/a
+top-route-11    ECO Vt      -4.6       -5        -5.2       0         0       57,687   n/a          n/a
+top-route-11    last fix    -100.9     -783      +9.9       0         0       57,921   n/a          n/a
+top-route-11b   last fix    -5.5       -6        +7.8       0         0       57,919   n/a          n/a
+top-route-11c   last fix    +4.0       0.0       +7.8       0         0       57,919   n/a          n/a
+top-route-11d   final       +5.3       0.0       +7.8       0         0       57,919   n/a          n/a
 ==============  ==========  =========  ========  =========  ========  ======  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -191,3 +202,13 @@ the extracted wires. DRC is the router's count of markers.
   design-rule swaps (c58a532): SIGNOFF PASS with ``--record``, the top's
   views committed and held equal to the rebuilt ones. Both are in
   ``clean_build_1.rst``.
+* ``top-place-11`` to ``top-route-11d`` are the top of
+  ``clean_build_2.rst``, built on the tile's views with derated setup and
+  hold arcs. The last-fix rows are the last-violation stage with its route
+  and threshold-voltage pass: ``top-route-11`` as at a571cf1, where a
+  delay cell behind the ``in_last`` port broke the operand gate's enable;
+  ``11b`` with such cells taken out and hold repaired again (db9a1db);
+  ``11c`` with cells sized on setup paths under 15 ps (cc6740c). The
+  final row is ``11c``'s database after the last design-rule stage gave 8
+  launching column registers their SLVT twins (dd55291). Cells are
+  instances.

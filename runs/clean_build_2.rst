@@ -3,11 +3,12 @@ clean_build_2
 
 The second clean build of both levels: a fresh clone of a571cf1 with
 ``build/`` empty at the start, the thread counts pinned (``THREADS`` 8 for
-the tile, ``TOP_THREADS`` 12) and no database copied or edited by hand. The
-only change to the flow against clean_build_1 is in the timing views: their
-setup and hold arcs now carry the SDC's OCV derate. Commits after a571cf1
-that the clone took before make reached the stages they touch are named
-below; they change committed views and records only.
+the tile, ``TOP_THREADS`` 12) and no database copied or edited by hand. It
+started with one change to the flow against clean_build_1: the timing
+views' setup and hold arcs carry the SDC's OCV derate. The last-violation
+and last design-rule stages were changed while it ran, and make ran them
+again from the database of the stage before (below). At 3774663 ``make
+signoff RECORD=1`` found every build step up to date and passed.
 
 What changed and why
 --------------------
@@ -96,3 +97,90 @@ breaking setup (db9a1db); on the same database, as a dry run, it took out
 three cells (-116.3, -73.8 and -63.6 ps) and the second repair brought hold
 to +10.0 ps with setup back at -4.6 ps, the figure before the repair. The
 build went on from that stage at db9a1db.
+
+The second pass of the last-violation stage (db9a1db) took the three delay
+cells out (-116.3, -73.8 and -63.6 ps at their outputs), and its second
+hold repair gave hold +10.0 ps with setup at -4.6 ps in the stage. Routed,
+with 0 markers in the first attempt: setup -5.5 ps, hold +7.8 ps; the
+threshold-voltage stage swapped 33 cells and the final stage read setup
+-5.5 ps at SS (TNS -6 ps), hold +7.8 ps, on ``tex_data[51]`` and
+``tex_data[4]``, whose cells were SLVT but their launching column
+registers. Flat timing on a copy of that final read -9.4 ps at SS in
+``func`` on the same endpoint: flat timing and sign-off read the port
+budgets from the register nearest the mean clock arrival at SS alone
+(``pix_data[87]``, 645.3 ps), the flow's own session from the one nearest
+it at SS and FF together (``u_gradient.operand_b[25]``, 649.1 ps), so the
+flow reads output ports about 4 ps better than sign-off does.
+
+The third pass (cc6740c) sized cells on setup paths under 15 ps on the
+extraction before the hold repair: setup +3.6 ps in the stage, 38 cells to
+another footprint, routed with 0 markers in the first attempt (setup
+-16.7 ps, hold +7.8 ps); the threshold-voltage stage swapped 34 cells, and
+the final read setup +4.0 ps, hold +7.8 ps. Flat timing on it read
+-0.1 ps at SS in ``func`` on ``tex_data[51]`` (one endpoint).
+
+The last design-rule stage now also gives a register that launches a setup
+path under 10 ps at SS its SLVT twin, and puts it back where an output then
+falls under the 8 ps hold margin at FF (dd55291; the scan flops are not for
+the resizer's use, so no earlier stage swaps them): 8 column registers
+(``u_collect.column_q``), hold 12.1 ps and more at FF after the swap. The
+final stage then read setup +5.3 ps at SS (TNS 0), hold +7.8 ps at FF,
+47,250 standard cells of 7,299.1 um2 before fill.
+
+The views of that final were written with the derate steps of the top's
+444 inputs (up to 50.9 ps at SS on the ring ports, 29.5 ps at FF) and
+committed at 3774663, and ``make signoff RECORD=1`` ran in the clone at
+that commit, where every build step was already up to date.
+
+Sign-off
+--------
+
+``make signoff RECORD=1`` at 3774663 (clone of its own, ``SIGNOFF_JOBS``
+10). Every build step was up to date, so no stage ran again.
+
+* Tile (``signoff run signoff/tcu_tile.toml -j 10 --record``): **SIGNOFF
+  PASS**, 28 checks, ``rebuilt`` 2 of 2; setup +28.0 ps at SS, hold
+  +5.7 ps at FF, 12.30 mW, the same figures as tile-route-5.
+* Top (``signoff run signoff/tcu_top.toml -j 10 --record``): **SIGNOFF
+  PASS**, 30 checks, ``rebuilt`` 4 of 4, DRC included (1,685 s). Setup
+  +6.1 ps at SS (``tex_data[145]`` from ``u_collect.column_q[145]``),
+  +103.7 ps at TT, +155.4 ps at FF; hold +9.9 ps at FF; static IR drop
+  1.74% on VDD and 1.86% on VSS against 2.25%; port register skew 38.9 ps
+  at SS against 47.15 ps; clock pin slew 45.6 ps at TT against 60 ps;
+  slew 310.3 ps at SS against 320 ps; 240.6 mW on the workload at TT,
+  210.8 mW of it in the tiles and banks.
+
+The project's own checks in the same run:
+
+==================  ================================================  =======
+Check               Result                                            Verdict
+==================  ================================================  =======
+flat timing         setup +6.1 ps at SS in func (``tex_data[145]``),  PASS
+                    +240.0 in shift, +103.7 and +155.4 ps at TT and
+                    FF; hold +14.7 (SS), +10.0 (TT), +1.9 ps (FF)
+clock slew, top     81.6 ps at SS, 74.2 at TT, 73.4 at FF, against    PASS
+                    90 ps
+clock slew, tile    84.6 ps at SS against 90 ps                       PASS
+scan shift          tile 8 chains; top see below                      PASS
+four-state reset    tile; top see below                               PASS
+stage balance       routed tile                                       PASS
+SLVT share          tile 1.1%; top see below                          PASS
+fanout              16 at most on the routed tile, limit 16           PASS
+floorplan           both levels, layers and scan targets              PASS
+latency             40 cycles for every quad, bound 44                PASS
+==================  ================================================  =======
+
+Flat timing's worst hold path runs from ``g_tile[3]``'s result register
+``res_data[210]`` into ``u_collect.column_q[426]`` (+1.9 ps at FF), where
+the flow's session on the tiles' views reads +11.3 ps. The derate step
+covers the views' setup and hold arcs, not their clock-to-output arcs, and
+the 9.4 ps between the two figures on this path were not traced further.
+
+Not run
+-------
+
+No release run (``signoff run --release``) and no hand-off folder were
+made from this build. The build was not one uninterrupted make: the
+last-violation stage was changed twice and the last design-rule stage once
+after the tile and the top's earlier stages had run, and make ran each
+again from the database of the stage before it.

@@ -8,48 +8,47 @@ pixel's u, v, w and six derivatives to the texture address unit. The design
 is a control top (`tcu_top`) with two 64 x 256 coefficient banks over sixteen
 hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
-![Top level after detailed routing (top-route-9, the clean build's route stage, 459.216 x 449.010 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, the record OR links and the wire repeaters sit in the channels above the tiles, and the collector's column registers at the band's foot](doc/images/top_route.png)
+![Top level after detailed routing (top-route-11, clean_build_2's route stage, 459.216 x 449.010 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, the record OR links and the wire repeaters sit in the channels above the tiles, and the collector's column registers at the band's foot](doc/images/top_route.png)
 
-![The signed-off top (top-route-10b, final stage with fill): the same outline, with the core filled](doc/images/top_final.png)
+![The signed-off top (top-route-11d, final stage with fill): the same outline, with the core filled](doc/images/top_final.png)
 
-**Status: both levels are signed off from one clean build.** The tile
-(98.388 x 83.700 um, 1.18:1) passes its sign-off and its release run
-(SIGNOFF PASS, tile-route-5). The top on that tile passes its sign-off
-with `--record` (SIGNOFF PASS, 30 checks including `rebuilt` of the
-committed top views; top-route-10b, runs/clean_build_1.rst): setup +6.9 ps
-at SS, hold +7.8 ps at FF. Its ECO routed clean once every detailed-route
-attempt after the first ran in a new process (b96c89d): a second route in
-the same session had started from the router's memory of the first, which
-is what had held every earlier ECO at about 1,000 markers. The top was
-built by make in the clean clone, each stage at the commit that
-runs/clean_build_1.rst names (the ECO at b96c89d, the last-violation stage
-at 7fd6dc5, the last design-rule swaps and the final stage at c58a532), so
-no single `make signoff` at one commit has made it yet. Still open: flat timing misses setup by 3.9 ps
-on one scan input into a tile, since the tile's views carry no OCV derate
-(signoff/pending). The RTL is frozen at 12bb759, with one change after
-the freeze, the collector's column registers at 6219f5c (doc/plan.rst, RTL
-freeze). Tile figures below come from the clean build at 543ad93 (tile
-stages; their inputs are unchanged since), top figures from top-route-10b
-unless the row says otherwise.
+**Status: both levels are signed off from one clean build, and every own
+check passes on it (clean_build_2, runs/clean_build_2.rst).** A fresh clone
+with an empty `build/` built the tile and the top from synthesis to GDS and
+views at a571cf1, at the pinned thread counts (8 for the tile, 12 for the
+top). The top's last-violation stage ran again at db9a1db and cc6740c and
+its last design-rule stage at dd55291, each by make from the database of
+the stage before it. At 3774663, which adds the top's views, `make signoff
+RECORD=1` found every build step up to date and passed every step: the
+tile's sign-off (SIGNOFF PASS, 28 checks) and the top's (SIGNOFF PASS, 30
+checks, `rebuilt` included), flat timing at every corner and mode, and
+every own check at both levels. The figures in runs/signoff.csv come from
+that run. The tile repeats tile-route-5 exactly. The top is top-route-11d:
+setup +6.1 ps at SS, hold +9.9 ps at FF (sign-off), flat timing +6.1 ps
+and +1.9 ps. The timing views now carry the SDC's OCV derate on their setup
+and hold arcs, which `write_timing_model` leaves out, and that closed flat
+timing, missed on three earlier builds. The RTL is frozen at 12bb759, with
+one change after the freeze, the collector's column registers at 6219f5c
+(doc/plan.rst, RTL freeze). The release 1.0 section below describes the
+earlier build that was handed off.
 
 ## Release 1.0
 
-Version 1.0 is this commit's design: the tile of tile-route-5 and the top of
-top-route-10b, both from the clean build (runs/clean_build_1.rst), with
-their LEF and Liberty views committed in views/. Both levels pass sign-off
-with the release bars (`signoff run signoff/tcu_tile.toml --release`,
-`signoff run signoff/tcu_top.toml --release`), and the top's sign-off run
-recorded its figures in runs/signoff.csv. The one exception is flat timing,
-missed on three builds and now by 3.9 ps on one endpoint (see Open). The
-hand-off folder (GDS, LEF, netlists, Liberty, SPEF and SDC of both levels
-with a manifest) is built from the final databases by
+Release 1.0 is the design of 9f6e9ca: the tile of tile-route-5 and the top
+of top-route-10b, from clean_build_1 (runs/clean_build_1.rst), with the
+views committed at 7a00dea and 1446a20. Both levels passed sign-off with
+the release bars there, with flat timing as the one exception (-3.9 ps on
+one endpoint, runs/release_1_0.rst). Its hand-off folder is built from
+those databases by
 
     make handoff HANDOFF_TILE_RUN=tile-route-5 HANDOFF_TOP_RUN=top-route-10b \
         HANDOFF_TILE_COMMIT=543ad93 HANDOFF_TOP_COMMIT=c58a532 \
         HANDOFF_TILE_VIEWS_COMMIT=7a00dea HANDOFF_TOP_VIEWS_COMMIT=1446a20
 
-and doc/integration.rst gives the integrator's figures. The release build is
-recorded in runs/release_1_0.rst.
+and doc/integration.rst gives the integrator's figures. Its views carry no
+OCV derate on their setup and hold arcs. clean_build_2 is the build that
+closes flat timing, and its views are the ones in views/ now; no release
+run or hand-off has been made from it yet.
 
 ## Targets and results
 
@@ -57,7 +56,8 @@ recorded in runs/release_1_0.rst.
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +28.0 ps (sign-off) | tile-route-5 |
 | Hold, tile | met at FF | +5.7 ps (sign-off) | tile-route-5 |
-| Core clock, top | 943 ps | setup +6.9 ps at SS, +108.7 ps at TT, +161.8 ps at FF; hold +7.8 ps at FF (sign-off) | top-route-10b |
+| Core clock, top | 943 ps | setup +6.1 ps at SS, +103.7 ps at TT, +155.4 ps at FF; hold +9.9 ps at FF (sign-off) | top-route-11d |
+| Flat timing | setup and hold met across both levels | setup +6.1 ps at SS, hold +1.9 ps at FF (make flat-timing, every corner and mode) | top-route-11d |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
 | Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,659 routed | tile-route-5 |
@@ -65,14 +65,14 @@ recorded in runs/release_1_0.rst.
 | Whole unit | about 470,000 cells | 553,894 synthesized with 16 tiles | top and tile synthesis at 6219f5c |
 | Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514 (make check-floorplan-tile); top 7 of 741 to 742 and a ring chain of 579 (make check-floorplan-top); all 136 chains of the final top shift (make scan-shift-top) | tile-route-5, clean build's top placement, top-route-10b |
 | SLVT share | at most 28% | tile 1.1%; top 3.9% of 47,836 cells (make check-vt-top) | tile-route-5, top-route-10b |
-| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 1.74% VDD, 1.83% VSS (sign-off) | tile-route-5, top-route-10b |
-| Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile passes (make clock-slew-tile); top 79.0 ps at SS, 76.0 at TT (make clock-slew-top), 55.7 ps at TT (sign-off) | tile-route-5, top-route-10b |
-| Port register skew, top | 5% of the period (47.15 ps) | 31.6 ps at SS (sign-off) | top-route-10b |
+| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 1.74% VDD, 1.86% VSS (sign-off) | tile-route-5, top-route-11d |
+| Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile passes (make clock-slew-tile); top 81.6 ps at SS, 74.2 at TT (make clock-slew-top), 45.6 ps at TT (sign-off) | tile-route-5, top-route-11d |
+| Port register skew, top | 5% of the period (47.15 ps) | 38.9 ps at SS (sign-off) | top-route-11d |
 | Fanout | at most 16 loads per tile register | 16 | scripts/check_fanout.py |
 | Stage balance | no stage negative, none above 314 ps | make stage-balance on the routed tile | tile-route-5 |
 | Outline | within 1.2:1, channels at most 12 um; die area goals 8,240 and 207,000 um2 | tile 98.388 x 83.700 um (1.18:1, 8,235.1 um2); top 459.216 x 449.010 um (1.02:1, 206,193 um2), channels 11.724 to 11.772 um (make check-floorplan-tile, check-floorplan-top) | tile-route-5, clean build's top floorplan |
 | Tile power | | 12.30 mW on the workload at TT | tile-route-5 sign-off |
-| Unit power | | 240.5 mW on the workload at TT, 210.8 mW of it in the tiles and banks (sign-off) | top-route-10b |
+| Unit power | | 240.6 mW on the workload at TT, 210.8 mW of it in the tiles and banks (sign-off) | top-route-11d |
 
 ## What is closed and what is open
 
@@ -104,38 +104,58 @@ Closed:
   SDC of both levels with a generated manifest, and a LEF check.
   Built from the clean build's final databases (24 files and the
   manifest, runs/release_1_0.rst).
-- The top with the reshaped tile, from the clean build: routed without
-  overflow or markers, its ECO and last-violation stages routed again only
-  on the nets that they changed, each detailed-route attempt after the first
-  in a process of its own (flow/top/eco_drt.tcl), and signed off (SIGNOFF
-  PASS with `--record`, 30 checks). Its views are committed in views/ and
-  held equal to the rebuilt ones (`[[rebuilt]]`). On its final database
-  the own checks pass: clock slew (79.0 ps at SS against 90 ps), scan
-  shift (136 chains), four-state reset, SLVT share (3.9%), floorplan and
-  latency (runs/clean_build_1.rst). Its release run passes (SIGNOFF PASS
-  with the release bars, 31 checks, runs/release_1_0.rst).
+- Both levels from one clean build (clean_build_2): the tile from an empty
+  `build/`, equal to tile-route-5 in every report, and the top on the
+  tile's derated views, routed without overflow or markers, its ECO and
+  last-violation stages routed again only on the nets that they changed.
+  `make signoff RECORD=1` at 3774663 passes every step: both sign-off runs
+  (SIGNOFF PASS, 28 and 30 checks, `rebuilt` included), flat timing at SS,
+  TT and FF in `func` and `shift`, clock slew at both levels (top 81.6 ps
+  at SS against 90 ps), scan shift and four-state at both levels, SLVT
+  share, fanout, stage balance, latency and the floorplan and scan targets
+  (runs/clean_build_2.rst).
+- Timing views with the SDC's OCV derate on their setup and hold arcs
+  (scripts/view_derate.tcl and scripts/view_derate.py, make
+  test-view-derate). On the earlier top-route-10b they moved the worst tile
+  input from +13.4 ps to -2.3 ps, against -3.9 ps in flat timing.
+- The top of clean_build_1 (top-route-10b), signed off and handed off as
+  release 1.0 (runs/clean_build_1.rst, runs/release_1_0.rst).
 - CI runs coverage with the function's sign-off, and the builds beside it.
 
-Open (each in signoff/pending):
-- Flat timing on the clean build's final top: setup -3.9 ps at SS in
-  `func` on one endpoint (`scan_in[86]` into `g_tile[9]`'s `scan_in[6]`),
-  where the top's views read +13.4 ps; every other corner and mode meets
-  setup, and hold is met everywhere (+4.2 ps at FF). The tile's views carry
-  no OCV derate: `write_timing_model` writes the same arcs with the SDC's
-  5% derates, with none and with 25%, and the 17.3 ps between the two
-  figures are 5% of the tile's own 141.9 ps from pin to register and
-  209.3 ps of clock. The views need derated arcs, and the top a build on
-  them (runs/clean_build_1.rst, Next).
+Open:
+- No release run (`signoff run --release`) and no hand-off folder have been
+  made from clean_build_2 yet. Release 1.0's folder carries views without
+  the derate on their setup and hold arcs.
+- clean_build_2's top was not one uninterrupted make. The last-violation
+  stage was changed twice and the last design-rule stage once while the
+  build ran, and make ran each again from the stage before it; no database
+  was copied or edited by hand (runs/clean_build_2.rst).
 
-Weaknesses found in this build and not yet mended (runs/clean_build_1.rst):
+Weaknesses found and not yet mended:
+- The flow's timing sessions load SS and FF together, so `at_mean_arrival`
+  picks the register nearest the mean at both corners as the budgets'
+  reference, where sign-off and flat timing pick the one nearest it at SS
+  alone. On clean_build_2 the two lay 3.8 ps apart, so the flow read the
+  `tex_data` outputs about 4 ps better than sign-off did. The last
+  design-rule stage's register swaps covered it there.
+- Flat timing reads hold from the tiles' result registers into the
+  collector's column registers at +1.9 ps at FF (`g_tile[3]`'s
+  `res_data[210]` into `u_collect.column_q[426]`), where the flow's timing
+  session on the tiles' views reads +11.3 ps on the same path. The views'
+  clock-to-output arcs are thus about 9 ps optimistic for hold, and the
+  cause has not been found. The derate step covers setup and hold arcs
+  only.
 - The ECO stage's repair is judged on the global router's estimates after
   its own global route: it read hold +10.0 ps where the reroute's
-  extraction read -16.4 ps on the same `ring_out_data` paths, and the
-  last-violation stage mended them.
+  extraction read -16.4 ps on the same `ring_out_data` paths on
+  clean_build_1, and the last-violation stage mended them.
 - A net that ends on a tile's own north-edge pin from south of the tile
   does not count as crossing it, so the global-route stage leaves it on M2
-  to M5 up the vertical channels (up to 298 ps of slew at the tiles' scan
-  inputs on top-route-10's final database); the last-violation stage's repeaters north of the pins stand in.
+  to M5 up the vertical channels; the last-violation stage's repeaters
+  north of the pins stand in (36 on clean_build_2).
+- The hold repair of the last-violation stage still runs with
+  `-allow_setup_violations` first. Its delay cells that break setup are
+  taken out and hold is repaired again without the flag.
 
 ## Building
 
