@@ -150,7 +150,9 @@ Sign-off
   slew 310.3 ps at SS against 320 ps; 240.6 mW on the workload at TT,
   210.8 mW of it in the tiles and banks.
 
-The project's own checks in the same run:
+The project's own checks in the same run, and the tests that see each of
+them fail on a bad input (every one passed; ``make signoff: every step
+passed``):
 
 ==================  ================================================  =======
 Check               Result                                            Verdict
@@ -161,10 +163,10 @@ flat timing         setup +6.1 ps at SS in func (``tex_data[145]``),  PASS
 clock slew, top     81.6 ps at SS, 74.2 at TT, 73.4 at FF, against    PASS
                     90 ps
 clock slew, tile    84.6 ps at SS against 90 ps                       PASS
-scan shift          tile 8 chains; top see below                      PASS
-four-state reset    tile; top see below                               PASS
+scan shift          tile 8 chains, top 136 chains                     PASS
+four-state reset    tile, and top with its tiles and banks            PASS
 stage balance       routed tile                                       PASS
-SLVT share          tile 1.1%; top see below                          PASS
+SLVT share          tile 1.1%, top 3.9% of 48,122 cells, limit 28%    PASS
 fanout              16 at most on the routed tile, limit 16           PASS
 floorplan           both levels, layers and scan targets              PASS
 latency             40 cycles for every quad, bound 44                PASS

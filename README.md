@@ -169,10 +169,10 @@ Test command (the landing check): `make ci`
 |---|---|
 | `make synth-tile`, `make place-tile` | tile netlist and placed database |
 | `make synth-top`, `make place-top` | top netlist and placed database |
-| `make route-tile`, `make views-tile`, `make signoff-tile` | routed tile, its views and its sign-off run |
+| `make route-tile`, `make views-tile`, `make signoff-tile` | routed tile, its views (setup and hold arcs with the SDC's derate; `make test-view-derate` checks the patch on a bad view) and its sign-off run |
 | `make check-latency`, `make stage-balance`, `make check-vt`, `make check-fanout` | the project's own checks; each has a `test-` target that runs it on a bad input |
 | `make scan-shift-tile`, `make four-state-tile`, `make clock-slew-tile` (and `-top`), `make flat-timing` | netlist simulations and timing checks of the final databases |
-| `make route-top`, `make eco-top`, `make final-top`, `make views-top` | the top through detailed routing, its ECO on the routed database (repair and incremental reroute of the changed nets, each detailed-route attempt in a process of its own, then threshold-voltage swaps without a wire), the last-violation stage and its threshold-voltage pass, the last design-rule swaps (SLVT twins of the drivers of slew or capacitance misses), GDS and views |
+| `make route-top`, `make eco-top`, `make final-top`, `make views-top` | the top through detailed routing, its ECO on the routed database (repair and incremental reroute of the changed nets, each detailed-route attempt in a process of its own, then threshold-voltage swaps without a wire), the last-violation stage and its threshold-voltage pass, the last design-rule swaps (SLVT twins of the drivers of slew or capacitance misses and of the registers that launch the last setup paths), GDS and views |
 | `make signoff` | everything above and both sign-off runs (`RECORD=1` records them), outside CI |
 | `make ci` | model checks, sign-off of lock, design, bench, mutants and coverage, and beside it the tile through global placement with its checks and the early sign-off of both levels |
 | `make check-floorplan-tile`, `make check-floorplan-top`, `make monitor`, `make test-monitor` | floorplan and scan targets of each level, and the tile monitor on the RTL and on its mutant cases |
