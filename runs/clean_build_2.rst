@@ -181,8 +181,11 @@ the 9.4 ps between the two figures on this path were not traced further.
 Not run
 -------
 
-No release run (``signoff run --release``) and no hand-off folder were
-made from this build. The build was not one uninterrupted make: the
+At e584b9a the tile's release run (``signoff run signoff/tcu_tile.toml
+--release -j 6``) passed (SIGNOFF PASS, 29 checks), and ``make handoff``
+built the folder from this build's final databases (24 files and the
+manifest). The top's release run (``-j 8``) had not ended when this record
+was written. The build was not one uninterrupted make: the
 last-violation stage was changed twice and the last design-rule stage once
 after the tile and the top's earlier stages had run, and make ran each
 again from the database of the stage before it.

@@ -47,8 +47,14 @@ those databases by
 
 and doc/integration.rst gives the integrator's figures. Its views carry no
 OCV derate on their setup and hold arcs. clean_build_2 is the build that
-closes flat timing, and its views are the ones in views/ now; no release
-run or hand-off has been made from it yet.
+closes flat timing, and its views are the ones in views/ now. Its hand-off
+folder is built by
+
+    make handoff HANDOFF_TILE_RUN=tile-route-5 HANDOFF_TOP_RUN=top-route-11d \
+        HANDOFF_TILE_COMMIT=a571cf1 HANDOFF_TOP_COMMIT=dd55291 \
+        HANDOFF_TILE_VIEWS_COMMIT=0ac2246 HANDOFF_TOP_VIEWS_COMMIT=3774663
+
+which passed its checks at e584b9a (24 files and the manifest).
 
 ## Targets and results
 
@@ -123,9 +129,12 @@ Closed:
 - CI runs coverage with the function's sign-off, and the builds beside it.
 
 Open:
-- No release run (`signoff run --release`) and no hand-off folder have been
-  made from clean_build_2 yet. Release 1.0's folder carries views without
-  the derate on their setup and hold arcs.
+- The top's release run on clean_build_2 (`signoff run --release`) was
+  started and had not ended when these records were written; the tile's
+  passed (SIGNOFF PASS with the release bars, 29 checks), and `make
+  handoff` built the folder from clean_build_2's final databases (24 files
+  and the manifest, run top-route-11d). doc/integration.rst still gives
+  release 1.0's figures.
 - clean_build_2's top was not one uninterrupted make. The last-violation
   stage was changed twice and the last design-rule stage once while the
   build ran, and make ran each again from the stage before it; no database
