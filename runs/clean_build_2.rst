@@ -184,8 +184,9 @@ Not run
 At e584b9a the tile's release run (``signoff run signoff/tcu_tile.toml
 --release -j 6``) passed (SIGNOFF PASS, 29 checks), and ``make handoff``
 built the folder from this build's final databases (24 files and the
-manifest). The top's release run (``-j 8``) had not ended when this record
-was written. The build was not one uninterrupted make: the
+manifest). The top's release run (``signoff run signoff/tcu_top.toml
+--release -j 8``) passed too (SIGNOFF PASS, 31 checks, DRC in 2,074 s).
+The build was not one uninterrupted make: the
 last-violation stage was changed twice and the last design-rule stage once
 after the tile and the top's earlier stages had run, and make ran each
 again from the database of the stage before it.

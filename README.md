@@ -129,12 +129,11 @@ Closed:
 - CI runs coverage with the function's sign-off, and the builds beside it.
 
 Open:
-- The top's release run on clean_build_2 (`signoff run --release`) was
-  started and had not ended when these records were written; the tile's
-  passed (SIGNOFF PASS with the release bars, 29 checks), and `make
-  handoff` built the folder from clean_build_2's final databases (24 files
-  and the manifest, run top-route-11d). doc/integration.rst still gives
-  release 1.0's figures.
+- doc/integration.rst still gives release 1.0's figures. On
+  clean_build_2 both release runs pass (`signoff run --release`: tile 29
+  checks, top 31, at e584b9a) and `make handoff` built the folder from its
+  final databases, but the integration notes have not been brought up to
+  those figures.
 - clean_build_2's top was not one uninterrupted make. The last-violation
   stage was changed twice and the last design-rule stage once while the
   build ran, and make ran each again from the stage before it; no database
