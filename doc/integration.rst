@@ -104,13 +104,18 @@ stage. They may be asserted and released at any time against the clocks,
 with the minimum lengths of the interface note (Cofferdam-TCU interface,
 Resets):
 
-==================  ======================  ============================
-Reset               Minimum length          Clocks that must run
-==================  ======================  ============================
-``rst_n``           8 ``clk`` cycles        ``clk``
-``ring_rst_n``      8 ``ring_clk`` cycles   ``ring_clk`` and ``clk``
-both                8 cycles of each clock  both, in any order
-==================  ======================  ============================
+==================  ==========================  ============================
+Reset               Minimum length              Clocks that must run
+==================  ==========================  ============================
+``rst_n``           8 ``clk`` cycles            ``clk``
+``ring_rst_n``      8 ``ring_clk`` cycles and   ``ring_clk`` and ``clk``
+                    8 ``clk`` cycles
+both                8 cycles of each clock      both, in any order
+==================  ==========================  ============================
+
+At power-up, ``rst_n`` is released only after ``ring_rst_n`` has been low for
+its minimum length with ``ring_clk`` running. ``rst_n`` alone is allowed once
+the ring node has been reset.
 
 The texture address unit must be reset with ``rst_n``, because the credit
 count returns to 64 only then. The ring master must be reset with
@@ -141,7 +146,9 @@ other than bit 7
 
 The scan budgets and all of shift mode are 40% of the clock's period. Every
 input is driven by a ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. Every
-output is driven by a register and every input is captured by one. The
+output is driven by a register, except ``tex_data[431:0]``, each bit the OR
+of two column registers, and ``scan_out[135:8]``, each a tile's chain output
+ANDed with ``scan_en``; every input except ``scan_en`` is captured by one. The
 credit rule, the texture address unit's 64 beats and the latency of 40
 cycles are those of the Cofferdam-TCU interface note (Credits, Quad
 timing). The SDCs

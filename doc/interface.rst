@@ -19,8 +19,8 @@ Ports
 ==================  =====  =====  ==========  ==========================================================
 Port                Dir    Width  Clock       Meaning
 ==================  =====  =====  ==========  ==========================================================
-``clk``             in     1                  core clock, 943 ps
-``ring_clk``        in     1                  ring clock, 4 ns, asynchronous to ``clk``
+``clk``             in     1                  core clock, 943 ps or slower
+``ring_clk``        in     1                  ring clock, 4 ns or slower, asynchronous to ``clk`` at any ratio
 ``rst_n``           in     1      async       core reset, active low
 ``ring_rst_n``      in     1      async       ring reset, active low
 ``in_valid``        in     1      clk         a beat is offered
@@ -40,7 +40,9 @@ Port                Dir    Width  Clock       Meaning
 ``scan_out``        out    136                as ``scan_in``, with bits 0 to 7 at 0 until the chains are stitched
 ==================  =====  =====  ==========  ==========================================================
 
-Every output is driven by a register. ``scan_in`` and ``scan_out`` bits of
+Every output is driven by a register, except ``tex_data[431:0]``, each bit the
+OR of two column registers, and ``scan_out[135:8]``, each a tile's chain
+output ANDed with ``scan_en``. ``scan_in`` and ``scan_out`` bits of
 tiles that are not built (``TILES`` of 12 or 14) are unused and read 0.
 
 Quad timing
@@ -91,7 +93,7 @@ g + 1             active matrix and epoch change at the end of the cycle if the 
 g + 1 to g + 16   issues 1 to 16, issue j forming half (j - 1) mod 2 of word (j - 1) / 2
 g + 2k + 9        word k of the coefficient word staged (k = 0 to 7)
 g + 15            last cycle in which the gradient unit holds ``in_ready`` low
-g + 16            earliest next gradient beat
+g + 16            earliest next gradient beat, and the gradient unit is idle (a pending swap can be taken)
 g + 24            bank write to bank (slot bit 0) at ``addr_in`` (slot bits 6:1)
 ================  ==========================================================================
 
@@ -296,7 +298,7 @@ already made stay in the spare bank, which no pixel reads.
 The swap is taken in the first cycle s of the ready state in which
 
 * a matrix is held and a gradient beat that opens a primitive (with or
-  without quads) is accepted, with the gradient unit idle, or
+  without quads) is accepted, with the gradient unit idle (Primitive timing), or
 * no matrix is held, in which case s = x + 17.
 
 The active matrix, the epoch and the held flag change at the end of cycle
@@ -336,17 +338,22 @@ Reset                  Clears                                        Keeps
 both                   all of the above                              shadow contents, bank contents
 =====================  ============================================  ============================================
 
-==================  ======================  ============================  ==================================
-Reset               Minimum length          Other clock                   Note
-==================  ======================  ============================  ==================================
-``rst_n``           8 ``clk`` cycles        need not run                  ``clk`` must run
-``ring_rst_n``      8 ``ring_clk`` cycles   ``clk`` must run              ``ring_clk`` must run
-both                8 cycles of each clock  both run                      may start and end in any order
-==================  ======================  ============================  ==================================
+==================  ==========================  ============================  ==================================
+Reset               Minimum length              Other clock                   Note
+==================  ==========================  ============================  ==================================
+``rst_n``           8 ``clk`` cycles            need not run                  ``clk`` must run
+``ring_rst_n``      8 ``ring_clk`` cycles and   ``clk`` must run              ``ring_clk`` must run
+                    8 ``clk`` cycles
+both                8 cycles of each clock      both run                      may start and end in any order
+==================  ==========================  ============================  ==================================
 
-``ring_rst_n`` needs ``clk`` because the core must see the request low and
-lower the acknowledgement while the ring node is still in reset. Otherwise a
-commit that follows the reset could meet a stale acknowledgement.
+At power-up, ``rst_n`` is released only after ``ring_rst_n`` has been low for
+its minimum length with ``ring_clk`` running. ``rst_n`` alone is allowed once
+the ring node has been reset.
+
+``ring_rst_n`` needs 8 ``clk`` cycles because the core must see the request
+low and lower the acknowledgement while the ring node is still in reset.
+Otherwise a commit that follows the reset could meet a stale acknowledgement.
 
 Handshakes during and after a reset:
 
@@ -409,18 +416,19 @@ Register                      Unit              Width  Reset           Meaning
 Where requests meet
 -------------------
 
-=====================================  ======================================================================
-Requests                               Outcome
-=====================================  ======================================================================
-bank read and write, same bank         never meet (specification), and the write would win
-commit beat and a swap in progress     the shadow is locked, so the commit is rejected and marked
-commit beat, other elements marked     rejected without a mark, not written
-ring beat at the edge that unlocks     judged as locked
-credit return and take, same cycle     both counted
-credit return at 64                    dropped
-gradient swap and load still running   no swap until the load is done, and the beat is not held up
-request falls during load or ready     load abandoned, matrix and epoch kept
-``rst_n`` and an accepted beat         beats of cycles k to k + 2 are dropped
-``rst_n`` and a commit                 a still-raised request is taken again after the reset
-``ring_rst_n`` and a ring beat         dropped in ring cycles k + 2 to m + 1
-=====================================  ======================================================================
+=========================================================  ======================================================================
+Requests                                                   Outcome
+=========================================================  ======================================================================
+bank read and write, same bank                             never meet (specification), and the write would win
+commit beat and a swap in progress                         the shadow is locked, so the commit is rejected and marked
+commit beat, other elements marked                         rejected without a mark, not written
+ring beat at the edge that unlocks                         judged as locked
+credit return and take, same cycle                         both counted
+credit return at 64                                        dropped
+gradient swap and load still running                       no swap until the load is done, and the beat is not held up
+request falls during load or ready                         load abandoned, matrix and epoch kept
+request seen low and a swapping gradient beat, same cycle  no swap, the load is abandoned and the primitive keeps the active matrix
+``rst_n`` and an accepted beat                             beats of cycles k to k + 2 are dropped
+``rst_n`` and a commit                                     a still-raised request is taken again after the reset
+``ring_rst_n`` and a ring beat                             dropped in ring cycles k + 2 to m + 1
+=========================================================  ======================================================================

@@ -53,7 +53,8 @@ the following ways, and every operation below follows them.
   operand signs.
 * Any NaN operand, infinity times zero, and the sum of infinities of opposite
   sign give the canonical NaN, ``32'h7FC00000``. Otherwise an infinite operand
-  or product gives an infinity of its sign.
+  or product gives an infinity of its sign (in ``f20_fms`` the product is
+  ``-b*c``).
 
 F20 (1-8-11)
 ~~~~~~~~~~~~
