@@ -196,7 +196,7 @@ $(TILE_BUILD)/tcu_tile_%.lib: $(TILE_BUILD)/tcu_tile.views.sdc $(TILE_BUILD)/tcu
 	env VIEW_STEP=measure CORNER=$* MEASURE_SDC=$(TILE_BUILD)/tcu_tile.measure.sdc BUILD_DIR=$(TILE_BUILD) \
 		$(OPENROAD) flow/tile/timing_model.tcl \
 		> $(TILE_BUILD)/logs/views_$*_derate.log 2>&1 || { tail -40 $(TILE_BUILD)/logs/views_$*_derate.log; exit 1; }
-	@grep "^view derate" $(TILE_BUILD)/logs/views_$*_derate.log
+	@grep "^view " $(TILE_BUILD)/logs/views_$*_derate.log
 	python3 scripts/view_derate.py patch $(TILE_BUILD)/views_raw/tcu_tile_$*.lib $(TILE_BUILD)/views_raw/tcu_tile_$*.derate.csv $@.partial
 	python3 scripts/view_derate.py check $(TILE_BUILD)/views_raw/tcu_tile_$*.lib $(TILE_BUILD)/views_raw/tcu_tile_$*.derate.csv $@.partial
 	mv $@.partial $@

@@ -195,6 +195,7 @@ $(TOP_BUILD)/tcu_top_%.lib: $(TOP_BUILD)/tcu_top.views.sdc $(TOP_BUILD)/tcu_top.
 	$(call top_stage,flow/top/timing_model.tcl,views_$*,VIEW_STEP=model CORNER=$* VIEWS_SDC=$< TILE_LIB=build/tcu_tile/tcu_tile_$*.lib)
 	$(call top_stage,flow/top/timing_model.tcl,views_$*_derate,VIEW_STEP=measure CORNER=$* \
 		MEASURE_SDC=$(TOP_BUILD)/tcu_top.measure.sdc TILE_LIB=build/tcu_tile/tcu_tile_$*.lib)
+	@grep "^view " $(TOP_BUILD)/logs/views_$*_derate.log
 	python3 scripts/view_derate.py patch $(TOP_BUILD)/views_raw/tcu_top_$*.lib $(TOP_BUILD)/views_raw/tcu_top_$*.derate.csv $@.partial
 	python3 scripts/view_derate.py check $(TOP_BUILD)/views_raw/tcu_top_$*.lib $(TOP_BUILD)/views_raw/tcu_top_$*.derate.csv $@.partial
 	mv $@.partial $@
