@@ -146,13 +146,21 @@ Weaknesses found and not yet mended:
   alone. On clean_build_2 the two lay 3.8 ps apart, so the flow read the
   `tex_data` outputs about 4 ps better than sign-off did. The last
   design-rule stage's register swaps covered it there.
-- Flat timing reads hold from the tiles' result registers into the
-  collector's column registers at +1.9 ps at FF (`g_tile[3]`'s
-  `res_data[210]` into `u_collect.column_q[426]`), where the flow's timing
-  session on the tiles' views reads +11.3 ps on the same path. The views'
-  clock-to-output arcs are thus about 9 ps optimistic for hold, and the
-  cause has not been found. The derate step covers setup and hold arcs
-  only.
+- The views' clock-to-output arcs are the late ones, so a hold check on
+  the views at the next level up is optimistic. `write_timing_model`
+  writes one arc for each output and edge, from the late analysis, and the
+  kit's pin capacitances are ranges, so the early arrival is shorter even
+  at one corner without derate: on the tile's `res_data[210]` at FF,
+  190.8 ps early against 198.9 ps late, the view's value (up to 9.5 ps on
+  the tile's outputs; read by the views stage of 59fab18 on a rebuild of
+  tile-route-5 at f6ffb0f, which writes both to `views_raw/`). With the SDC's early derate that is 7.7 ps
+  (181.2 ps against 0.95 x 198.9 ps) of the 9.4 ps between flat timing's
+  hold of +1.9 ps at FF from `g_tile[3]`'s `res_data[210]` into
+  `u_collect.column_q[426]` and the +11.3 ps that the flow's session on the
+  views read. A second timing group with the early values, added by hand
+  to a copy of the view, was ignored by OpenSTA's early analysis, so one
+  Liberty file a corner cannot carry both. Flat timing is the check that
+  sees it.
 - The ECO stage's repair is judged on the global router's estimates after
   its own global route: it read hold +10.0 ps where the reroute's
   extraction read -16.4 ps on the same `ring_out_data` paths on
