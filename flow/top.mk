@@ -151,9 +151,15 @@ $(TOP_BUILD)/5_4_vt.odb: $(TOP_BUILD)/5_4_fix.odb flow/top/eco_vt.tcl
 $(TOP_BUILD)/5_4_drv.odb: $(TOP_BUILD)/5_4_vt.odb flow/top/eco_drv.tcl
 	$(call top_stage,flow/top/eco_drv.tcl,5_4_drv)
 
+# The last hold misses: a delay cell right before each register input under the margin whose setup
+# allows it, routed incrementally.
+$(TOP_BUILD)/5_5_hold.odb: $(TOP_BUILD)/5_4_drv.odb flow/top/eco_hold.tcl flow/top/eco_route.tcl flow/top/eco_drt.tcl
+	$(call top_stage,flow/top/eco_hold.tcl,5_5_hold)
+	$(call top_eco_route,5_5_hold,hold)
+
 final-top: $(TOP_BUILD)/6_final.gds
 
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_4_drv.odb flow/top/final.tcl
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/6_final.v &: $(TOP_BUILD)/5_5_hold.odb flow/top/final.tcl
 	$(call top_stage,flow/top/final.tcl,6_final)
 
 # The tile's own layout is merged in under its cell name.

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/top/read.tcl
-# The database of the last design-rule swaps after the last-violation stage, or another stage's
+# The database of the last hold stage after the last design-rule swaps, or another stage's
 # given as STEP_IN (the routed database when the ECO stage has not routed clean)
-read_db $build/[expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "5_4_drv"}].odb
+read_db $build/[expr {[info exists ::env(STEP_IN)] ? $::env(STEP_IN) : "5_5_hold"}].odb
 set reports $build/reports
 
 # CELLS
