@@ -5,10 +5,11 @@ Integration notes
 instances, two ``fakeram7_64x256`` coefficient banks and the control band.
 The shader engine places it 48 times, once per texture pipe.
 
-Every figure names the run that made it. The figures below come from the
-clean build for release 1.0. The top's are those of top-route-10b and its
-sign-off run, the tile's those of tile-route-5 and the tile's sign-off run on
-that database.
+Every figure names the run that made it. The figures below come from
+clean_build_3 (runs/clean_build_3.rst): the top's are those of top-route-12b
+and its sign-off run at e243037, the tile's those of tile-route-5, which that
+build repeated exactly, and the tile's sign-off run on it. Release 1.0 was
+the earlier top-route-10b, with the same outline, pins and grid.
 
 Outline and pins
 ----------------
@@ -16,18 +17,18 @@ Outline and pins
 ==========  ==========  ==========  =============  =============
 Level       Width       Height      Area           Run
 ==========  ==========  ==========  =============  =============
-tcu_top     459.216 um  449.010 um  206,192.6 um2  top-route-10b
+tcu_top     459.216 um  449.010 um  206,192.6 um2  top-route-12b
 tcu_tile    98.388 um   83.700 um   8,235.1 um2    tile-route-5
 ==========  ==========  ==========  =============  =============
 
 Signal pins are 0.4 um deep at the die edge, one shape each, at the width
 of their layer's wire. On the west and east edges the pins alternate
 between M4 and M6 in the order below, from south to north. The positions
-are those of the top-route-10b abstract, measured from the die's south-west
+are those of the top-route-12b abstract, measured from the die's south-west
 corner.
 
 =====  ======  ===========================================================  ======================
-Edge   Layers  Ports, in order along the edge                               Span (top-route-10b)
+Edge   Layers  Ports, in order along the edge                               Span (top-route-12b)
 =====  ======  ===========================================================  ======================
 west   M4, M6  ``in_data[0]`` to ``in_data[255]``, ``in_last``,             y 392.928 to 447.912
                ``in_first``, ``in_ready``, ``in_valid``, ``rst_n``,
@@ -60,12 +61,12 @@ both           shift  10,000 ps   as in func          as in func
 =============  =====  ==========  ==================  =================
 
 The clock-tree transition limit is 90 ps at every clock pin in both modes.
-On top-route-10b the worst clock pin sees 79.0 ps at SS, 76.0 ps at TT and
-77.0 ps at FF (``make clock-slew-top``). Sign-off's own limit of 60 ps at TT
-is met with 55.7 ps.
+On top-route-12b the worst clock pin sees 84.3 ps at SS, 80.9 ps at TT and
+81.7 ps at FF (``make clock-slew-top``). Sign-off's own limit of 60 ps at TT
+is met with 45.6 ps.
 
 The table below gives the insertion delay at each corner. The mean arrival
-and the skew are those of the unit's port registers in the top-route-10b
+and the skew are those of the unit's port registers in the top-route-12b
 sign-off, with the SDC's ``BUFx4_ASAP7_75t_L`` driving the clock port. The
 Liberty figures are the views' ``min_clock_tree_path`` and
 ``max_clock_tree_path`` for a rising edge, which the views write without a
@@ -75,9 +76,9 @@ driving cell on the clock ports.
 Corner  ``clk`` mean  Port skew   ``clk`` Liberty    ``ring_clk``  ``ring_clk``
         arrival                   min / max          mean arrival  Liberty min / max
 ======  ============  ==========  =================  ============  =================
-SS      601.1 ps      31.6 ps     318.6 / 639.4 ps   179.9 ps      135.2 / 158.9 ps
-TT      455.3 ps      28.1 ps     249.3 / 488.2 ps   133.2 ps      104.4 / 125.4 ps
-FF      373.7 ps      28.3 ps     210.7 / 406.1 ps   107.2 ps      87.2 / 108.1 ps
+SS      604.4 ps      43.8 ps     317.4 / 650.9 ps   181.9 ps      132.1 / 162.1 ps
+TT      458.4 ps      40.8 ps     248.4 / 501.8 ps   134.4 ps      102.1 / 123.9 ps
+FF      376.6 ps      39.4 ps     210.0 / 418.2 ps   108.0 ps      85.3 / 104.9 ps
 ======  ============  ==========  =================  ============  =================
 
 The views are written at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
@@ -161,8 +162,8 @@ Keep-out
 --------
 
 A 40 x 40 um keep-out at the northeast corner is left for the shader
-engine's thermal sensor. On top-route-10b it runs from (419.216, 409.010) um
-to the die's corner. In the top-route-10b GDS it holds no cell and no shape
+engine's thermal sensor. On top-route-12b it runs from (419.216, 409.010) um
+to the die's corner. In the top-route-12b GDS it holds no cell and no shape
 on M1 to M7 or their vias. Only the M8 and M9 supply straps and the V8 cuts
 between them cross it. No pin lies in it, as the east pins end at
 y = 407.976 um and the north pins at x = 406.440 um. The GDS also carries the
@@ -191,13 +192,13 @@ M9          1.6 um      10.8 um     whole die, vertical
 
 The supply pins are the M9 straps over the full die height, 42 on ``VDD``
 centred at x = 8.64 + 10.8k um and 43 on ``VSS`` at x = 3.24 + 10.8k um
-(top-route-10b). The tiles take their supply from M7 onto their M6 straps and
+(top-route-12b). The tiles take their supply from M7 onto their M6 straps and
 the banks from M5 onto their M4 straps.
 
 The unit is fed from bumps on a 50 um grid with 16 um pads, ``VDD`` at
 (25 + 50i, 25 + 50j) um and ``VSS`` at (50 + 50i, 50 + 50j) um. Every M9
 strap of the bump's net that passes under its pad takes a feed point at the
-pad's centre line. On the top-route-10b floorplan that gives 126 points on
+pad's centre line. On the top-route-12b floorplan that gives 126 points on
 ``VDD`` and 112 on ``VSS``. ``make bumps-top`` writes them again for another
 floorplan.
 
@@ -208,7 +209,7 @@ The static drop limit of 3% of the supply is shared, 0.75% inside a tile and
 Level      Budget      ``VDD``             ``VSS``             Run
 =========  ==========  ==================  ==================  ====================================
 tcu_tile   0.75%       0.38% (2.68 mV)     0.25% (1.73 mV)     tile sign-off on tile-route-5
-tcu_top    2.25%       1.74% (12.2 mV)     1.83% (12.8 mV)     top-route-10b sign-off
+tcu_top    2.25%       1.74% (12.2 mV)     1.86% (13.0 mV)     top-route-12b sign-off
 =========  ==========  ==================  ==================  ====================================
 
 Both are static analyses with ideal supplies at the feed points (the tile at
@@ -236,7 +237,7 @@ Bits            Chains                Clock         Flops   Inverts
 
 ASAP7 scan flops have only an inverted output, so a chain with an odd number
 of inversions returns the complement of what was shifted in. The lengths and
-polarities are those of ``make scan-shift-top`` on the top-route-10b final
+polarities are those of ``make scan-shift-top`` on the top-route-12b final
 netlist, which shifted a pattern through all 136 chains.
 
 Coefficient banks
@@ -255,15 +256,15 @@ Power
 -----
 
 Power on the bench workload (3,505.1 ns, ``func``, TT), from the
-top-route-10b sign-off. Activity comes from a simulation without cell delays,
+top-route-12b sign-off. Activity comes from a simulation without cell delays,
 so glitch power is left out.
 
 =========================================  ============  =============
 Part                                       One unit      48 units
 =========================================  ============  =============
-Total                                      240.5 mW      11.55 W
+Total                                      240.6 mW      11.55 W
 Tiles and banks (banks at 4 mW each)       210.8 mW      10.12 W
-Top's own cells                            29.7 mW       1.43 W
+Top's own cells                            29.8 mW       1.43 W
 of which clock network                     5.3 mW        0.25 W
 of which registers                         6.0 mW        0.29 W
 of which combinational cells               18.5 mW       0.89 W
@@ -329,19 +330,25 @@ Known limitations
 
 * The banks have a typical view only and no layout (Coefficient banks).
 * The SPEF has no RC corners, because the kit has one rule set.
-* Flat timing across both levels (``make flat-timing``) misses setup on
-  one endpoint of top-route-10b. It reads -3.9 ps at SS in ``func`` on
-  ``scan_in[86]`` into ``g_tile[9]``'s ``scan_in[6]``, where timing on the
-  tiles' views reads +13.4 ps. Every other corner and mode is met, and hold
-  is met with +4.2 ps at FF. The difference arises because the release 1.0
-  views carry no OCV derate on their setup and hold arcs.
-* Views written by ``write_timing_model`` take no ``set_timing_derate``.
-  The views in the repository (views/) now carry the SDC's derate on their
-  setup and hold arcs, added by a second session a corner, and come from
-  a later build of the same RTL (runs/clean_build_2.rst), on which flat
-  timing passes. The release 1.0 hand-off folder predates them, so an
-  integrator who times the unit at the next level with its views must add
-  the derate to their setup and hold arcs, or take the views of views/.
+* The views' setup and hold arcs carry the SDC's OCV derate, which
+  ``write_timing_model`` leaves out; a second session a corner adds it
+  (views/). Release 1.0's hand-off folder predates that, so its views need
+  the derate added to their setup and hold arcs, or the views of views/.
+* The views' clock-to-output arcs are the late ones, one for each output
+  and edge, so a hold check on the views reads the early arrival too late.
+  At the top, each bit of ``tex_data[431:0]`` is the OR of a near and a far
+  column register, and the early arrival is 117.9 to 237.6 ps earlier than
+  the view's arc at FF (328.0 ps at most at SS, 272.4 at TT); on every
+  other output it is at most 17.6 ps earlier at FF (``in_ready``). Inside
+  the unit the tile's views differ so by up to 9.5 ps at FF (19.8 at SS),
+  and flat timing's worst hold, +2.8 ps at FF from ``g_tile[1]``'s
+  ``res_data[204]`` into ``u_collect.column_q[420]``, lies on such a path,
+  where the top's sign-off on the views reads no hold under +9.7 ps.
+  Hold at the unit's ports is met
+  against the port budgets (minimum delays of 0 ps) in the unit's own
+  sign-off; judge the engine's side of it against those budgets, not by
+  hold on the views. The early and late arrivals of every output are
+  written beside the views (``views_raw/*.c2q.csv``, ``make views-top``).
 * The SDCs need the sign-off package's ``at_mean_arrival`` (Port budgets).
 * The LEF obstructs the keep-out on M1 to M7 like the rest of the outline, so
   the sensor can only be placed there if the engine's flow allows it to

@@ -93,6 +93,17 @@ top-route-11    last fix    -100.9     -783      +9.9       0         0       57
 top-route-11b   last fix    -5.5       -6        +7.8       0         0       57,919   n/a          n/a
 top-route-11c   last fix    +4.0       0.0       +7.8       0         0       57,919   n/a          n/a
 top-route-11d   final       +5.3       0.0       +7.8       0         0       57,919   n/a          n/a
+top-place-12    placement   +40.0      0.0       -81.9      n/a       n/a     53,122   n/a          n/a
+top-cts-12      clock tree  +8.8       0.0       +5.3       n/a       n/a     57,517   n/a          n/a
+top-route-12    global rt.  -29.0      -598      -2.8       0         n/a     57,517   n/a          n/a
+top-route-12    routing     -54.1      -2,140    -28.7      0         0       57,517   n/a          n/a
+top-route-12    ECO repair  -16.4      -57       +10.0      0         n/a     57,688   n/a          n/a
+top-route-12    ECO route   -56.8      -2,201    -5.7       0         0       57,688   n/a          n/a
+top-route-12    ECO Vt      -13.8      -35       -5.7       0         0       57,688   n/a          n/a
+top-route-12    last fix    -13.2      -18       -1.5       0         0       57,818   n/a          n/a
+top-route-12    final       +1.8       0.0       -1.5       0         0       57,818   n/a          n/a
+top-route-12b   last hold   +1.8       0.0       +10.0      0         0       57,823   n/a          n/a
+top-route-12b   sign-off    +5.2       0.0       +9.7       0         0       n/a      n/a          n/a
 ==============  ==========  =========  ========  =========  ========  ======  =======  ===========  ======
 
 Synthesis slack is taken on the netlist without wires, and routed slack on
@@ -212,3 +223,10 @@ the extracted wires. DRC is the router's count of markers.
   final row is ``11c``'s database after the last design-rule stage gave 8
   launching column registers their SLVT twins (dd55291). Cells are
   instances.
+* ``top-place-12`` to ``top-route-12b`` are the top of
+  ``clean_build_3.rst``, with clean_build_2's flow. Placement and the tree
+  repeat ``top-place-11`` and ``top-cts-11``; the global route does not, and
+  every stage after it differs. ``top-route-12`` ends at the last
+  design-rule stage, whose sign-off slack check missed hold by 3.1 ps at
+  FF; ``top-route-12b`` adds the last hold stage (f555011): five delay
+  cells before register inputs, routed with 0 markers, and SIGNOFF PASS.

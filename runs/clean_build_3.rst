@@ -65,3 +65,59 @@ and puts the smallest delay cell that brings it to the margin right before
 the pin; only the new cells' nets are routed again. On this database it
 set an HB2xp67 before ``u_input.expect_q[1]`` (hold +15.6 ps, setup
 +115.4 ps) and an HB1xp67 before four more pins.
+
+Sign-off
+--------
+
+The make ran again from the last hold stage at f555011 (``make final-top
+views-top``): the stage's route ended with 0 markers in its first attempt,
+setup +1.8 ps at SS and hold +10.0 ps at FF on the flow's figures, and the
+final read the same (47,154 standard cells of 7,274.6 um2 before fill). The
+top's views of that final are committed at e243037, and the top's steps of
+``make signoff`` ran in the clone at that commit (``make signoff-run-top
+RECORD=1 SIGNOFF_JOBS=8`` beside the own checks, one after another).
+
+* Top (``signoff run signoff/tcu_top.toml -j 8 --record``): **SIGNOFF
+  PASS**, 30 checks passed (``rebuilt`` and DRC included; frozen, antenna,
+  faults and record not applicable). Setup +5.2 ps at SS, +103.1 ps at TT,
+  +156.2 ps at FF; hold +23.7 ps at SS, +13.8 ps at TT, +9.7 ps at FF;
+  static IR drop 1.74% on VDD and 1.86% on VSS; port register skew 43.8 ps
+  at SS against 47.15 ps; clock pin slew 45.6 ps at TT against 60 ps;
+  240.6 mW on the workload at TT, 210.8 mW of it in the tiles and banks.
+  runs/signoff.csv is that run's.
+
+==================  ================================================  =======
+Check               Result                                            Verdict
+==================  ================================================  =======
+flat timing         setup +5.2 ps at SS in func, +103.1 at TT, +156.2  PASS
+                    at FF; hold +14.6 (SS), +9.9 (TT), +2.8 ps (FF),
+                    from ``g_tile[1]``'s ``res_data[204]`` into
+                    ``u_collect.column_q[420]``
+clock slew, top     84.3 ps at SS, 80.9 at TT, 81.7 at FF, against    PASS
+                    90 ps
+scan shift, top     136 chains                                        PASS
+four-state, top     top with its tiles and banks                      PASS
+SLVT share, top     3.8% of 48,026 cells, limit 28%                   PASS
+floorplan, top      outline, channels, keep-out, pins, scan targets   PASS
+latency             40 cycles for every quad, bound 44                PASS
+tests               every ``test-`` target of ``make signoff``,       PASS
+                    monitor and test-monitor
+==================  ================================================  =======
+
+``check-latency`` first ran before the sign-off run had written its bench
+logs and failed on their absence, as it must; run again after it, it
+passed.
+
+The early and late clock-to-output arrivals that the views stage now writes
+(``views_raw/*.c2q.csv``) show the late arc of each ``tex_data[431:0]``
+bit 117.9 to 237.6 ps after the early arrival at FF, since each bit is the
+OR of a near and a far column register, and at most 17.6 ps on the other
+outputs.
+
+Not run
+-------
+
+The release runs (``signoff run --release``) and ``make handoff`` were not
+run on this build. The build was not one uninterrupted make: the last hold
+stage was added after the first final, and make ran the top again from the
+stage before it.

@@ -8,29 +8,28 @@ pixel's u, v, w and six derivatives to the texture address unit. The design
 is a control top (`tcu_top`) with two 64 x 256 coefficient banks over sixteen
 hardened pixel tiles (`tcu_tile`), built on ASAP7 for 1.06 GHz.
 
-![Top level after detailed routing (top-route-11, clean_build_2's route stage, 459.216 x 449.010 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, the record OR links and the wire repeaters sit in the channels above the tiles, and the collector's column registers at the band's foot](doc/images/top_route.png)
+![Top level after detailed routing (top-route-12, clean_build_3's route stage, 459.216 x 449.010 um): the control band with both banks and the keep-out at the northeast corner, over the 4 x 4 tile array; the channels between the columns are blocked for cells, the record OR links and the wire repeaters sit in the channels above the tiles, and the collector's column registers at the band's foot](doc/images/top_route.png)
 
-![The signed-off top (top-route-11d, final stage with fill): the same outline, with the core filled](doc/images/top_final.png)
+![The signed-off top (top-route-12b, final stage with fill): the same outline, with the core filled](doc/images/top_final.png)
 
-**Status: both levels are signed off from one clean build, and every own
-check passes on it (clean_build_2, runs/clean_build_2.rst).** A fresh clone
-with an empty `build/` built the tile and the top from synthesis to GDS and
-views at a571cf1, at the pinned thread counts (8 for the tile, 12 for the
-top). The top's last-violation stage ran again at db9a1db and cc6740c and
-its last design-rule stage at dd55291, each by make from the database of
-the stage before it. At 3774663, which adds the top's views, `make signoff
-RECORD=1` found every build step up to date and passed every step: the
-tile's sign-off (SIGNOFF PASS, 28 checks) and the top's (SIGNOFF PASS, 30
-checks, `rebuilt` included), flat timing at every corner and mode, and
-every own check at both levels. The figures in runs/signoff.csv come from
-that run. The tile repeats tile-route-5 exactly. The top is top-route-11d:
-setup +6.1 ps at SS, hold +9.9 ps at FF (sign-off), flat timing +6.1 ps
-and +1.9 ps. The timing views now carry the SDC's OCV derate on their setup
-and hold arcs, which `write_timing_model` leaves out, and that closed flat
-timing, missed on three earlier builds. The RTL is frozen at 12bb759, with
-one change after the freeze, the collector's column registers at 6219f5c
-(doc/plan.rst, RTL freeze). The release 1.0 section below describes the
-earlier build that was handed off.
+**Status: both levels are signed off on the latest clean build, and every
+own check passes on it (clean_build_3, runs/clean_build_3.rst).** A fresh
+clone of f6ffb0f with an empty `build/` ran `make signoff RECORD=1`. The
+tile repeated tile-route-5 exactly and passed its sign-off (SIGNOFF PASS,
+28 checks) and every own check. The top's global route did not repeat
+clean_build_2's, and its final missed hold by 3.1 ps at FF on one
+register input (sign-off's slack check alone); a last hold stage
+(flow/top/eco_hold.tcl, f555011) put delay cells before five register
+inputs, and make ran the top again from the stage before it. On that final,
+top-route-12b, the top's sign-off at e243037 gave SIGNOFF PASS (30 checks,
+`rebuilt` and DRC included): setup +5.2 ps at SS, hold +9.7 ps at FF, and
+flat timing, clock slew, scan shift, four-state, SLVT share, floorplan,
+latency and every test passed. The figures in runs/signoff.csv and in
+doc/integration.rst come from that run. clean_build_2 (top-route-11d) was
+the build before it. The RTL is frozen at 12bb759, with one change after
+the freeze, the collector's column registers at 6219f5c (doc/plan.rst, RTL
+freeze). The release 1.0 section below describes the earlier build that
+was handed off.
 
 ## Release 1.0
 
@@ -62,8 +61,8 @@ which passed its checks at e584b9a (24 files and the manifest).
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, 0.63 V, 100 C | setup +28.0 ps (sign-off) | tile-route-5 |
 | Hold, tile | met at FF | +5.7 ps (sign-off) | tile-route-5 |
-| Core clock, top | 943 ps | setup +6.1 ps at SS, +103.7 ps at TT, +155.4 ps at FF; hold +9.9 ps at FF (sign-off) | top-route-11d |
-| Flat timing | setup and hold met across both levels | setup +6.1 ps at SS, hold +1.9 ps at FF (make flat-timing, every corner and mode) | top-route-11d |
+| Core clock, top | 943 ps | setup +5.2 ps at SS, +103.1 ps at TT, +156.2 ps at FF; hold +9.7 ps at FF (sign-off) | top-route-12b |
+| Flat timing | setup and hold met across both levels | setup +5.2 ps at SS, hold +2.8 ps at FF (make flat-timing, every corner and mode) | top-route-12b |
 | Throughput | 1000 accepted beats per 1000 cycles | 1000 | bench workload |
 | Latency | equal for every quad, at most 44 | 40 in all runs | bench, scripts/check_latency.py |
 | Tile size | about 28,000 cells (corrected to 32,400) | 32,622 synthesized, 35,659 routed | tile-route-5 |
@@ -71,14 +70,14 @@ which passed its checks at e584b9a (24 files and the manifest).
 | Whole unit | about 470,000 cells | 553,894 synthesized with 16 tiles | top and tile synthesis at 6219f5c |
 | Scan | 8 chains a tile and 8 at the top, at most 800 flops | tile 8 of 514 (make check-floorplan-tile); top 7 of 741 to 742 and a ring chain of 579 (make check-floorplan-top); all 136 chains of the final top shift (make scan-shift-top) | tile-route-5, clean build's top placement, top-route-10b |
 | SLVT share | at most 28% | tile 1.1%; top 3.9% of 47,836 cells (make check-vt-top) | tile-route-5, top-route-10b |
-| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 1.74% VDD, 1.86% VSS (sign-off) | tile-route-5, top-route-11d |
-| Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile passes (make clock-slew-tile); top 81.6 ps at SS, 74.2 at TT (make clock-slew-top), 45.6 ps at TT (sign-off) | tile-route-5, top-route-11d |
-| Port register skew, top | 5% of the period (47.15 ps) | 38.9 ps at SS (sign-off) | top-route-11d |
+| Static IR drop | 0.75% tile, 2.25% top | tile within its limit (sign-off); top 1.74% VDD, 1.86% VSS (sign-off) | tile-route-5, top-route-12b |
+| Clock transition | 90 ps on every clock pin (SDC); 60 ps at TT (sign-off) | tile passes (make clock-slew-tile); top 84.3 ps at SS, 80.9 at TT (make clock-slew-top), 45.6 ps at TT (sign-off) | tile-route-5, top-route-12b |
+| Port register skew, top | 5% of the period (47.15 ps) | 43.8 ps at SS (sign-off) | top-route-12b |
 | Fanout | at most 16 loads per tile register | 16 | scripts/check_fanout.py |
 | Stage balance | no stage negative, none above 314 ps | make stage-balance on the routed tile | tile-route-5 |
 | Outline | within 1.2:1, channels at most 12 um; die area goals 8,240 and 207,000 um2 | tile 98.388 x 83.700 um (1.18:1, 8,235.1 um2); top 459.216 x 449.010 um (1.02:1, 206,193 um2), channels 11.724 to 11.772 um (make check-floorplan-tile, check-floorplan-top) | tile-route-5, clean build's top floorplan |
 | Tile power | | 12.30 mW on the workload at TT | tile-route-5 sign-off |
-| Unit power | | 240.6 mW on the workload at TT, 210.8 mW of it in the tiles and banks (sign-off) | top-route-11d |
+| Unit power | | 240.6 mW on the workload at TT, 210.8 mW of it in the tiles and banks (sign-off) | top-route-12b |
 
 ## What is closed and what is open
 
@@ -129,15 +128,15 @@ Closed:
 - CI runs coverage with the function's sign-off, and the builds beside it.
 
 Open:
-- doc/integration.rst still gives release 1.0's figures. On
-  clean_build_2 both release runs pass (`signoff run --release`: tile 29
-  checks, top 31, at e584b9a) and `make handoff` built the folder from its
-  final databases, but the integration notes have not been brought up to
-  those figures.
-- clean_build_2's top was not one uninterrupted make. The last-violation
-  stage was changed twice and the last design-rule stage once while the
-  build ran, and make ran each again from the stage before it; no database
-  was copied or edited by hand (runs/clean_build_2.rst).
+- clean_build_3's top was not one uninterrupted make: the last hold stage
+  was added after its first final missed hold, and make ran the top again
+  from the stage before it (runs/clean_build_3.rst). The release runs and
+  `make handoff` were not run on clean_build_3; the last build that passed
+  them is clean_build_2 (e584b9a).
+- The top's global route does not repeat at a fixed thread count:
+  clean_build_3 read setup -29.0 ps where clean_build_2 read -21.3 ps from
+  the same clock-tree database, so two builds of one commit differ from
+  there on.
 
 Weaknesses found and not yet mended:
 - The flow's timing sessions load SS and FF together, so `at_mean_arrival`
@@ -153,14 +152,21 @@ Weaknesses found and not yet mended:
   at one corner without derate: on the tile's `res_data[210]` at FF,
   190.8 ps early against 198.9 ps late, the view's value (up to 9.5 ps on
   the tile's outputs; read by the views stage of 59fab18 on a rebuild of
-  tile-route-5 at f6ffb0f, which writes both to `views_raw/`). With the SDC's early derate that is 7.7 ps
-  (181.2 ps against 0.95 x 198.9 ps) of the 9.4 ps between flat timing's
+  tile-route-5 at f6ffb0f, which writes both to `views_raw/`). With the
+  SDC's early derate that is 7.7 ps (181.2 ps against 0.95 x 198.9 ps) of the 9.4 ps between flat timing's
   hold of +1.9 ps at FF from `g_tile[3]`'s `res_data[210]` into
   `u_collect.column_q[426]` and the +11.3 ps that the flow's session on the
   views read. A second timing group with the early values, added by hand
   to a copy of the view, was ignored by OpenSTA's early analysis, so one
   Liberty file a corner cannot carry both. Flat timing is the check that
-  sees it.
+  sees it. At the top's own outputs the gap is far larger: each bit of
+  `tex_data[431:0]` is the OR of a near and a far column register, and the
+  view's arc lies 117.9 to 237.6 ps after the early arrival at FF on
+  top-route-12b (doc/integration.rst, Known limitations).
+- The last-violation stage judges its hold repair on estimates for the nets
+  that it changes: on clean_build_3 it read +10.0 ps at FF where its route
+  left -1.5 ps (`in_valid` to `u_input.expect_q[1]`). The last hold stage
+  mends such misses after the route.
 - The ECO stage's repair is judged on the global router's estimates after
   its own global route: it read hold +10.0 ps where the reroute's
   extraction read -16.4 ps on the same `ring_out_data` paths on
